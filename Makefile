@@ -121,7 +121,7 @@ signoff: $(STAMPS)/final.done
 	  -j $(NUM_CORES) $(if $(RECORD),--record) || failed="signoff"; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) CHECK_ODB=$(RESULTS)/6_final.odb \
-	    CHECK_SDC=$(RESULTS)/6_final.sdc > $(BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
+	    CHECK_SDC=$(RESULTS)/6_final.sdc CHECK_SPEF=$(RESULTS)/6_final.spef > $(BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(grep -cE '^FAIL|FAIL:' $(BUILD)/$$check.log) failures, log in $(BUILD)/$$check.log"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
@@ -129,6 +129,7 @@ signoff: $(STAMPS)/final.done
 # CHECKS
 CHECK_ODB ?= $(RESULTS)/3_place.odb
 CHECK_SDC ?= $(RESULTS)/3_place.sdc
+CHECK_SPEF ?=
 SCAN_CHAINS ?= $(RESULTS)/scan_chains.txt
 check: $(STAMPS)/place.done
 	$(MAKE) --no-print-directory check_floorplan
@@ -142,7 +143,8 @@ check_scan:
 
 check_clock:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock \
-	  CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_SDC) CHECK_REPORT=$(or $(CHECK_REPORT),$(CURDIR)/$(BUILD)/clock_check.rpt)
+	  CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
+	  CHECK_REPORT=$(or $(CHECK_REPORT),$(CURDIR)/$(BUILD)/clock_check.rpt)
 
 # Shift through every chain of the final netlist
 scan_shift:
@@ -160,7 +162,8 @@ clean_flow:
 # The landing checks: the model's self-test, the tests of the project's own
 # scripts, sign-off of the lock, design, bench and mutants, the flow through
 # detailed placement, the early sign-off on the placed database, and the
-# floorplan and scan checks with their bad-input tests.
+# floorplan and scan checks, and the four-state and latency simulation of the
+# synthesized netlist, each with its bad-input tests.
 CI_OUT ?= build/ci
 ci: grade
 	mkdir -p $(CI_OUT)
@@ -172,3 +175,6 @@ ci: grade
 	$(MAKE) --no-print-directory check_floorplan check_scan
 	tests/check_floorplan_faults.sh
 	tests/check_scan_faults.sh
+	BUILD=$(BUILD) NETLIST=$(RESULTS)/1_2_yosys.v WORK=build/tests/xcheck_synth tests/xcheck.sh
+	BUILD=$(BUILD) tests/xcheck_faults.sh
+	BUILD=$(BUILD) tests/latency_faults.sh

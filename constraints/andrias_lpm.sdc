@@ -84,10 +84,44 @@ if {$mode eq "func"} {
     # The tester strobes scan_out only while shifting. In functional mode it follows
     # the last register of each chain and nothing outside reads it.
     set_false_path -to [get_ports {scan_out[*]}]
-    # Likewise the scan inputs of the flops, which scan_in and the chains
-    # drive, are captured only while shifting. Where a chain passes between
-    # the clocks, the two would otherwise be timed as related.
-    set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SI"]
+    # scan_in reaches only the scan inputs of the chains' first flops, which
+    # are captured only while shifting.
+    # Their scan inputs are found through the port buffers.
+    set chain_heads {}
+    set nets [get_nets -quiet {scan_in[*]}]
+    while {[llength $nets]} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match BUF* [get_property $cell ref_name]]} {
+                lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+            } else {
+                lappend chain_heads $pin
+            }
+        }
+        set nets $next
+    }
+    if {[llength $chain_heads]} {
+        # The chains' first scan inputs, captured only in shift mode
+        set_false_path -to $chain_heads
+    }
+    # The scan inputs that a chain drives within one clock are likewise
+    # captured only while shifting; the shift mode times them.
+    foreach {clock peer} {clk hclk hclk clk} {
+        set scan_flops {}
+        foreach cell [all_registers -clock $clock -cells] {
+            if {[string match SDFH* [get_property $cell ref_name]]} { lappend scan_flops $cell }
+        }
+        if {![llength $scan_flops]} continue
+        set scan_pins [get_pins -of_objects $scan_flops -filter "name == SI"]
+        # Chain paths within one clock, captured only in shift mode
+        set_false_path -from [get_clocks $clock] -to $scan_pins
+        # Where a chain passes between the clocks, the path stays bounded to one
+        # core period, as every crossing does
+        set_max_delay -ignore_clock_latency 909 -from [get_clocks $peer] -to $scan_pins
+        # Chain paths between the clocks, unrelated clocks, no hold check
+        set_false_path -hold -from [get_clocks $peer] -to $scan_pins
+    }
 }
 
 # CHIP RESET

@@ -31,6 +31,29 @@ model = ["sim/fakeram7_2048x39.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+# PORTS
+# Every port is driven from, and loads, a neighbouring block's port buffer:
+# a BUFx4 and 4 fF (a short wire and one register input).
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# In shift mode the tester leaves the functional ports at their functional
+# budgets, the least of which is the key's, and gives scan_in, scan_en and
+# scan_out 3 ns of the 10 ns shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.590]
+output_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # CROSSINGS
 [[crossing]]
 scheme = "other"

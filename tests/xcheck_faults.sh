@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 build=${BUILD:-build/flow}
 results=$build/results/asap7/andrias_lpm/base
 database=${CHECK_ODB:-$results/1_synth.odb}
-work=build/tests/xcheck_faults
+work=${WORK:-build/tests/xcheck_faults}
 mkdir -p "$work"
 
 [ -f "$database" ] || { echo "FAIL: $database is missing"; exit 1; }

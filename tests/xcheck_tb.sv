@@ -1,11 +1,14 @@
 `timescale 1ns/10ps
 // Four-state check: from the minimum reset width on, no control output of
-// the netlist may be unknown, during the rest of the reset or after it.
+// the netlist may be unknown, during the rest of the reset or after it. One
+// lookup after the reset measures the latency from key to result.
 module xcheck_tb;
 
   localparam int MINIMUM_RESET = 16;  // fabric cycles
   localparam int RESET_CYCLES = 40;
   localparam int RUN_CYCLES = 200;
+  localparam int LATENCY_LIMIT = 19;  // core cycles
+  localparam int TIMEOUT = 100;       // core cycles, for the key and for its result
 
   // FUNCTIONAL CLOCKS
   logic clk = 1'b0;
@@ -15,6 +18,9 @@ module xcheck_tb;
 
   logic        rst_n = 1'b0;
   logic        hresetn = 1'b0;
+  logic        key_valid = 1'b0;
+  logic [7:0]  key_vrf = 8'h00;
+  logic [31:0] key_addr = 32'h00000000;
   logic [7:0]  scan_out;
   logic        key_ready;
   logic        result_valid;
@@ -28,7 +34,7 @@ module xcheck_tb;
 
   andrias_lpm dut (
     .clk(clk), .rst_n(rst_n), .hclk(hclk), .hresetn(hresetn),
-    .key_valid(1'b0), .key_vrf(8'd0), .key_addr(32'd0), .key_ready(key_ready),
+    .key_valid(key_valid), .key_vrf(key_vrf), .key_addr(key_addr), .key_ready(key_ready),
     .result_valid(result_valid), .result_hit(result_hit), .result_error(result_error),
     .result_nexthop(result_nexthop),
     .ahb_hsel(1'b0), .ahb_haddr(12'd0), .ahb_htrans(2'd0), .ahb_hwrite(1'b0), .ahb_hsize(3'd0),
@@ -58,6 +64,39 @@ module xcheck_tb;
     end
   end
 
+  // LOOKUP LATENCY
+  // The key is offered from a falling edge once key_ready is high, so the
+  // next rising edge takes it. Cycles count from that edge to the rising
+  // edge after which result_valid is seen high.
+  int latency = -1;
+  string lookup_fault = "";
+
+  task automatic lookup();
+    int waited = 0;
+    int cycles = 0;
+    @(negedge clk);
+    while (key_ready !== 1'b1 && waited < TIMEOUT) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (key_ready !== 1'b1) begin
+      lookup_fault = $sformatf("key_ready not high within %0d cycles after reset", TIMEOUT);
+    end else begin
+      key_valid = 1'b1;
+      key_vrf = 8'h2a;
+      key_addr = 32'h0a141e28;
+      @(posedge clk);
+      @(negedge clk);
+      key_valid = 1'b0;
+      while (latency < 0 && cycles < TIMEOUT) begin
+        @(negedge clk);
+        cycles++;
+        if (result_valid === 1'b1) latency = cycles;
+      end
+      if (latency < 0) lookup_fault = $sformatf("no result within %0d cycles of the key", TIMEOUT);
+    end
+  endtask
+
   initial begin
     #(2.0 * MINIMUM_RESET);
     checking = 1'b1;
@@ -65,16 +104,28 @@ module xcheck_tb;
     @(negedge hclk);
     hresetn = 1'b1;
     rst_n = 1'b1;
-    repeat (RUN_CYCLES) @(posedge clk);
+    fork
+      repeat (RUN_CYCLES) @(posedge clk);
+      lookup();
+    join
     foreach (unknown[index]) begin
       total += unknown[index];
       $display("%s last unknown at %0.2f ns", names[index], last_unknown[index]);
     end
-    if (total == 0) begin
-      $display("XCHECK PASS: key_ready, result_valid, ahb_hreadyout, ahb_hresp and irq known from %0d fabric cycles into reset to %0d core cycles after it",
-               MINIMUM_RESET, RUN_CYCLES);
-    end else begin
+    if (latency >= 0) begin
+      $display("FIGURE latency_cycles %0d", latency);
+    end
+    if (total != 0) begin
       $display("XCHECK FAIL: %0d unknown samples", total);
+    end
+    if (lookup_fault != "") begin
+      $display("XCHECK FAIL: latency, %s", lookup_fault);
+    end else if (latency > LATENCY_LIMIT) begin
+      $display("XCHECK FAIL: latency %0d cycles from key to result, %0d at most", latency, LATENCY_LIMIT);
+    end
+    if (total == 0 && lookup_fault == "" && latency <= LATENCY_LIMIT) begin
+      $display("XCHECK PASS: key_ready, result_valid, ahb_hreadyout, ahb_hresp and irq known from %0d fabric cycles into reset to %0d core cycles after it, latency %0d cycles from key to result (%0d at most)",
+               MINIMUM_RESET, RUN_CYCLES, latency, LATENCY_LIMIT);
     end
     $finish;
   end

@@ -191,7 +191,12 @@ tree_report "before repair"
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
   -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+# The platform bars every fractional-drive cell, the HB delay cells too. Hold
+# repair takes them, since one of them stands for several buffers on the
+# short paths into the memories and along the chains.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

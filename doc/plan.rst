@@ -556,6 +556,10 @@ use lower layers. The macros' clock pins are taken off the macro tree and hung o
 the register tree, so each trie step sees the skew of two neighbours only. Port
 registers are balanced to within 30 ps of the mean arrival.
 
+The tree is held to 400 ps of insertion delay and 120 ps of skew across the
+registers of each clock at SS. The 11% of late derate that OCV and aging put on
+the clock cells then costs under 50 ps between two distant registers.
+
 Scan has eight chains balanced to within one flip-flop, stitched by location after
 global placement. The fabric flip-flops form one run with a lockup latch where a
 chain changes clock domain, and no chain ends on a synchronizer's first stage.

@@ -175,3 +175,49 @@ replay takes half.
    * - cases
      - 617 us
      - four traces, 1,219 commands and 4,533 lookups
+
+Checks on the netlist and layout
+--------------------------------
+
+The sign-off command judges function on the netlists, timing, layout and the
+decks. The targets that it does not measure are held by short scripts of our
+own. Each has a test that plants a fault and shows the script failing on it, and
+a script that cannot read its input fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Holds
+     - Fault test
+   * - ``scripts/check_floorplan.tcl``
+     - outline ratio, starting utilization, macro row and orientations,
+       channels of 14 um or more, pin edges, routing layers
+     - a moved macro and a pin on the wrong edge
+   * - ``scripts/check_scan.tcl``
+     - eight chains within one flop, lockup latches where a chain changes
+       clock, no chain ending on a synchronizer's first stage, clock-gate test
+       enables on ``scan_en``, scan pins on the south edge
+     - a removed lockup latch, unequal chains, a scan pin on the north edge, a
+       test enable tied low
+   * - ``scripts/check_clock.tcl``
+     - SLVT at most 25% of cells, no clock-trunk wire below M6, utilization at
+       most 70%, insertion delay at most 400 ps and register skew at most
+       120 ps for each clock at SS
+     - a third of the cells in SLVT, an unrouted trunk, delayed registers,
+       added macros
+   * - ``tests/scan_shift.sh``
+     - a pattern shifted through every chain of the final netlist comes out
+       unchanged and in order
+     - chain 5 bypassing one flop
+   * - ``tests/xcheck.sh``
+     - four-state Icarus run of a netlist, no control output unknown from 16
+       fabric cycles into reset on, and key-to-result latency at most 19
+       cycles
+     - the ``irq`` register without data, and a wrapper that delays the
+       results by eight cycles
+
+CI runs the floorplan and scan checks on the placed database, and the
+four-state and latency run on the synthesized netlist, each with its fault
+test. ``make signoff`` runs all five on the final database and netlist, with
+the extracted parasitics for the clock figures.

@@ -75,38 +75,51 @@ set_output_delay {*}$fabric_outside -max 900 $fabric_outputs
 set_output_delay {*}$fabric_outside -min 0 $fabric_outputs
 
 # SCAN, SOUTH EDGE
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core_outside -max 3000 $scan_inputs
-set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
-if {$mode eq "func"} {
-    # The tester strobes scan_out only while shifting. In functional mode it follows
-    # the last register of each chain and nothing outside reads it.
-    set_false_path -to [get_ports {scan_out[*]}]
-    # scan_in reaches only the scan inputs of the chains' first flops, which
-    # are captured only while shifting.
-    # Their scan inputs are found through the port buffers.
-    set chain_heads {}
-    set nets [get_nets -quiet {scan_in[*]}]
+# Each scan_in is timed on the clock of the first flop of its chain, found
+# through the port buffers. Before the chains are stitched every scan_in is
+# on clk.
+set fabric_registers {}
+foreach cell [all_registers -clock hclk -cells] {
+    dict set fabric_registers [get_full_name $cell] 1
+}
+set core_scan_inputs [get_ports scan_en]
+set fabric_scan_inputs {}
+foreach port [get_ports {scan_in[*]}] {
+    set head_clock clk
+    set nets [get_nets -quiet [get_full_name $port]]
     while {[llength $nets]} {
         set next {}
         foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
             set cell [get_cells -of_objects $pin]
             if {[string match BUF* [get_property $cell ref_name]]} {
                 lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-            } else {
-                lappend chain_heads $pin
+            } elseif {[dict exists $fabric_registers [get_full_name $cell]]} {
+                set head_clock hclk
             }
         }
         set nets $next
     }
-    if {[llength $chain_heads]} {
-        # The chains' first scan inputs, captured only in shift mode
-        set_false_path -to $chain_heads
+    if {$head_clock eq "hclk"} {
+        lappend fabric_scan_inputs $port
+    } else {
+        lappend core_scan_inputs $port
     }
-    # The scan inputs that a chain drives within one clock are likewise
-    # captured only while shifting; the shift mode times them.
+}
+set_input_delay {*}$core_outside -max 3000 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+if {[llength $fabric_scan_inputs]} {
+    set_input_delay {*}$fabric_outside -max 3000 $fabric_scan_inputs
+    set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
+}
+set_output_delay {*}$core_outside -max 3000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+if {$mode eq "func"} {
+    # The tester strobes scan_out only while shifting. In functional mode it follows
+    # the last register of each chain and nothing outside reads it.
+    set_false_path -to [get_ports {scan_out[*]}]
+    # Scan inputs are captured only while shifting. Here scan_en is held at 0,
+    # and the scan check shows every flop's SE on the scan_en tree, so no SI
+    # reaches a flop. The shift mode times the chain paths within each clock.
     foreach {clock peer} {clk hclk hclk clk} {
         set scan_flops {}
         foreach cell [all_registers -clock $clock -cells] {
@@ -166,13 +179,19 @@ if {$mode eq "func"} {
 
     # A queue's words are written in one domain and copied into the other domain's
     # read register only once the synchronized write pointer shows them, so they are
-    # stable when captured. Same bound, no hold check.
-    set queue_words [get_cells {*.storage*}]
-    if {![llength $queue_words]} {
-        error "andrias_lpm.sdc: no queue storage register found"
+    # stable when captured. Same bound, no hold check. Paths from the words within
+    # their own domain stay timed.
+    foreach {clock peer} {hclk clk clk hclk} {
+        set queue_words {}
+        foreach cell [all_registers -clock $clock -cells] {
+            if {[string match {*.storage*} [get_full_name $cell]]} { lappend queue_words $cell }
+        }
+        if {![llength $queue_words]} {
+            error "andrias_lpm.sdc: no queue storage register found in the $clock domain"
+        }
+        # Queue words into the other domain's read register, one core period
+        set_max_delay -ignore_clock_latency 909 -from $queue_words -to [get_clocks $peer]
+        # Queue words are stable when the other domain takes them
+        set_false_path -hold -from $queue_words -to [get_clocks $peer]
     }
-    # Queue words into the read register, one core period
-    set_max_delay -ignore_clock_latency 909 -from $queue_words
-    # Queue words are stable when the read side takes them
-    set_false_path -hold -from $queue_words
 }

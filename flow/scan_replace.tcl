@@ -1,10 +1,22 @@
-# The crossing bounds name the synchronizer flops, whose timing objects the
-# swap replaces. They are dropped before it and read again after it, because a
+# The crossing bounds name the synchronizer flops and the queue words, whose
+# timing objects the swap replaces. They are dropped before it and read again after it, because a
 # bound on a replaced flop would be written out as one on every path of its
 # clock.
 foreach from [list [get_clocks clk] [get_clocks hclk] [get_ports rst_n]] {
   unset_path_exceptions -from $from
   unset_path_exceptions -hold -from $from
+}
+foreach {clock peer} {hclk clk clk hclk} {
+  set queue_words {}
+  foreach cell [all_registers -clock $clock -cells] {
+    if {[string match {*.storage*} [get_full_name $cell]]} {
+      lappend queue_words $cell
+    }
+  }
+  if {[llength $queue_words]} {
+    unset_path_exceptions -from $queue_words -to [get_clocks $peer]
+    unset_path_exceptions -hold -from $queue_words -to [get_clocks $peer]
+  }
 }
 
 set db [ord::get_db]

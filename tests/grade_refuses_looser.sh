@@ -1,6 +1,8 @@
 #!/bin/sh
 set -u
 cd "$(dirname "$0")/.."
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export FLOW_HOME
 out=build/tests/grade
 rm -rf "$out"
 mkdir -p "$out"

@@ -17,3 +17,10 @@ report_clock_latency > $::env(REPORTS_DIR)/6_clock_latency.rpt
 report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/6_worst_paths.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $::env(REPORTS_DIR)/6_worst_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/6_electrical.rpt
+
+# PICTURE
+# Supply nets are hidden so that the signal routing shows.
+save_image -width 2000 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
+  $::env(REPORTS_DIR)/6_final.png

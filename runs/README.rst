@@ -90,3 +90,40 @@ DRC and routing figures exist only for runs that reached those stages.
      - not run
      - 104,238
      - (this table)
+   * - place-10
+     - detailed placement and setup repair, inputs of commit 8c793b3
+     - -3.5
+     - -93.7
+     - not timed
+     - 0
+     - not run
+     - 104,329
+     - cts_hold
+   * - cts-4
+     - clock tree, repair and shift-mode hold repair, on place-10
+     - -63.5
+     - -2,717
+     - -23.2 SS, -40.2 FF; shift stopped at -76
+     - not run
+     - not run
+     - 104,329
+     - cts_hold
+   * - cts-5
+     - clock tree and repair with the HB delay cells, on place-10
+     - -57.3
+     - -3,001
+     - -44.2 SS, -43.1 FF; shift +37.8 SS, +19.8 FF
+     - 0 (global route of route-1)
+     - not run
+     - 104,329
+     - cts_hold
+   * - route-1
+     - global routing; detailed routing stopped in its fourth iteration
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,361 router violations after iteration 2
+     - 104,329
+     - route_first
+

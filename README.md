@@ -26,36 +26,50 @@ named in the table below.
 | Bench runs | all pass | 10 of 10 pass | `signoff run --only bench` |
 | Line and branch coverage | 90% | 96.4% lines, 94.8% branches | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run --only mutants` |
-| Setup at SS, placed, aged, with scan, clock gates, OCV and uncertainty | WNS no worse than about -45 ps | -3.5 ps WNS, -94 ps TNS (-112 ps before the setup repair) | place-9, commit 21c920c |
+| Setup at SS, placed, aged, with scan, clock gates, OCV and uncertainty | WNS no worse than about -45 ps | -3.5 ps WNS, -94 ps TNS (-112 ps before the setup repair) | place-9, repeated by place-10 |
+| Setup at SS after the clock tree and repair | 0 | -57.3 ps WNS, -3.0 ns TNS | cts-5 |
+| Hold after the clock tree, SS and FF, aged | 0 | -44.2 ps and -43.1 ps, all at the key port registers | cts-5 |
+| Shift-mode hold on the chains, SS and FF | 0 | +37.8 ps and +19.8 ps | cts-5 |
 | Utilization at the start | 52% | 52% of synthesized area at the floorplan, 53.2% placed | place-9 |
 | Outline ratio | 1.6 to 1.9 | 1.80 (433.2 x 240.8 um core, channels 21.2 um) | place-9 |
 | SLVT share | 25% of cells | 0.7% of cells (placed) | place-9 |
-| Clock tree, setup and hold after routing, transitions, IR drop, DRC, LVS | as the limits | not measured: the back end has reached the clock tree only | |
+| Routing, transitions, IR drop, DRC, LVS, timing after extraction | as the limits | not measured: detailed routing of the first pass did not finish | route-1 |
 
-The figures come from the commit that adds this README and the runs recorded
-under `runs/`.
+Figures come from the runs named in the table, recorded under `runs/`. The
+clock tree figures are placement estimates at both corners.
+
+## RTL freeze
+
+The RTL is frozen as of commit 7685279, the last change under `rtl/`, with
+`NODE_MACROS` at 12 (14 SRAM macros of 2048x39 and seven of 128x64). The
+synthesized netlist has 35,252 cells, and the design carries 55,369 cells after
+the clock tree and hold repair. At 52% starting utilization and an aspect ratio
+of 1.80 the core is 433.19 x 240.84 um and the die 437.51 x 245.16 um
+(107,259 um2). A later RTL change needs a reason from a report, a review or a
+failing test. `doc/plan.rst` (Sizing) gives the derivation.
 
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the reference model (`model/`), the full
 RTL at 12 node macros, the testbench with its ten runs, coverage and mutants, the
-constraints by mode with the long-life grade, and the flow through detailed
-placement with scan flops, stitched chains and clock gates.
+constraints by mode with the long-life grade, the flow through the clock tree
+with scan flops, stitched chains, clock gates and hold repair in both modes, and
+the project's own checks with their fault tests (`doc/verification.rst`).
 
-Placed setup at SS is within 5% of the period once each level stage's
-registers are held in their channel through global placement (see
-`runs/place_stage_pull.rst` and `runs/place_anchors.rst`).
+CI runs the model's self-test, the grade test, sign-off of the lock, design,
+bench, coverage and mutants, the flow through detailed placement, the early
+sign-off on the placed database (PARTIAL, with lock, placement, sdc,
+constrained and exceptions passing), the floorplan and scan checks, and the
+four-state and latency run of the synthesized netlist, with every fault test.
 
-The early sign-off on the placed database, run in CI, is PARTIAL: its open items
-(port drivers, loads and shift-mode budgets that need the project's own
-`[[timing.port]]` entries, and the bound on scan inputs where a chain crosses
-between the clocks) stand in `signoff/pending`.
-
-Open: the clock tree, routing, GDS, views and a full sign-off run are in
-progress and not yet working end to end (after the tree, setup at SS read -210 ps
-and hold -83 ps at SS and -117 ps at FF on an earlier placement). The design is
-not signed off. Every miss stands in `signoff/pending`.
+Open: the first pass has reached global routing without overflow, and its
+detailed routing had not converged when this revision was committed (route-1
+in `runs/README.rst`). There is no GDS, no view and no whole sign-off run yet.
+The clock tree misses the plan's 400 ps insertion delay (about 580 ps at SS),
+its leaf-level nets reach about 100 ps of slew against the grade's 50 ps, and
+the key inputs miss hold by about 44 ps (`runs/cts_hold.rst`). The design is not
+signed off. Every miss stands in `signoff/pending`.
 
 ## Tools
 

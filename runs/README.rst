@@ -118,12 +118,12 @@ DRC and routing figures exist only for runs that reached those stages.
      - 104,329
      - cts_hold
    * - route-1
-     - global routing; detailed routing stopped in its fourth iteration
+     - global routing; detailed routing in its sixth iteration at the commit
      - not timed
      - not timed
      - not timed
      - 0
-     - 1,361 router violations after iteration 2
+     - 8 router violations after iteration 5
      - 104,329
      - route_first
 

@@ -17,10 +17,10 @@ scale of a routing tile.
    [INFO GRT-0018] Total wirelength: 526084 um
    [INFO GRT-0014] Routed nets: 56358
 
-Detailed routing was slow to converge. The first iteration took 59 minutes and
+Detailed routing was slow in its first iterations. The first took 59 minutes and
 ended with 14,703 violations, most of them end-of-line keep-outs, shorts and
-rechecks on M2, and spacing on M3. Each later iteration still covered a large
-part of the block.
+rechecks on M2, and spacing on M3. The next two still covered a large part of
+the block, and the fourth brought the count to eight.
 
 .. list-table::
    :header-rows: 1
@@ -41,20 +41,38 @@ part of the block.
      - 1,361
      - 39
      - M2 and M3, as before
+   * - 3
+     - 35
+     - 23
+     -
+   * - 4 and 5
+     - 8
+     - 2 and 1
+     - M6 spacing to VDD 4, M2 end-of-line keep-out 3, M2 short 1
+   * - 6 (stubborn tiles)
+     - not finished
+     - over 8
+     -
 
-The run was still in its fourth iteration when this revision was committed, so
-there is no routed database, GDS or sign-off run from it. The global route
-congestion is low, so the cause is local. The likely one is pin density on M1
-and M2, where 10,321 HB delay cells of the hold repair sit beside the flops
-they serve, most of them on the scan chains. The router's marker report, which
-it writes from the fifth iteration on, was not reached, so the places of the
-violations were not read.
+The eight violations left after iteration 5 are in two places. Four are M6
+spacing between ``net28201`` and the VDD via stacks at y = 203.3 um (x = 153.9
+to 160.4 um), where the grid passes M6 on its way from the M5 straps to M8. The
+other four are M2 end-of-line and a short between signal nets at (181.3, 182.4)
+and (195.3, 203.2). The router's stubborn-tile iterations work on them slowly,
+and the run was still in its sixth iteration when this revision was committed,
+so there is no routed database, GDS or sign-off run from it. The global route
+congestion is low, so the slow first iterations come from local crowding. The
+likely cause is pin density on M1 and M2, where 10,321 HB delay cells of the
+hold repair sit beside the flops they serve, most of them on the scan chains.
+This is not confirmed, because the router reports marker places only from the
+fifth iteration on.
 
 For the next run we plan to:
 
 - stitch the chains by clock leaf as well as by location, which removes most of
   the shift-mode delay cells (one for each chain link now),
-- read the marker places of a capped detailed route (``DETAILED_ROUTE_END_ITERATION``)
-  to confirm the cause, and keep the cap so that a first GDS and a whole
-  sign-off run come out even with violations left,
+- cap the detailed route (``DETAILED_ROUTE_END_ITERATION``) near the sixth
+  iteration, so that a first GDS and a whole sign-off run come out even with a
+  few violations left, and mend those by ECO,
+- keep signal wires on M6 clear of the grid's via stacks,
 - rebuild the clock tree for the 50 ps clock slew and 400 ps insertion delay.

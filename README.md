@@ -64,12 +64,14 @@ constrained and exceptions passing), the floorplan and scan checks, and the
 four-state and latency run of the synthesized netlist, with every fault test.
 
 Open: the first pass has reached global routing without overflow, and its
-detailed routing had not converged when this revision was committed (route-1
-in `runs/README.rst`). There is no GDS, no view and no whole sign-off run yet.
-The clock tree misses the plan's 400 ps insertion delay (691.5 ps latest arrival at SS with the aged derates) and 120 ps skew (204.4 ps),
-its leaf-level nets reach about 100 ps of slew against the grade's 50 ps, and
-the key inputs miss hold by about 44 ps (`runs/cts_hold.rst`). The design is not
-signed off. Every miss stands in `signoff/pending`.
+detailed routing was down to eight violations but had not finished when this
+revision was committed (route-1, `runs/route_first.rst`). There is no GDS, no
+view and no whole sign-off run yet. The clock tree misses the plan's 400 ps
+insertion delay (691.5 ps latest arrival at SS with the aged derates) and
+120 ps skew (204.4 ps), its leaf-level nets reach about 100 ps of slew against
+the grade's 50 ps, and the key inputs miss hold by about 44 ps
+(`runs/cts_hold.rst`). The design is not signed off. Every miss stands in
+`signoff/pending`.
 
 ## Tools
 

@@ -118,12 +118,11 @@ DRC and routing figures exist only for runs that reached those stages.
      - 104,329
      - cts_hold
    * - route-1
-     - global routing; detailed routing in its sixth iteration at the commit
-     - not timed
-     - not timed
-     - not timed
+     - detailed routing, fill, extraction and GDS, on cts-5
+     - -60.2
+     - -1,705
+     - -54.7 SS, -44.4 FF
      - 0
-     - 8 router violations after iteration 5
+     - 0 router violations after 7 iterations
      - 104,329
      - route_first
-

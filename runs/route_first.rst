@@ -1,5 +1,5 @@
-Routing: first pass
-===================
+Routing and finish: first pass
+==============================
 
 Run route-1 took the cts-5 database through the scan-enable tree, global
 routing and detailed routing, with eight threads. Global routing left no
@@ -50,29 +50,48 @@ the block, and the fourth brought the count to eight.
      - 2 and 1
      - M6 spacing to VDD 4, M2 end-of-line keep-out 3, M2 short 1
    * - 6 (stubborn tiles)
-     - not finished
-     - over 8
+     - 0
+     - 17
      -
 
-The eight violations left after iteration 5 are in two places. Four are M6
+Global routing shows little congestion, so the slow first iterations come from
+local crowding. The likely cause is pin density on M1 and M2, where the 10,321
+HB delay cells of the hold repair sit beside the flops they serve, most of them
+on the scan chains. This is not confirmed, since the router reports the places
+of its markers only from the fifth iteration on.
+
+The eight violations left after iteration 5 were in two places. Four were M6
 spacing between ``net28201`` and the VDD via stacks at y = 203.3 um (x = 153.9
 to 160.4 um), where the grid passes M6 on its way from the M5 straps to M8. The
-other four are M2 end-of-line and a short between signal nets at (181.3, 182.4)
-and (195.3, 203.2). The router's stubborn-tile iterations work on them slowly,
-and the run was still in its sixth iteration when this revision was committed,
-so there is no routed database, GDS or sign-off run from it. The global route
-congestion is low, so the slow first iterations come from local crowding. The
-likely cause is pin density on M1 and M2, where 10,321 HB delay cells of the
-hold repair sit beside the flops they serve, most of them on the scan chains.
-This is not confirmed, because the router reports marker places only from the
-fifth iteration on.
+other four were M2 end-of-line and a short between signal nets at (181.3, 182.4)
+and (195.3, 203.2). The sixth iteration, on stubborn tiles, took 17 minutes and
+cleared them. Detailed routing took 3 h 46 min in all, with a peak of 25.9 GB.
+
+The final stage then filled, extracted and wrote the GDS. Its report, with the
+flow's written constraints and the extracted parasitics read at each corner:
+
+.. code-block:: text
+
+   slow: setup WNS -60.2 ps, TNS -1704.9 ps, hold WNS -54.7 ps
+   fast: setup WNS 139.7 ps, TNS 0.0 ps, hold WNS -44.4 ps
+   count_rsp_value[47]$_DFFE_PP_/D        1213.30 1273.51  -60.21 (VIOLATED)
+   u_lookup.port_addr[18]$_DFF_P_/D        494.22  439.50  -54.72 (VIOLATED)
+   scan_en_buf_2_424/A            90.00  813.00 -723.00 (VIOLATED)
+
+Setup and hold moved little from the clock tree stage (-57.3 ps and -44.2 ps).
+The report lists 2,354 slew misses. Nearly all are on the scan-enable tree,
+whose upper levels drive long nets from BUFx4 cells (up to 813 ps), and on the
+scan-enable pins behind them. The tree is built just before global routing and
+nothing repairs it afterwards, because the flow skips the repair round after
+global routing. Scan and four-state runs of the final netlist pass: every chain
+shifts 256 bits through 976 to 977 flops, and no control output is unknown
+after reset, with 12 cycles from key to result.
 
 For the next run we plan to:
 
 - stitch the chains by clock leaf as well as by location, which removes most of
   the shift-mode delay cells (one for each chain link now),
-- cap the detailed route (``DETAILED_ROUTE_END_ITERATION``) near the sixth
-  iteration, so that a first GDS and a whole sign-off run come out even with a
-  few violations left, and mend those by ECO,
+- size the scan-enable tree's upper levels for the 90 ps slew limit, or run
+  the design repair after it,
 - keep signal wires on M6 clear of the grid's via stacks,
 - rebuild the clock tree for the 50 ps clock slew and 400 ps insertion delay.

@@ -95,6 +95,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the fabric clock to the core clock"
 
+# The port treats sequential and non-sequential transfers alike, as an AHB-Lite
+# slave may, so HTRANS[0] is never read.
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "HTRANS[0] only tells SEQ from NONSEQ, and the register port handles both the same way"
+
 # POWER
 # Feed points stand for the chip's bumps on the M9 straps (1.6 um wide, 21.6 um pitch, VDD at 4.0 um and VSS
 # at 6.0 um from the core edge). Each rail has a bump on every second strap of its own and every 50 um along it,

@@ -9,12 +9,12 @@ and seven keys are accepted in every eight cycles of the 1.1 GHz core clock. The
 block is one flat level, `andrias_lpm`, on the ASAP7 kit at SS 0.63 V 100 C and
 the long-life grade.
 
-![Placed design](runs/place.png)
+![Routed design](runs/route.png)
 
 The macro row runs along the south edge in level order (root, L1 and L2, L3 to
 L7), with each level's logic in the channel between its two macros and the seven
-count macros in the stripe above. The picture is the placed design of the run
-named in the table below.
+count macros in the stripe above. The picture is the routed design of route-1,
+with the supply nets hidden.
 
 ## Targets and measured results
 
@@ -33,7 +33,10 @@ named in the table below.
 | Utilization at the start | 52% | 52% of synthesized area at the floorplan, 53.2% placed | place-9 |
 | Outline ratio | 1.6 to 1.9 | 1.80 (433.2 x 240.8 um core, channels 21.2 um) | place-9 |
 | SLVT share | 25% of cells | 0.7% of cells (placed) | place-9 |
-| Routing, transitions, IR drop, DRC, LVS, timing after extraction | as the limits | not measured: detailed routing of the first pass did not finish | route-1 |
+| Setup and hold after routing, extracted, SS and FF, aged (flow report) | 0 | setup -60.2 ps WNS, -1.7 ns TNS at SS; hold -54.7 ps SS, -44.4 ps FF | route-1 |
+| Router violations | 0 | 0 after seven iterations (3 h 46 min) | route-1 |
+| Transitions | 90 ps data, 50 ps clock | 2,354 misses, nearly all on the scan-enable tree (up to 813 ps) | route-1 |
+| Scan shift and four-state run of the final netlist | pass | 8 chains of 976 to 977 flops shift; no unknown control output; latency 12 cycles | route-1 |
 
 Figures come from the runs named in the table, recorded under `runs/`. The
 clock tree figures are placement estimates at both corners.

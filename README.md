@@ -43,13 +43,19 @@ clock tree figures are placement estimates at both corners.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 7685279, the last change under `rtl/`, with
-`NODE_MACROS` at 12 (14 SRAM macros of 2048x39 and seven of 128x64). The
-synthesized netlist has 35,252 cells, and the design carries 55,369 cells after
-the clock tree and hold repair. At 52% starting utilization and an aspect ratio
-of 1.80 the core is 433.19 x 240.84 um and the die 437.51 x 245.16 um
-(107,259 um2). A later RTL change needs a reason from a report, a review or a
-failing test. `doc/plan.rst` (Sizing) gives the derivation.
+RTL freeze is not declared. The size is settled: `NODE_MACROS` stays at 12 (14
+SRAM macros of 2048x39 and seven of 128x64), the synthesized netlist has 35,252
+cells and the design carries 55,369 after the clock tree and hold repair, and at
+52% starting utilization and an aspect ratio of 1.80 the core is 433.19 x
+240.84 um and the die 437.51 x 245.16 um (107,259 um2). But the first whole pass
+found the netlists failing the testbench, which calls for a change that may
+reach the RTL. Every bench run on the synthesized and on the final netlist
+stops at the first register read, where STATUS returns the ID word
+(`4c504d01`) and writes of CMD0 and CMD1 get an ERROR response. The sign-off's
+`rtl` check finds 397 of 8,102 registers whose next state differs from the RTL,
+among them `ahb_hrdata` and `rsp_head`, while the final netlist equals the
+synthesized one. The cause is not found yet. `doc/plan.rst` (Sizing) gives the
+derivation of the size.
 
 ## Status
 
@@ -66,15 +72,16 @@ sign-off on the placed database (PARTIAL, with lock, placement, sdc,
 constrained and exceptions passing), the floorplan and scan checks, and the
 four-state and latency run of the synthesized netlist, with every fault test.
 
-Open: the first pass has reached global routing without overflow, and its
-detailed routing was down to eight violations but had not finished when this
-revision was committed (route-1, `runs/route_first.rst`). There is no GDS, no
-view and no whole sign-off run yet. The clock tree misses the plan's 400 ps
-insertion delay (691.5 ps latest arrival at SS with the aged derates) and
-120 ps skew (204.4 ps), its leaf-level nets reach about 100 ps of slew against
-the grade's 50 ps, and the key inputs miss hold by about 44 ps
-(`runs/cts_hold.rst`). The design is not signed off. Every miss stands in
-`signoff/pending`.
+Open: the first pass has routed the block (route-1, `runs/route_first.rst`) to
+a database with no router violation, a GDS and the hand-off views (`make
+views`: LEF abstract, SS and FF timing models, netlist, SPEF, SDC, GDS). The
+sign-off command then ran on it group by group, not yet as one whole run, and
+`signoff/pending` gives each check that failed or did not finish with its
+figure. The main misses are the netlists failing the testbench (see RTL
+freeze), setup of -60 ps at SS, hold of -55 ps at the key inputs, slew on the
+scan-enable tree, a clock tree with 691.5 ps of insertion and 204.4 ps of skew
+at SS against the plan's 400 ps and 120 ps (`runs/cts_hold.rst`), and a scan
+output timed on the wrong clock. The design is not signed off.
 
 ## Tools
 

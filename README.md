@@ -36,6 +36,8 @@ with the supply nets hidden.
 | Setup and hold after routing, extracted, SS and FF, aged (flow report) | 0 | setup -60.2 ps WNS, -1.7 ns TNS at SS; hold -54.7 ps SS, -44.4 ps FF | route-1 |
 | Router violations | 0 | 0 after seven iterations (3 h 46 min) | route-1 |
 | Transitions | 90 ps data, 50 ps clock | 2,354 misses, nearly all on the scan-enable tree (up to 813 ps) | route-1 |
+| Clock insertion and skew at SS, own check | 400 ps, 120 ps | 524.5 ps and 122.1 ps for clk, 217.9 ps and 42.4 ps for hclk (extracted) | route-1 |
+| Clock trunk below M6, own check | none | 196 trunk wires over 1 um on M3 and M5 | route-1 |
 | Scan shift and four-state run of the final netlist | pass | 8 chains of 976 to 977 flops shift; no unknown control output; latency 12 cycles | route-1 |
 
 Figures come from the runs named in the table, recorded under `runs/`. The
@@ -79,9 +81,9 @@ sign-off command then ran on it group by group, not yet as one whole run, and
 `signoff/pending` gives each check that failed or did not finish with its
 figure. The main misses are the netlists failing the testbench (see RTL
 freeze), setup of -60 ps at SS, hold of -55 ps at the key inputs, slew on the
-scan-enable tree, a clock tree with 691.5 ps of insertion and 204.4 ps of skew
-at SS against the plan's 400 ps and 120 ps (`runs/cts_hold.rst`), and a scan
-output timed on the wrong clock. The design is not signed off.
+scan-enable tree, a clock tree with 524.5 ps of insertion and 122.1 ps of skew
+at SS against the plan's 400 ps and 120 ps and 196 trunk wires below M6
+(`runs/cts_hold.rst`), and a scan output timed on the wrong clock. The design is not signed off.
 
 ## Tools
 

@@ -33,7 +33,7 @@ with the supply nets hidden.
 | Utilization at the start | 52% | 52% of synthesized area at the floorplan, 53.2% placed | place-9 |
 | Outline ratio | 1.6 to 1.9 | 1.80 (433.2 x 240.8 um core, channels 21.2 um) | place-9 |
 | SLVT share | 25% of cells | 0.7% of cells (placed) | place-9 |
-| Setup and hold after routing, extracted, SS and FF, aged (flow report) | 0 | setup -60.2 ps WNS, -1.7 ns TNS at SS; hold -54.7 ps SS, -44.4 ps FF | route-1 |
+| Setup and hold after routing, extracted, aged, sign-off timing | 0 | func: setup -49.7 ps at SS, hold -37.7 ps SS and -33.5 ps FF; shift: hold -274.4 ps SS on the synchronizers' D pins | route-1, `signoff run --only timing` |
 | Router violations | 0 | 0 after seven iterations (3 h 46 min) | route-1 |
 | Transitions | 90 ps data, 50 ps clock | 2,354 misses, nearly all on the scan-enable tree (up to 813 ps) | route-1 |
 | Clock insertion and skew at SS, own check | 400 ps, 120 ps | 524.5 ps and 122.1 ps for clk, 217.9 ps and 42.4 ps for hclk (extracted) | route-1 |
@@ -80,7 +80,8 @@ views`: LEF abstract, SS and FF timing models, netlist, SPEF, SDC, GDS). The
 sign-off command then ran on it group by group, not yet as one whole run, and
 `signoff/pending` gives each check that failed or did not finish with its
 figure. The main misses are the netlists failing the testbench (see RTL
-freeze), setup of -60 ps at SS, hold of -55 ps at the key inputs, slew on the
+freeze), setup of -50 ps at SS, hold of -38 ps at the key inputs and of -274 ps
+on the synchronizers' D pins in shift mode, slew on the
 scan-enable tree, a clock tree with 524.5 ps of insertion and 122.1 ps of skew
 at SS against the plan's 400 ps and 120 ps and 196 trunk wires below M6
 (`runs/cts_hold.rst`), and a scan output timed on the wrong clock. The design is not signed off.

@@ -79,6 +79,13 @@ flow's written constraints and the extracted parasitics read at each corner:
    scan_en_buf_2_424/A            90.00  813.00 -723.00 (VIOLATED)
 
 Setup and hold moved little from the clock tree stage (-57.3 ps and -44.2 ps).
+The sign-off timing, which extracts afresh and reads the project's constraints
+in each mode, gives a setup slack of -49.7 ps at SS and hold slacks of -37.7 ps
+at SS and -33.5 ps at FF in the functional mode, the hold misses on the key port
+registers. In shift mode it finds hold misses of -274.4 ps at SS and -168.4 ps
+at FF on the D pins of the synchronizers' first stages, from the other clock.
+Shift mode captures only the scan inputs, so these paths need an exception of
+their own in that mode.
 The report lists 2,354 slew misses. Nearly all are on the scan-enable tree,
 whose upper levels drive long nets from BUFx4 cells (up to 813 ps), and on the
 scan-enable pins behind them. The tree is built just before global routing and

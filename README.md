@@ -77,9 +77,10 @@ four-state and latency run of the synthesized netlist, with every fault test.
 Open: the first pass has routed the block (route-1, `runs/route_first.rst`) to
 a database with no router violation, a GDS and the hand-off views (`make
 views`: LEF abstract, SS and FF timing models, netlist, SPEF, SDC, GDS). The
-sign-off command then ran on it group by group, not yet as one whole run, and
-`signoff/pending` gives each check that failed or did not finish with its
-figure. The main misses are the netlists failing the testbench (see RTL
+sign-off command then ran on it group by group, not yet as one whole run. Size,
+equivalence of the final and synthesized netlists, structure, placement,
+macros, grid, routing, antenna and LVS pass, and `signoff/pending` gives each
+check that failed or did not finish with its figure. The main misses are the netlists failing the testbench (see RTL
 freeze), setup of -50 ps at SS, hold of -38 ps at the key inputs and of -274 ps
 on the synchronizers' D pins in shift mode, slew on the
 scan-enable tree, a clock tree with 524.5 ps of insertion and 122.1 ps of skew

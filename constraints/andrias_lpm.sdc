@@ -111,8 +111,38 @@ if {[llength $fabric_scan_inputs]} {
     set_input_delay {*}$fabric_outside -max 3000 $fabric_scan_inputs
     set_input_delay {*}$fabric_outside -min 0 $fabric_scan_inputs
 }
-set_output_delay {*}$core_outside -max 3000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+# Each scan_out is timed on the clock of the last flop of its chain, found
+# back through the port buffers. Before the chains are stitched every
+# scan_out is on clk.
+set core_scan_outputs {}
+set fabric_scan_outputs {}
+foreach port [get_ports {scan_out[*]}] {
+    set tail_clock clk
+    set nets [get_nets -quiet [get_full_name $port]]
+    while {[llength $nets]} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction == output"] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match BUF* [get_property $cell ref_name]]} {
+                lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+            } elseif {[dict exists $fabric_registers [get_full_name $cell]]} {
+                set tail_clock hclk
+            }
+        }
+        set nets $next
+    }
+    if {$tail_clock eq "hclk"} {
+        lappend fabric_scan_outputs $port
+    } else {
+        lappend core_scan_outputs $port
+    }
+}
+set_output_delay {*}$core_outside -max 3000 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+if {[llength $fabric_scan_outputs]} {
+    set_output_delay {*}$fabric_outside -max 3000 $fabric_scan_outputs
+    set_output_delay {*}$fabric_outside -min 0 $fabric_scan_outputs
+}
 if {$mode eq "func"} {
     # The tester strobes scan_out only while shifting. In functional mode it follows
     # the last register of each chain and nothing outside reads it.
@@ -134,6 +164,15 @@ if {$mode eq "func"} {
         set_max_delay -ignore_clock_latency 909 -from [get_clocks $peer] -to $scan_pins
         # Chain paths between the clocks, unrelated clocks, no hold check
         set_false_path -hold -from [get_clocks $peer] -to $scan_pins
+    }
+} else {
+    # Shift mode holds SE at 1 on every scan flop (case analysis above), and
+    # the scan flop's function then takes SI alone, so no D pin captures while
+    # the chains shift. Cross-clock paths into the synchronizers' first stages
+    # would otherwise be timed as if the two shift clocks were related.
+    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
+    if {[llength $scan_flops]} {
+        set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
     }
 }
 

@@ -32,7 +32,10 @@ export SYNTH_EXCLUDED_VT = SL
 
 # SYNTHESIS
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
-export SYNTH_ARGS = -noabc
+# State registers keep the RTL's encoding. Recoded to one-hot, the engine's
+# return registers had no counterpart in the RTL for the register-by-register
+# comparison, which then failed every register they feed.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 export CLOCK_GATE_MIN_FLOPS = 4

@@ -56,12 +56,6 @@ output_ns = [0.0, 3.0]
 
 # CROSSINGS
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "rst_n is held high while the chains shift, and the synchronizer's first stage then takes its scan input"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]

@@ -45,27 +45,27 @@ module tb_andrias_lpm;
   logic       hready;
 
   // With one slave on the bus, hready is its own hreadyout
-  assign hready = bus.hreadyout_pin && !bus.other_stall;
+  assign hready = bus.hreadyout_pin && !bus.other_stall_pin;
 
   andrias_lpm dut (
     .clk            (clk),
     .rst_n          (bus.rst_n),
     .hclk           (hclk),
-    .hresetn        (bus.hresetn),
-    .key_valid      (bus.key_valid),
-    .key_vrf        (bus.key_vrf),
-    .key_addr       (bus.key_addr),
+    .hresetn        (bus.hresetn_pin),
+    .key_valid      (bus.key_valid_pin),
+    .key_vrf        (bus.key_vrf_pin),
+    .key_addr       (bus.key_addr_pin),
     .key_ready      (bus.key_ready_pin),
     .result_valid   (bus.result_valid_pin),
     .result_hit     (bus.result_hit_pin),
     .result_error   (bus.result_error_pin),
     .result_nexthop (bus.result_nexthop_pin),
-    .ahb_hsel       (bus.hsel),
-    .ahb_haddr      (bus.haddr),
-    .ahb_htrans     (bus.htrans),
-    .ahb_hwrite     (bus.hwrite),
-    .ahb_hsize      (bus.hsize),
-    .ahb_hwdata     (bus.hwdata),
+    .ahb_hsel       (bus.hsel_pin),
+    .ahb_haddr      (bus.haddr_pin),
+    .ahb_htrans     (bus.htrans_pin),
+    .ahb_hwrite     (bus.hwrite_pin),
+    .ahb_hsize      (bus.hsize_pin),
+    .ahb_hwdata     (bus.hwdata_pin),
     .ahb_hready     (hready),
     .ahb_hreadyout  (bus.hreadyout_pin),
     .ahb_hresp      (bus.hresp_pin),

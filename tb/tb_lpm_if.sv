@@ -61,4 +61,43 @@ interface tb_lpm_if (
     irq <= irq_pin;
   end
 
+  // INPUT STAGING
+  // The bench assigns inputs just after a rising edge. They reach the design
+  // at the falling edge that follows, as from a neighbour's register, so no
+  // simulator's order of events within the rising edge's time step decides
+  // whether a register sees the old or the new value; the design still takes
+  // them at the next rising edge. In a netlist, registers are clocked through
+  // assigns and clock gates, and Verilator (5.046) ran them after the bench's
+  // assignments of the same time step: every read of the synthesized netlist
+  // returned the value of the next address phase. rst_n stays direct, since
+  // it is asynchronous and tests assert it at any time.
+  logic        hresetn_pin = 0;
+  logic        key_valid_pin = 0;
+  logic [7:0]  key_vrf_pin = 0;
+  logic [31:0] key_addr_pin = 0;
+  logic        hsel_pin = 0;
+  logic [11:0] haddr_pin = 0;
+  logic [1:0]  htrans_pin = 0;
+  logic        hwrite_pin = 0;
+  logic [2:0]  hsize_pin = 3'd2;
+  logic [31:0] hwdata_pin = 0;
+  logic        other_stall_pin = 0;
+
+  always @(negedge clk) begin
+    key_valid_pin <= key_valid;
+    key_vrf_pin <= key_vrf;
+    key_addr_pin <= key_addr;
+  end
+
+  always @(negedge hclk) begin
+    hresetn_pin <= hresetn;
+    hsel_pin <= hsel;
+    haddr_pin <= haddr;
+    htrans_pin <= htrans;
+    hwrite_pin <= hwrite;
+    hsize_pin <= hsize;
+    hwdata_pin <= hwdata;
+    other_stall_pin <= other_stall;
+  end
+
 endinterface

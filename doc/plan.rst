@@ -634,13 +634,17 @@ output carries 4 fF, about 20 um of wire and one register input.
      - 900 ps
      - 2000 - 900 - 60 = 1040 ps
    * - ``scan_in`` in, ``scan_out`` out (``shift``)
-     - ``clk``
+     - the clock of the chain's first or last flop
      - 3000 ps
      - 10000 - 3000 - 300 = 6700 ps
 
 The minimum delay is 0 on every port, so each port register keeps a hold check
 against data that changes right at the clock edge. In ``func`` the ``scan_out``
 pins have a false path, because the tester reads them only while shifting.
+In ``shift`` every scan flop's SE pin is held at 1, and the flop then takes SI
+alone (its Liberty function), so the D pins have a false path in that mode. The
+cross-clock paths into the synchronizers' first stages would otherwise be timed
+as if the two shift clocks were related.
 
 The trie step has no port in it, but it sets the clock. From a macro's registered
 output to the next macro's address pins it gets

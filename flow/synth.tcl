@@ -14,6 +14,15 @@ set excluded_cells [list -dont_use *_ASAP7_75t_$::env(SYNTH_EXCLUDED_VT)]
 set synth_args [concat $::env(SYNTH_ARGS) \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 yosys proc
+
+# MEMORIES
+# Register arrays become flip-flops before any optimization. Left to the
+# memory passes, a queue's storage lost its constant bits first and its
+# flip-flops were then numbered without them, so every bit above the first
+# constant one carried the name of another.
+memory_collect
+memory_map
+
 flatten
 setattr -set keep 1 t:*dff*
 synth -top $::env(DESIGN_NAME) -run coarse:fine {*}$synth_args

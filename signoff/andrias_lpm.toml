@@ -83,6 +83,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after global placement; scan_out is tied low in the RTL"
 
+# The copy unit's count code is written only with the increment and decrement
+# codes, both of which have bit 1 set, and it has no reset. Synthesis
+# restructures that bit, and its flip-flop comes out under a generated name.
+[[retimed]]
+registers = ["u_engine.copy.count_code[1]"]
+reason = "bit 1 of the copy unit's count code is only ever written with 1 and has no reset; synthesis restructures it, and its flip-flop comes out under a generated name"
+
 # Lockup latches where a chain passes from the fabric clock to the core clock
 [[allow]]
 what = "latch"
@@ -97,71 +104,73 @@ names = ["ahb_htrans[0]"]
 reason = "HTRANS[0] only tells SEQ from NONSEQ, and the register port handles both the same way"
 
 # POWER
-# Feed points stand for the chip's bumps on the M9 straps (1.6 um wide, 21.6 um pitch, VDD at 4.0 um and VSS
-# at 6.0 um from the core edge). Each rail has a bump on every second strap of its own and every 50 um along it,
-# and a bump feeds three points on the strap under its pad.
+# Feed points stand for the chip's bumps on the M9 straps. The straps are 1.6 um
+# wide, and each rail has one every 21.6 um, VSS centred at x = 6.16 um and VDD
+# at x = 8.16 um in the die. Each rail has a bump on every second strap of its
+# own and every 50 um along it, and a bump feeds three points on the strap
+# under its pad.
 [power]
 sources.VDD = [
-    ["M9", 6.56, 16.0], ["M9", 6.56, 22.0], ["M9", 6.56, 28.0], ["M9", 6.56, 66.0], ["M9", 6.56, 72.0],
-    ["M9", 6.56, 78.0], ["M9", 6.56, 116.0], ["M9", 6.56, 122.0], ["M9", 6.56, 128.0], ["M9", 6.56, 166.0],
-    ["M9", 6.56, 172.0], ["M9", 6.56, 178.0], ["M9", 6.56, 216.0], ["M9", 6.56, 222.0], ["M9", 6.56, 228.0],
-    ["M9", 49.76, 16.0], ["M9", 49.76, 22.0], ["M9", 49.76, 28.0], ["M9", 49.76, 66.0], ["M9", 49.76, 72.0],
-    ["M9", 49.76, 78.0], ["M9", 49.76, 116.0], ["M9", 49.76, 122.0], ["M9", 49.76, 128.0], ["M9", 49.76, 166.0],
-    ["M9", 49.76, 172.0], ["M9", 49.76, 178.0], ["M9", 49.76, 216.0], ["M9", 49.76, 222.0], ["M9", 49.76, 228.0],
-    ["M9", 92.96, 16.0], ["M9", 92.96, 22.0], ["M9", 92.96, 28.0], ["M9", 92.96, 66.0], ["M9", 92.96, 72.0],
-    ["M9", 92.96, 78.0], ["M9", 92.96, 116.0], ["M9", 92.96, 122.0], ["M9", 92.96, 128.0], ["M9", 92.96, 166.0],
-    ["M9", 92.96, 172.0], ["M9", 92.96, 178.0], ["M9", 92.96, 216.0], ["M9", 92.96, 222.0], ["M9", 92.96, 228.0],
-    ["M9", 136.16, 16.0], ["M9", 136.16, 22.0], ["M9", 136.16, 28.0], ["M9", 136.16, 66.0], ["M9", 136.16, 72.0],
-    ["M9", 136.16, 78.0], ["M9", 136.16, 116.0], ["M9", 136.16, 122.0], ["M9", 136.16, 128.0], ["M9", 136.16, 166.0],
-    ["M9", 136.16, 172.0], ["M9", 136.16, 178.0], ["M9", 136.16, 216.0], ["M9", 136.16, 222.0], ["M9", 136.16, 228.0],
-    ["M9", 179.36, 16.0], ["M9", 179.36, 22.0], ["M9", 179.36, 28.0], ["M9", 179.36, 66.0], ["M9", 179.36, 72.0],
-    ["M9", 179.36, 78.0], ["M9", 179.36, 116.0], ["M9", 179.36, 122.0], ["M9", 179.36, 128.0], ["M9", 179.36, 166.0],
-    ["M9", 179.36, 172.0], ["M9", 179.36, 178.0], ["M9", 179.36, 216.0], ["M9", 179.36, 222.0], ["M9", 179.36, 228.0],
-    ["M9", 222.56, 16.0], ["M9", 222.56, 22.0], ["M9", 222.56, 28.0], ["M9", 222.56, 66.0], ["M9", 222.56, 72.0],
-    ["M9", 222.56, 78.0], ["M9", 222.56, 116.0], ["M9", 222.56, 122.0], ["M9", 222.56, 128.0], ["M9", 222.56, 166.0],
-    ["M9", 222.56, 172.0], ["M9", 222.56, 178.0], ["M9", 222.56, 216.0], ["M9", 222.56, 222.0], ["M9", 222.56, 228.0],
-    ["M9", 265.76, 16.0], ["M9", 265.76, 22.0], ["M9", 265.76, 28.0], ["M9", 265.76, 66.0], ["M9", 265.76, 72.0],
-    ["M9", 265.76, 78.0], ["M9", 265.76, 116.0], ["M9", 265.76, 122.0], ["M9", 265.76, 128.0], ["M9", 265.76, 166.0],
-    ["M9", 265.76, 172.0], ["M9", 265.76, 178.0], ["M9", 265.76, 216.0], ["M9", 265.76, 222.0], ["M9", 265.76, 228.0],
-    ["M9", 308.96, 16.0], ["M9", 308.96, 22.0], ["M9", 308.96, 28.0], ["M9", 308.96, 66.0], ["M9", 308.96, 72.0],
-    ["M9", 308.96, 78.0], ["M9", 308.96, 116.0], ["M9", 308.96, 122.0], ["M9", 308.96, 128.0], ["M9", 308.96, 166.0],
-    ["M9", 308.96, 172.0], ["M9", 308.96, 178.0], ["M9", 308.96, 216.0], ["M9", 308.96, 222.0], ["M9", 308.96, 228.0],
-    ["M9", 352.16, 16.0], ["M9", 352.16, 22.0], ["M9", 352.16, 28.0], ["M9", 352.16, 66.0], ["M9", 352.16, 72.0],
-    ["M9", 352.16, 78.0], ["M9", 352.16, 116.0], ["M9", 352.16, 122.0], ["M9", 352.16, 128.0], ["M9", 352.16, 166.0],
-    ["M9", 352.16, 172.0], ["M9", 352.16, 178.0], ["M9", 352.16, 216.0], ["M9", 352.16, 222.0], ["M9", 352.16, 228.0],
-    ["M9", 395.36, 16.0], ["M9", 395.36, 22.0], ["M9", 395.36, 28.0], ["M9", 395.36, 66.0], ["M9", 395.36, 72.0],
-    ["M9", 395.36, 78.0], ["M9", 395.36, 116.0], ["M9", 395.36, 122.0], ["M9", 395.36, 128.0], ["M9", 395.36, 166.0],
-    ["M9", 395.36, 172.0], ["M9", 395.36, 178.0], ["M9", 395.36, 216.0], ["M9", 395.36, 222.0], ["M9", 395.36, 228.0],
+    ["M9", 8.16, 16.0], ["M9", 8.16, 22.0], ["M9", 8.16, 28.0], ["M9", 8.16, 66.0], ["M9", 8.16, 72.0],
+    ["M9", 8.16, 78.0], ["M9", 8.16, 116.0], ["M9", 8.16, 122.0], ["M9", 8.16, 128.0], ["M9", 8.16, 166.0],
+    ["M9", 8.16, 172.0], ["M9", 8.16, 178.0], ["M9", 8.16, 216.0], ["M9", 8.16, 222.0], ["M9", 8.16, 228.0],
+    ["M9", 51.36, 16.0], ["M9", 51.36, 22.0], ["M9", 51.36, 28.0], ["M9", 51.36, 66.0], ["M9", 51.36, 72.0],
+    ["M9", 51.36, 78.0], ["M9", 51.36, 116.0], ["M9", 51.36, 122.0], ["M9", 51.36, 128.0], ["M9", 51.36, 166.0],
+    ["M9", 51.36, 172.0], ["M9", 51.36, 178.0], ["M9", 51.36, 216.0], ["M9", 51.36, 222.0], ["M9", 51.36, 228.0],
+    ["M9", 94.56, 16.0], ["M9", 94.56, 22.0], ["M9", 94.56, 28.0], ["M9", 94.56, 66.0], ["M9", 94.56, 72.0],
+    ["M9", 94.56, 78.0], ["M9", 94.56, 116.0], ["M9", 94.56, 122.0], ["M9", 94.56, 128.0], ["M9", 94.56, 166.0],
+    ["M9", 94.56, 172.0], ["M9", 94.56, 178.0], ["M9", 94.56, 216.0], ["M9", 94.56, 222.0], ["M9", 94.56, 228.0],
+    ["M9", 137.76, 16.0], ["M9", 137.76, 22.0], ["M9", 137.76, 28.0], ["M9", 137.76, 66.0], ["M9", 137.76, 72.0],
+    ["M9", 137.76, 78.0], ["M9", 137.76, 116.0], ["M9", 137.76, 122.0], ["M9", 137.76, 128.0], ["M9", 137.76, 166.0],
+    ["M9", 137.76, 172.0], ["M9", 137.76, 178.0], ["M9", 137.76, 216.0], ["M9", 137.76, 222.0], ["M9", 137.76, 228.0],
+    ["M9", 180.96, 16.0], ["M9", 180.96, 22.0], ["M9", 180.96, 28.0], ["M9", 180.96, 66.0], ["M9", 180.96, 72.0],
+    ["M9", 180.96, 78.0], ["M9", 180.96, 116.0], ["M9", 180.96, 122.0], ["M9", 180.96, 128.0], ["M9", 180.96, 166.0],
+    ["M9", 180.96, 172.0], ["M9", 180.96, 178.0], ["M9", 180.96, 216.0], ["M9", 180.96, 222.0], ["M9", 180.96, 228.0],
+    ["M9", 224.16, 16.0], ["M9", 224.16, 22.0], ["M9", 224.16, 28.0], ["M9", 224.16, 66.0], ["M9", 224.16, 72.0],
+    ["M9", 224.16, 78.0], ["M9", 224.16, 116.0], ["M9", 224.16, 122.0], ["M9", 224.16, 128.0], ["M9", 224.16, 166.0],
+    ["M9", 224.16, 172.0], ["M9", 224.16, 178.0], ["M9", 224.16, 216.0], ["M9", 224.16, 222.0], ["M9", 224.16, 228.0],
+    ["M9", 267.36, 16.0], ["M9", 267.36, 22.0], ["M9", 267.36, 28.0], ["M9", 267.36, 66.0], ["M9", 267.36, 72.0],
+    ["M9", 267.36, 78.0], ["M9", 267.36, 116.0], ["M9", 267.36, 122.0], ["M9", 267.36, 128.0], ["M9", 267.36, 166.0],
+    ["M9", 267.36, 172.0], ["M9", 267.36, 178.0], ["M9", 267.36, 216.0], ["M9", 267.36, 222.0], ["M9", 267.36, 228.0],
+    ["M9", 310.56, 16.0], ["M9", 310.56, 22.0], ["M9", 310.56, 28.0], ["M9", 310.56, 66.0], ["M9", 310.56, 72.0],
+    ["M9", 310.56, 78.0], ["M9", 310.56, 116.0], ["M9", 310.56, 122.0], ["M9", 310.56, 128.0], ["M9", 310.56, 166.0],
+    ["M9", 310.56, 172.0], ["M9", 310.56, 178.0], ["M9", 310.56, 216.0], ["M9", 310.56, 222.0], ["M9", 310.56, 228.0],
+    ["M9", 353.76, 16.0], ["M9", 353.76, 22.0], ["M9", 353.76, 28.0], ["M9", 353.76, 66.0], ["M9", 353.76, 72.0],
+    ["M9", 353.76, 78.0], ["M9", 353.76, 116.0], ["M9", 353.76, 122.0], ["M9", 353.76, 128.0], ["M9", 353.76, 166.0],
+    ["M9", 353.76, 172.0], ["M9", 353.76, 178.0], ["M9", 353.76, 216.0], ["M9", 353.76, 222.0], ["M9", 353.76, 228.0],
+    ["M9", 396.96, 16.0], ["M9", 396.96, 22.0], ["M9", 396.96, 28.0], ["M9", 396.96, 66.0], ["M9", 396.96, 72.0],
+    ["M9", 396.96, 78.0], ["M9", 396.96, 116.0], ["M9", 396.96, 122.0], ["M9", 396.96, 128.0], ["M9", 396.96, 166.0],
+    ["M9", 396.96, 172.0], ["M9", 396.96, 178.0], ["M9", 396.96, 216.0], ["M9", 396.96, 222.0], ["M9", 396.96, 228.0],
 ]
 sources.VSS = [
-    ["M9", 30.16, 16.0], ["M9", 30.16, 22.0], ["M9", 30.16, 28.0], ["M9", 30.16, 66.0], ["M9", 30.16, 72.0],
-    ["M9", 30.16, 78.0], ["M9", 30.16, 116.0], ["M9", 30.16, 122.0], ["M9", 30.16, 128.0], ["M9", 30.16, 166.0],
-    ["M9", 30.16, 172.0], ["M9", 30.16, 178.0], ["M9", 30.16, 216.0], ["M9", 30.16, 222.0], ["M9", 30.16, 228.0],
-    ["M9", 73.36, 16.0], ["M9", 73.36, 22.0], ["M9", 73.36, 28.0], ["M9", 73.36, 66.0], ["M9", 73.36, 72.0],
-    ["M9", 73.36, 78.0], ["M9", 73.36, 116.0], ["M9", 73.36, 122.0], ["M9", 73.36, 128.0], ["M9", 73.36, 166.0],
-    ["M9", 73.36, 172.0], ["M9", 73.36, 178.0], ["M9", 73.36, 216.0], ["M9", 73.36, 222.0], ["M9", 73.36, 228.0],
-    ["M9", 116.56, 16.0], ["M9", 116.56, 22.0], ["M9", 116.56, 28.0], ["M9", 116.56, 66.0], ["M9", 116.56, 72.0],
-    ["M9", 116.56, 78.0], ["M9", 116.56, 116.0], ["M9", 116.56, 122.0], ["M9", 116.56, 128.0], ["M9", 116.56, 166.0],
-    ["M9", 116.56, 172.0], ["M9", 116.56, 178.0], ["M9", 116.56, 216.0], ["M9", 116.56, 222.0], ["M9", 116.56, 228.0],
-    ["M9", 159.76, 16.0], ["M9", 159.76, 22.0], ["M9", 159.76, 28.0], ["M9", 159.76, 66.0], ["M9", 159.76, 72.0],
-    ["M9", 159.76, 78.0], ["M9", 159.76, 116.0], ["M9", 159.76, 122.0], ["M9", 159.76, 128.0], ["M9", 159.76, 166.0],
-    ["M9", 159.76, 172.0], ["M9", 159.76, 178.0], ["M9", 159.76, 216.0], ["M9", 159.76, 222.0], ["M9", 159.76, 228.0],
-    ["M9", 202.96, 16.0], ["M9", 202.96, 22.0], ["M9", 202.96, 28.0], ["M9", 202.96, 66.0], ["M9", 202.96, 72.0],
-    ["M9", 202.96, 78.0], ["M9", 202.96, 116.0], ["M9", 202.96, 122.0], ["M9", 202.96, 128.0], ["M9", 202.96, 166.0],
-    ["M9", 202.96, 172.0], ["M9", 202.96, 178.0], ["M9", 202.96, 216.0], ["M9", 202.96, 222.0], ["M9", 202.96, 228.0],
-    ["M9", 246.16, 16.0], ["M9", 246.16, 22.0], ["M9", 246.16, 28.0], ["M9", 246.16, 66.0], ["M9", 246.16, 72.0],
-    ["M9", 246.16, 78.0], ["M9", 246.16, 116.0], ["M9", 246.16, 122.0], ["M9", 246.16, 128.0], ["M9", 246.16, 166.0],
-    ["M9", 246.16, 172.0], ["M9", 246.16, 178.0], ["M9", 246.16, 216.0], ["M9", 246.16, 222.0], ["M9", 246.16, 228.0],
-    ["M9", 289.36, 16.0], ["M9", 289.36, 22.0], ["M9", 289.36, 28.0], ["M9", 289.36, 66.0], ["M9", 289.36, 72.0],
-    ["M9", 289.36, 78.0], ["M9", 289.36, 116.0], ["M9", 289.36, 122.0], ["M9", 289.36, 128.0], ["M9", 289.36, 166.0],
-    ["M9", 289.36, 172.0], ["M9", 289.36, 178.0], ["M9", 289.36, 216.0], ["M9", 289.36, 222.0], ["M9", 289.36, 228.0],
-    ["M9", 332.56, 16.0], ["M9", 332.56, 22.0], ["M9", 332.56, 28.0], ["M9", 332.56, 66.0], ["M9", 332.56, 72.0],
-    ["M9", 332.56, 78.0], ["M9", 332.56, 116.0], ["M9", 332.56, 122.0], ["M9", 332.56, 128.0], ["M9", 332.56, 166.0],
-    ["M9", 332.56, 172.0], ["M9", 332.56, 178.0], ["M9", 332.56, 216.0], ["M9", 332.56, 222.0], ["M9", 332.56, 228.0],
-    ["M9", 375.76, 16.0], ["M9", 375.76, 22.0], ["M9", 375.76, 28.0], ["M9", 375.76, 66.0], ["M9", 375.76, 72.0],
-    ["M9", 375.76, 78.0], ["M9", 375.76, 116.0], ["M9", 375.76, 122.0], ["M9", 375.76, 128.0], ["M9", 375.76, 166.0],
-    ["M9", 375.76, 172.0], ["M9", 375.76, 178.0], ["M9", 375.76, 216.0], ["M9", 375.76, 222.0], ["M9", 375.76, 228.0],
-    ["M9", 418.96, 16.0], ["M9", 418.96, 22.0], ["M9", 418.96, 28.0], ["M9", 418.96, 66.0], ["M9", 418.96, 72.0],
-    ["M9", 418.96, 78.0], ["M9", 418.96, 116.0], ["M9", 418.96, 122.0], ["M9", 418.96, 128.0], ["M9", 418.96, 166.0],
-    ["M9", 418.96, 172.0], ["M9", 418.96, 178.0], ["M9", 418.96, 216.0], ["M9", 418.96, 222.0], ["M9", 418.96, 228.0],
+    ["M9", 27.76, 16.0], ["M9", 27.76, 22.0], ["M9", 27.76, 28.0], ["M9", 27.76, 66.0], ["M9", 27.76, 72.0],
+    ["M9", 27.76, 78.0], ["M9", 27.76, 116.0], ["M9", 27.76, 122.0], ["M9", 27.76, 128.0], ["M9", 27.76, 166.0],
+    ["M9", 27.76, 172.0], ["M9", 27.76, 178.0], ["M9", 27.76, 216.0], ["M9", 27.76, 222.0], ["M9", 27.76, 228.0],
+    ["M9", 70.96, 16.0], ["M9", 70.96, 22.0], ["M9", 70.96, 28.0], ["M9", 70.96, 66.0], ["M9", 70.96, 72.0],
+    ["M9", 70.96, 78.0], ["M9", 70.96, 116.0], ["M9", 70.96, 122.0], ["M9", 70.96, 128.0], ["M9", 70.96, 166.0],
+    ["M9", 70.96, 172.0], ["M9", 70.96, 178.0], ["M9", 70.96, 216.0], ["M9", 70.96, 222.0], ["M9", 70.96, 228.0],
+    ["M9", 114.16, 16.0], ["M9", 114.16, 22.0], ["M9", 114.16, 28.0], ["M9", 114.16, 66.0], ["M9", 114.16, 72.0],
+    ["M9", 114.16, 78.0], ["M9", 114.16, 116.0], ["M9", 114.16, 122.0], ["M9", 114.16, 128.0], ["M9", 114.16, 166.0],
+    ["M9", 114.16, 172.0], ["M9", 114.16, 178.0], ["M9", 114.16, 216.0], ["M9", 114.16, 222.0], ["M9", 114.16, 228.0],
+    ["M9", 157.36, 16.0], ["M9", 157.36, 22.0], ["M9", 157.36, 28.0], ["M9", 157.36, 66.0], ["M9", 157.36, 72.0],
+    ["M9", 157.36, 78.0], ["M9", 157.36, 116.0], ["M9", 157.36, 122.0], ["M9", 157.36, 128.0], ["M9", 157.36, 166.0],
+    ["M9", 157.36, 172.0], ["M9", 157.36, 178.0], ["M9", 157.36, 216.0], ["M9", 157.36, 222.0], ["M9", 157.36, 228.0],
+    ["M9", 200.56, 16.0], ["M9", 200.56, 22.0], ["M9", 200.56, 28.0], ["M9", 200.56, 66.0], ["M9", 200.56, 72.0],
+    ["M9", 200.56, 78.0], ["M9", 200.56, 116.0], ["M9", 200.56, 122.0], ["M9", 200.56, 128.0], ["M9", 200.56, 166.0],
+    ["M9", 200.56, 172.0], ["M9", 200.56, 178.0], ["M9", 200.56, 216.0], ["M9", 200.56, 222.0], ["M9", 200.56, 228.0],
+    ["M9", 243.76, 16.0], ["M9", 243.76, 22.0], ["M9", 243.76, 28.0], ["M9", 243.76, 66.0], ["M9", 243.76, 72.0],
+    ["M9", 243.76, 78.0], ["M9", 243.76, 116.0], ["M9", 243.76, 122.0], ["M9", 243.76, 128.0], ["M9", 243.76, 166.0],
+    ["M9", 243.76, 172.0], ["M9", 243.76, 178.0], ["M9", 243.76, 216.0], ["M9", 243.76, 222.0], ["M9", 243.76, 228.0],
+    ["M9", 286.96, 16.0], ["M9", 286.96, 22.0], ["M9", 286.96, 28.0], ["M9", 286.96, 66.0], ["M9", 286.96, 72.0],
+    ["M9", 286.96, 78.0], ["M9", 286.96, 116.0], ["M9", 286.96, 122.0], ["M9", 286.96, 128.0], ["M9", 286.96, 166.0],
+    ["M9", 286.96, 172.0], ["M9", 286.96, 178.0], ["M9", 286.96, 216.0], ["M9", 286.96, 222.0], ["M9", 286.96, 228.0],
+    ["M9", 330.16, 16.0], ["M9", 330.16, 22.0], ["M9", 330.16, 28.0], ["M9", 330.16, 66.0], ["M9", 330.16, 72.0],
+    ["M9", 330.16, 78.0], ["M9", 330.16, 116.0], ["M9", 330.16, 122.0], ["M9", 330.16, 128.0], ["M9", 330.16, 166.0],
+    ["M9", 330.16, 172.0], ["M9", 330.16, 178.0], ["M9", 330.16, 216.0], ["M9", 330.16, 222.0], ["M9", 330.16, 228.0],
+    ["M9", 373.36, 16.0], ["M9", 373.36, 22.0], ["M9", 373.36, 28.0], ["M9", 373.36, 66.0], ["M9", 373.36, 72.0],
+    ["M9", 373.36, 78.0], ["M9", 373.36, 116.0], ["M9", 373.36, 122.0], ["M9", 373.36, 128.0], ["M9", 373.36, 166.0],
+    ["M9", 373.36, 172.0], ["M9", 373.36, 178.0], ["M9", 373.36, 216.0], ["M9", 373.36, 222.0], ["M9", 373.36, 228.0],
+    ["M9", 416.56, 16.0], ["M9", 416.56, 22.0], ["M9", 416.56, 28.0], ["M9", 416.56, 66.0], ["M9", 416.56, 72.0],
+    ["M9", 416.56, 78.0], ["M9", 416.56, 116.0], ["M9", 416.56, 122.0], ["M9", 416.56, 128.0], ["M9", 416.56, 166.0],
+    ["M9", 416.56, 172.0], ["M9", 416.56, 178.0], ["M9", 416.56, 216.0], ["M9", 416.56, 222.0], ["M9", 416.56, 228.0],
 ]

@@ -506,17 +506,20 @@ exhaustion runs and the reference model's cases are at 12, and the clock tree,
 hold repair and scan buffering still add several thousand cells. The choice
 should be looked at again with the cell count of the first routed run.
 
-Size at the first pass
-~~~~~~~~~~~~~~~~~~~~~~
+Size at the first pass and RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first pass through routing confirms ``NODE_MACROS`` at 12. The synthesized
-netlist has 35,252 cells, and the design carries 55,369 cells after the tree and
-hold repair (cts-5), of which 10,321 are hold delay cells, mostly on the scan
-chains. Two more node macros would add about 1,750 cells and move the design
-further from 50,000. At 52% starting utilization and an aspect ratio of 1.80 the
-core is 433.19 x 240.84 um (104,329 um\ :sup:`2`) and the die 437.51 x 245.16 um
-(107,259 um\ :sup:`2`). The RTL is not frozen yet, because the same pass found
-the synthesized netlist failing the testbench (README, RTL freeze).
+The first pass through routing confirms ``NODE_MACROS`` at 12. The design
+carried 55,369 cells after the tree and hold repair (cts-5), of which 10,321 were
+hold delay cells, mostly on the scan chains. Two more node macros would add about
+1,750 cells and move the design further from 50,000.
+
+The RTL is frozen at commit 7685279. The synthesized netlist of the frozen RTL
+has 35,299 cells with the present synthesis script (7,784 flip-flops, 212
+clock gates). At 52% starting utilization and an aspect ratio of 1.80 the core
+is 433.19 x 240.84 um (104,329 um\ :sup:`2`) and the die 437.51 x 245.16 um
+(107,259 um\ :sup:`2`).
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Floorplan
 ---------

@@ -45,19 +45,23 @@ clock tree figures are placement estimates at both corners.
 
 ## RTL freeze
 
-RTL freeze is not declared. The size is settled: `NODE_MACROS` stays at 12 (14
-SRAM macros of 2048x39 and seven of 128x64), the synthesized netlist has 35,252
-cells and the design carries 55,369 after the clock tree and hold repair, and at
-52% starting utilization and an aspect ratio of 1.80 the core is 433.19 x
-240.84 um and the die 437.51 x 245.16 um (107,259 um2). But the first whole pass
-found the netlists failing the testbench, which calls for a change that may
-reach the RTL. Every bench run on the synthesized and on the final netlist
-stops at the first register read, where STATUS returns the ID word
-(`4c504d01`) and writes of CMD0 and CMD1 get an ERROR response. The sign-off's
-`rtl` check finds 397 of 8,102 registers whose next state differs from the RTL,
-among them `ahb_hrdata` and `rsp_head`, while the final netlist equals the
-synthesized one. The cause is not found yet. `doc/plan.rst` (Sizing) gives the
-derivation of the size.
+The RTL is frozen at commit 7685279, the last commit that changed `rtl/`.
+`NODE_MACROS` is 12 (14 SRAM macros of 2048x39 and seven of 128x64). The
+synthesized netlist has 35,299 cells (7,784 flip-flops and 212 clock gates), and
+at 52% starting utilization and an aspect ratio of 1.80 the core is 433.19 x
+240.84 um and the die 437.51 x 245.16 um (107,259 um2). Later RTL changes need
+a reason from a report, a review or a failing test. `doc/plan.rst` (Sizing)
+gives the derivation of the size.
+
+The first whole pass called for no RTL change. Its gate-level failures came from
+the testbench: it drove inputs right after the rising edge, and Verilator ran the
+netlist's registers, which are clocked through assigns and clock gates, after
+those assignments. The inputs now reach the design at the falling edge, and
+every bench run passes on the synthesized and the final netlist of route-1. The
+RTL comparison's failures came from synthesis, which renumbered the queue
+storage bits without their constant ones and recoded the engine's return
+registers. The synthesis script now maps register arrays to flip-flops first
+and keeps state encodings.
 
 ## Status
 

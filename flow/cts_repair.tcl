@@ -39,10 +39,12 @@ proc net_driver {net} {
 }
 
 # MACRO CLOCK PINS
-# Each memory gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer of the free-running tree. The memory is
-# then clocked at the depth of the registers around it, so that a trie step
-# sees the skew between two neighbouring leaves only.
+# Each memory gets a buffer of its own beside the nearest leaf buffer of the
+# free-running tree, fed from the same net. The memory is then clocked at the
+# depth of the registers around it, so that a trie step sees the skew between
+# two neighbouring leaves only. The buffer is a strong one and drives the wire
+# to the clock pin itself: hung on the leaf net, that wire gave the net 102 ps
+# of slew and made the memory the latest sink.
 foreach port {clk hclk} {
   set leaf_buffers($port) {}
   foreach net [register_leaves $block $port] {
@@ -74,7 +76,7 @@ dict for {key pins} $macro_pins {
   if {$nearest eq ""} {
     utl::error FLW 951 "The $port tree has no free-running leaf for $name."
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] macro_clkbuf_$count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] macro_clkbuf_$count]
   set net [odb::dbNet_create $block macro_clk_$count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
@@ -82,7 +84,7 @@ dict for {key pins} $macro_pins {
   foreach pin $pins {
     [$macro findITerm $pin] connect $net
   }
-  $buffer setLocation $x $y
+  $buffer setLocation {*}[$nearest getLocation]
   $buffer setPlacementStatus PLACED
   utl::report [format "%-55s beside %-28s %6.1f um" $name [$nearest getName] [expr {double($nearest_distance) / $dbu}]]
   incr count

@@ -77,7 +77,8 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.done $(SDC) flow/config.mk flow/cts_prepare.
     flow/cts_repair.tcl flow/shift_hold.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/route.hash: $(STAMPS)/cts.done flow/config.mk flow/scan_enable_tree.tcl FORCE
+$(STAMPS)/route.hash: $(STAMPS)/cts.done flow/config.mk flow/global_route_prepare.tcl flow/port_hold.tcl \
+    flow/scan_enable_tree.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/final.hash: $(STAMPS)/route.done flow/config.mk flow/final_prepare.tcl flow/final_timing.tcl FORCE

@@ -98,7 +98,7 @@ export SETUP_REPAIR_ITERATIONS = 300
 # The repair round after global routing is left out while the placement still
 # misses the trie steps, since setup repair does not converge there.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prepare.tcl
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the drop analysis

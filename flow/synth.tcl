@@ -24,8 +24,20 @@ memory_collect
 memory_map
 
 flatten
+
+# CONSTANT BIT OF THE COPY UNIT'S COUNT CODE
+# The code has no reset, and its bit 1 is only ever written with 1, so opt_dff
+# would fold that flop into a constant and leave the RTL comparison a register
+# without a partner. A zero initial value keeps the flop. The value goes again
+# once flops are mapped, since the kit's flops have no initial state.
+select -assert-count 1 w:u_engine.copy.count_code
+setattr -set init 2'b00 w:u_engine.copy.count_code
 setattr -set keep 1 t:*dff*
-synth -top $::env(DESIGN_NAME) -run coarse:fine {*}$synth_args
+
+# Registers stay out of ROM read ports (-nordff). memory_dff moved the
+# command decoder's arg register into the port of its two-bank table, and
+# the flop left behind had no counterpart in the RTL.
+synth -top $::env(DESIGN_NAME) -run coarse:fine -nordff {*}$synth_args
 synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
 chformal -remove
 delete t:\$print
@@ -48,6 +60,7 @@ opt_clean
 # DFFHQx4 is in DONT_USE_CELLS, so every register maps to the DFFHQN family,
 # which has SDFH scan twins.
 dfflibmap {*}$lib_args {*}$lib_dont_use_args {*}$excluded_cells
+setattr -unset init w:*
 opt
 setundef -zero
 

@@ -83,13 +83,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after global placement; scan_out is tied low in the RTL"
 
-# The copy unit's count code is written only with the increment and decrement
-# codes, both of which have bit 1 set, and it has no reset. Synthesis
-# restructures that bit, and its flip-flop comes out under a generated name.
-[[retimed]]
-registers = ["u_engine.copy.count_code[1]"]
-reason = "bit 1 of the copy unit's count code is only ever written with 1 and has no reset; synthesis restructures it, and its flip-flop comes out under a generated name"
-
 # Lockup latches where a chain passes from the fabric clock to the core clock
 [[allow]]
 what = "latch"

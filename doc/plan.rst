@@ -515,7 +515,7 @@ hold delay cells, mostly on the scan chains. Two more node macros would add abou
 1,750 cells and move the design further from 50,000.
 
 The RTL is frozen at commit 7685279. The synthesized netlist of the frozen RTL
-has 35,299 cells with the present synthesis script (7,784 flip-flops, 212
+has 35,174 cells with the present synthesis script (7,784 flip-flops, 212
 clock gates). At 52% starting utilization and an aspect ratio of 1.80 the core
 is 433.19 x 240.84 um (104,329 um\ :sup:`2`) and the die 437.51 x 245.16 um
 (107,259 um\ :sup:`2`).

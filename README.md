@@ -47,7 +47,7 @@ clock tree figures are placement estimates at both corners.
 
 The RTL is frozen at commit 7685279, the last commit that changed `rtl/`.
 `NODE_MACROS` is 12 (14 SRAM macros of 2048x39 and seven of 128x64). The
-synthesized netlist has 35,299 cells (7,784 flip-flops and 212 clock gates), and
+synthesized netlist has 35,174 cells (7,784 flip-flops and 212 clock gates), and
 at 52% starting utilization and an aspect ratio of 1.80 the core is 433.19 x
 240.84 um and the die 437.51 x 245.16 um (107,259 um2). Later RTL changes need
 a reason from a report, a review or a failing test. `doc/plan.rst` (Sizing)
@@ -60,8 +60,10 @@ those assignments. The inputs now reach the design at the falling edge, and
 every bench run passes on the synthesized and the final netlist of route-1. The
 RTL comparison's failures came from synthesis, which renumbered the queue
 storage bits without their constant ones and recoded the engine's return
-registers. The synthesis script now maps register arrays to flip-flops first
-and keeps state encodings.
+registers, among other steps. The synthesis script now maps register arrays to
+flip-flops first, keeps state encodings and keeps registers out of ROM read
+ports, and a synthesized build then proves every register against the RTL
+(`runs/gate_level.rst`).
 
 ## Status
 

@@ -168,11 +168,16 @@ if {$mode eq "func"} {
 } else {
     # Shift mode holds SE at 1 on every scan flop (case analysis above), and
     # the scan flop's function then takes SI alone, so no D pin captures while
-    # the chains shift. Cross-clock paths into the synchronizers' first stages
-    # would otherwise be timed as if the two shift clocks were related.
-    set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
-    if {[llength $scan_flops]} {
-        set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
+    # the chains shift. Paths from the other clock into the D pins, such as
+    # those into the synchronizers' first stages, keep their setup bound but
+    # have no hold check, as the two shift clocks are unrelated.
+    foreach {clock peer} {clk hclk hclk clk} {
+        set scan_flops {}
+        foreach cell [all_registers -clock $clock -cells] {
+            if {[string match SDFH* [get_property $cell ref_name]]} { lappend scan_flops $cell }
+        }
+        if {![llength $scan_flops]} continue
+        set_false_path -hold -from [get_clocks $peer] -to [get_pins -of_objects $scan_flops -filter "name == D"]
     }
 }
 

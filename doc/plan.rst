@@ -645,9 +645,9 @@ The minimum delay is 0 on every port, so each port register keeps a hold check
 against data that changes right at the clock edge. In ``func`` the ``scan_out``
 pins have a false path, because the tester reads them only while shifting.
 In ``shift`` every scan flop's SE pin is held at 1, and the flop then takes SI
-alone (its Liberty function), so the D pins have a false path in that mode. The
-cross-clock paths into the synchronizers' first stages would otherwise be timed
-as if the two shift clocks were related.
+alone (its Liberty function). Paths from the other clock into the D pins, such
+as those into the synchronizers' first stages, keep their setup bound there but
+have no hold check, since the two shift clocks are unrelated.
 
 The trie step has no port in it, but it sets the clock. From a macro's registered
 output to the next macro's address pins it gets

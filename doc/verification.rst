@@ -217,6 +217,15 @@ a script that cannot read its input fails.
      - the ``irq`` register without data, and a wrapper that delays the
        results by eight cycles
 
+Exception within one clock
+--------------------------
+
+In ``func`` each clock has a false path to the SI pins of its own scan flops.
+``scan_en`` is held at 0 there, and ``scripts/check_scan.tcl`` finds the SE pin
+of every scan flop and clock gate on the ``scan_en`` tree (its fault test ties
+one clock gate's SE low). With SE at 0 a scan flop takes D, so no SI path
+captures. The shift mode times these paths.
+
 CI runs the floorplan and scan checks on the placed database, and the
 four-state and latency run on the synthesized netlist, each with its fault
 test. ``make signoff`` runs all five on the final database and netlist, with

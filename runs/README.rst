@@ -126,3 +126,30 @@ DRC and routing figures exist only for runs that reached those stages.
      - 0 router violations after 7 iterations
      - 104,329
      - route_first
+   * - place-11
+     - detailed placement and setup repair, flow of commit 4151f0a
+     - -1.6
+     - -5.8
+     - not timed
+     - 0
+     - not run
+     - 104,329
+     - route_second
+   * - cts-6
+     - clock tree, repair and shift-mode hold repair, on place-11
+     - -113.5
+     - -11,195
+     - -45.7 SS, -35.1 FF; shift +42.6 SS, +19.9 FF
+     - 0 (global route of route-2)
+     - not run
+     - 104,329
+     - route_second
+   * - route-2
+     - input hold cells, scan-enable tree and design-rule repair, routing, fill, extraction and GDS, on cts-6
+     - -62.9
+     - -3,412
+     - +12.1 SS, -12.4 FF
+     - 0
+     - 0 router violations after 7 iterations (2 h 11 min)
+     - 104,329
+     - route_second

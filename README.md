@@ -13,7 +13,7 @@ the long-life grade.
 
 The macro row runs along the south edge in level order (root, L1 and L2, L3 to
 L7), with each level's logic in the channel between its two macros and the seven
-count macros in the stripe above. The picture is the routed design of route-1,
+count macros in the stripe above. The picture is the routed design of route-2,
 with the supply nets hidden.
 
 ## Targets and measured results
@@ -24,24 +24,30 @@ with the supply nets hidden.
 | Lookup rate | 960 million/s | 962.5 million/s | bench `test=workload` |
 | Full-path update rate | 500 thousand/s | 847 thousand/s (1,298 cycles each) | bench `test=workload` |
 | Bench runs | all pass | 10 of 10 pass | `signoff run --only bench` |
+| Bench on the synthesized and final netlists | all pass | 20 of 20 items | route-2, `make signoff` |
 | Line and branch coverage | 90% | 96.4% lines, 94.8% branches | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run --only mutants` |
 | Setup at SS, placed, aged, with scan, clock gates, OCV and uncertainty | WNS no worse than about -45 ps | -3.5 ps WNS, -94 ps TNS (-112 ps before the setup repair) | place-9, repeated by place-10 |
-| Setup at SS after the clock tree and repair | 0 | -57.3 ps WNS, -3.0 ns TNS | cts-5 |
-| Hold after the clock tree, SS and FF, aged | 0 | -44.2 ps and -43.1 ps, all at the key port registers | cts-5 |
-| Shift-mode hold on the chains, SS and FF | 0 | +37.8 ps and +19.8 ps | cts-5 |
-| Utilization at the start | 52% | 52% of synthesized area at the floorplan, 53.2% placed | place-9 |
-| Outline ratio | 1.6 to 1.9 | 1.80 (433.2 x 240.8 um core, channels 21.2 um) | place-9 |
-| SLVT share | 25% of cells | 0.7% of cells (placed) | place-9 |
-| Setup and hold after routing, extracted, aged, sign-off timing | 0 | func: setup -49.7 ps at SS, hold -37.7 ps SS and -33.5 ps FF; shift: hold -274.4 ps SS on the synchronizers' D pins | route-1, `signoff run --only timing` |
-| Router violations | 0 | 0 after seven iterations (3 h 46 min) | route-1 |
-| Transitions | 90 ps data, 50 ps clock | 2,354 misses, nearly all on the scan-enable tree (up to 813 ps) | route-1 |
-| Clock insertion and skew at SS, own check | 400 ps, 120 ps | 524.5 ps and 122.1 ps for clk, 217.9 ps and 42.4 ps for hclk (extracted) | route-1 |
-| Clock trunk below M6, own check | none | 196 trunk wires over 1 um on M3 and M5 | route-1 |
-| Scan shift and four-state run of the final netlist | pass | 8 chains of 976 to 977 flops shift; no unknown control output; latency 12 cycles | route-1 |
+| Setup at SS after the clock tree and repair | 0 | -113.5 ps WNS, -11.2 ns TNS, worst at clock-gate enables of the update engine | cts-6 |
+| Hold after the clock tree, SS and FF, aged | 0 | -45.7 ps and -35.1 ps, at the key port registers | cts-6 |
+| Shift-mode hold on the chains, SS and FF | 0 | +42.6 ps and +19.9 ps | cts-6 |
+| Utilization at the start | 52% | 52% of synthesized area at the floorplan, 53.2% placed | place-11 |
+| Outline ratio | 1.6 to 1.9 | 1.80 (433.2 x 240.8 um core, channels 21.2 um) | place-11 |
+| SLVT share | 25% of cells | 2.3% of cells (own check, final database) | route-2 |
+| Setup and hold after routing, extracted, aged, sign-off timing | 0 | setup -53.0 ps at SS (func); hold -10.4 ps at FF at the key port registers (both modes); shift mode otherwise met | route-2, `make signoff` |
+| Port registers against the mean clock arrival | 45.45 ps at SS | 45.7 ps for `key_ready`, the other 64 clk and all hclk port registers within | route-2, `make signoff` |
+| Router violations | 0 | 0 after seven iterations (2 h 11 min on 11 threads) | route-2 |
+| Transitions | 90 ps data, 50 ps clock | 68 pins over at SS, worst 210 ps, none on the scan-enable tree | route-2, `make signoff` |
+| Static IR drop | 2% | 3.17% VSS, 2.58% VDD, at the count register files | route-2, `make signoff` |
+| DRC (220 of 1,100 windows) | none beyond a stock block's | 378 M6.W.2 and 32 V7.M7.EN.1 markers at the supply via stacks | route-2, `make signoff` |
+| Clock insertion and skew at SS, own check | 400 ps, 120 ps | 514.6 ps and 120.7 ps for clk, 217.6 ps and 48.7 ps for hclk (extracted) | route-2 |
+| Clock trunk below M6, own check | none | 227 trunk wires over 1 um on M2 to M5 | route-2 |
+| Scan shift and four-state run of the final netlist | pass | every chain shifts; no unknown control output; latency 12 cycles | route-2, `make signoff` |
 
 Figures come from the runs named in the table, recorded under `runs/`. The
-clock tree figures are placement estimates at both corners.
+cts-6 figures are placement estimates at both corners. The whole sign-off of
+route-2 (`make signoff`, figures in `runs/signoff.csv`) passes 17 checks and
+leaves open those that `signoff/pending` lists.
 
 ## RTL freeze
 
@@ -68,30 +74,30 @@ ports, and a synthesized build then proves every register against the RTL
 ## Status
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
-review table (`doc/design_review.rst`), the reference model (`model/`), the full
-RTL at 12 node macros, the testbench with its ten runs, coverage and mutants, the
-constraints by mode with the long-life grade, the flow through the clock tree
-with scan flops, stitched chains, clock gates and hold repair in both modes, and
-the project's own checks with their fault tests (`doc/verification.rst`).
+review table (`doc/design_review.rst`), the reference model (`model/`), the RTL,
+frozen at 12 node macros, the testbench with its ten runs, coverage and
+mutants, the constraints by mode with the long-life grade, the flow from RTL to
+GDS with scan flops, stitched chains, clock gates and hold repair in both modes,
+and the project's own checks with their fault tests (`doc/verification.rst`).
 
 CI runs the model's self-test, the grade test, sign-off of the lock, design,
 bench, coverage and mutants, the flow through detailed placement, the early
-sign-off on the placed database (PARTIAL, with lock, placement, sdc,
-constrained and exceptions passing), the floorplan and scan checks, and the
-four-state and latency run of the synthesized netlist, with every fault test.
+sign-off on the placed database (lock, placement, sdc, constrained and
+exceptions pass), the floorplan and scan checks, and the four-state and latency
+run of the synthesized netlist, with every fault test.
 
-Open: the first pass has routed the block (route-1, `runs/route_first.rst`) to
-a database with no router violation, a GDS and the hand-off views (`make
-views`: LEF abstract, SS and FF timing models, netlist, SPEF, SDC, GDS). The
-sign-off command then ran on it group by group, not yet as one whole run. Size,
-equivalence of the final and synthesized netlists, structure, placement,
-macros, grid, routing, antenna and LVS pass, and `signoff/pending` gives each
-check that failed or did not finish with its figure. The main misses are the netlists failing the testbench (see RTL
-freeze), setup of -50 ps at SS, hold of -38 ps at the key inputs and of -274 ps
-on the synchronizers' D pins in shift mode, slew on the
-scan-enable tree, a clock tree with 524.5 ps of insertion and 122.1 ps of skew
-at SS against the plan's 400 ps and 120 ps and 196 trunk wires below M6
-(`runs/cts_hold.rst`), and a scan output timed on the wrong clock. The design is not signed off.
+Open: route-2 (`runs/route_second.rst`) is the block routed to a GDS with no
+router violation, and `make signoff` ran every check on it. Size, design,
+structure, crossings, bench, gate-level bench, coverage, mutants, equivalence,
+power, placement, macros, grid, routing, LVS (trace) and the timing group's
+corners, parasitics, sdc, constrained and exceptions pass. Open are setup of
+-53 ps at SS, hold of -10 ps at FF and one port register 0.3 ps outside its skew
+bound, all at the key interface or the update engine's clock gates, 68 slew
+misses, IR drop at the count register files, DRC markers at the supply via
+stacks, the RTL comparison of two registers (fixed in synthesis, not yet in a
+layout), and the clock tree's insertion, skew and trunk layers against the
+plan. `signoff/pending` gives each with its figure and cause. The design is not
+signed off.
 
 ## Tools
 

@@ -144,3 +144,7 @@ on route-2 in under an hour on 14 threads.
 The own checks on the final database pass for scan shift, four-state reset,
 latency, SLVT share (2.3%) and utilization (54.8%), and fail for clk insertion
 (514.6 ps), skew (120.7 ps) and 227 trunk wires below M6.
+
+``runs/route2_reports.txt`` holds excerpts of the sign-off reports: the worst
+setup path at SS, the worst hold path at FF, the first slew misses and the own
+clock check.

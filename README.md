@@ -63,13 +63,13 @@ The first whole pass called for no RTL change. Its gate-level failures came from
 the testbench: it drove inputs right after the rising edge, and Verilator ran the
 netlist's registers, which are clocked through assigns and clock gates, after
 those assignments. The inputs now reach the design at the falling edge, and
-every bench run passes on the synthesized and the final netlist of route-1. The
-RTL comparison's failures came from synthesis, which renumbered the queue
-storage bits without their constant ones and recoded the engine's return
-registers, among other steps. The synthesis script now maps register arrays to
-flip-flops first, keeps state encodings and keeps registers out of ROM read
-ports, and a synthesized build then proves every register against the RTL
-(`runs/gate_level.rst`).
+every bench run passes on the synthesized and final netlists of route-1 and
+route-2. The RTL comparison's failures came from synthesis, which renumbered
+the queue storage bits without their constant ones and recoded the engine's
+return registers, among other steps. The synthesis script now maps register
+arrays to flip-flops first, keeps state encodings and keeps registers out of
+ROM read ports, and a synthesized build then proves every register against the
+RTL (`runs/gate_level.rst`).
 
 ## Status
 

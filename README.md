@@ -37,7 +37,7 @@ with the supply nets hidden.
 | Setup and hold after routing, extracted, aged, sign-off timing | 0 | setup -53.0 ps at SS (func); hold -10.4 ps at FF at the key port registers (both modes); shift mode otherwise met | route-2, `make signoff` |
 | Port registers against the mean clock arrival | 45.45 ps at SS | 45.7 ps for `key_ready`, the other 64 clk and all hclk port registers within | route-2, `make signoff` |
 | Router violations | 0 | 0 after seven iterations (2 h 11 min on 11 threads) | route-2 |
-| Transitions | 90 ps data, 50 ps clock | 68 pins over at SS, worst 210 ps, none on the scan-enable tree | route-2, `make signoff` |
+| Transitions | 90 ps data, 50 ps clock | 68 pins over at SS, worst 210 ps, one on the scan-enable tree (112 ps) | route-2, `make signoff` |
 | Static IR drop | 2% | 3.17% VSS, 2.58% VDD, at the count register files | route-2, `make signoff` |
 | DRC (220 of 1,100 windows) | none beyond a stock block's | 378 M6.W.2 and 32 V7.M7.EN.1 markers at the supply via stacks | route-2, `make signoff` |
 | Clock insertion and skew at SS, own check | 400 ps, 120 ps | 514.6 ps and 120.7 ps for clk, 217.6 ps and 48.7 ps for hclk (extracted) | route-2 |

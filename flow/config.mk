@@ -41,8 +41,13 @@ export ADDER_MAP_FILE =
 export CLOCK_GATE_MIN_FLOPS = 4
 
 # FLOORPLAN
+# The outline is fixed at the RTL freeze: die 437.51 x 245.16 um, core of
+# 446 rows and 14 table memories with seven channels of 21.168 um (aspect
+# 1.80). FLOORPLAN_UTILIZATION is the starting utilization that the floorplan
+# check expects of the synthesized netlist in that core.
+export MACRO_CHANNEL = 21.168
+export CORE_ROWS = 446
 export FLOORPLAN_UTILIZATION = 52
-export FLOORPLAN_ASPECT = 1.8
 export MINIMUM_CHANNEL = 14
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -74,3 +74,9 @@ min = 960
 [[goal]]
 figure = "bench_update_kups"
 min = 500
+
+# Outline at RTL freeze: 52% starting utilization at aspect 1.80 with
+# NODE_MACROS 12, die 437.51 x 245.16 um. A ceiling: the outline does not grow.
+[[goal]]
+figure = "die_area_um2"
+max = 107300

@@ -18,6 +18,7 @@ GRADE := build/grade/grade.mk
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC) DONT_USE_CELLS="$(DONT_USE)"
+LATE = $(ORFS) FLOW_STAGE=late
 
 .PHONY: ci all grade synth floorplan place cts route final views signoff check check_floorplan \
   check_scan check_clock scan_shift xcheck clean_flow FORCE
@@ -73,29 +74,29 @@ cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
-$(STAMPS)/cts.hash: $(STAMPS)/place.done $(SDC) flow/config.mk flow/cts_prepare.tcl \
+$(STAMPS)/cts.hash: $(STAMPS)/place.done $(SDC) flow/config.mk flow/late.mk flow/cts_prepare.tcl \
     flow/cts_repair.tcl flow/shift_hold.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/route.hash: $(STAMPS)/cts.done flow/config.mk flow/global_route_prepare.tcl flow/port_hold.tcl \
+$(STAMPS)/route.hash: $(STAMPS)/cts.done flow/config.mk flow/late.mk flow/global_route_prepare.tcl flow/port_hold.tcl \
     flow/scan_enable_tree.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/final.hash: $(STAMPS)/route.done flow/config.mk flow/final_prepare.tcl flow/final_timing.tcl FORCE
+$(STAMPS)/final.hash: $(STAMPS)/route.done flow/config.mk flow/late.mk flow/final_prepare.tcl flow/final_timing.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash
-	$(ORFS) do-4_1_cts
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(LATE) do-4_1_cts
+	$(LATE) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	sha256sum $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc > $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash
-	$(ORFS) do-route
+	$(LATE) do-route
 	sha256sum $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc > $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
-	$(ORFS) do-final
-	$(ORFS) do-gds
+	$(LATE) do-final
+	$(LATE) do-gds
 	sha256sum $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef > $@
 
 # HAND-OFF VIEWS

@@ -42,11 +42,11 @@ export CLOCK_GATE_MIN_FLOPS = 4
 
 # FLOORPLAN
 # The outline is fixed at the RTL freeze: die 437.51 x 245.16 um, core of
-# 446 rows and 14 table memories with seven channels of 21.168 um (aspect
+# 892 rows and 14 table memories with seven channels of 21.168 um (aspect
 # 1.80). FLOORPLAN_UTILIZATION is the starting utilization that the floorplan
 # check expects of the synthesized netlist in that core.
 export MACRO_CHANNEL = 21.168
-export CORE_ROWS = 446
+export CORE_ROWS = 892
 export FLOORPLAN_UTILIZATION = 52
 export MINIMUM_CHANNEL = 14
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
@@ -77,36 +77,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # LATER STAGES
-export HOLD_SLACK_MARGIN = 20
-export SKIP_CTS_REPAIR_TIMING = 1
+# The project's SDC is read again after the tree, and the scan swap reads it
+# in the floorplan. Clock nets are routed from M6 up.
+export PROJECT_SDC_FILE := $(SDC_FILE)
+export MIN_CLK_ROUTING_LAYER = M6
 export SKIP_REPORT_METRICS = 1
 
-# CLOCK TREE
-# The tree is built on the port nets with the macros' clock pins taken off,
-# which are hung on the register tree afterwards. Timing is repaired once the
-# project's SDC has been read again with the tree in place.
-export PROJECT_SDC_FILE := $(SDC_FILE)
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-export CTS_BUF_LIST = BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 16
-export CTS_CLUSTER_DIAMETER = 20
-export CTS_BUF_DISTANCE = 60
-export MIN_CLK_ROUTING_LAYER = M6
-# Setup repair after the tree takes the worst tenth of the failing endpoints
-# and a bounded number of moves, which keeps it within minutes while the
-# placement still misses the trie steps.
-export TNS_END_PERCENT = 10
-export SETUP_REPAIR_ITERATIONS = 300
-
-# ROUTING
-# The repair round after global routing is left out while the placement still
-# misses the trie steps, since setup repair does not converge there.
-export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prepare.tcl
-
-# FINISH
-# The platform gives M8 and M9 no resistance, which stops the drop analysis
-# of the final report (PSM-0021).
-export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_prepare.tcl
-export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
+# Settings of the clock tree, routing and finishing stages are read by those
+# stages alone, so a change there reruns neither synthesis nor placement.
+ifeq ($(FLOW_STAGE),late)
+include $(FLOW_DIR)/late.mk
+endif

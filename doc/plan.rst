@@ -524,9 +524,12 @@ Later RTL changes need a reason from a report, a review or a failing test.
 Floorplan
 ---------
 
-The outline is a rectangle 1.6 to 1.9 times as wide as it is high, sized for 52%
-utilization, where utilization is the synthesized cell area plus the macro area
-over the core area. The floorplan script computes it from the synthesized netlist.
+The outline is fixed at the size of the RTL freeze: a core of 433.19 x 240.84 um
+(892 rows) in a die of 437.51 x 245.16 um, with a 2.16 um margin. It was sized for
+52% utilization at an aspect ratio of 1.80, where utilization is the synthesized
+cell area plus the macro area over the core area. The floorplan script builds the
+core from the macro row and the channel width (21.168 um) and reports the
+starting utilization, which the floorplan check holds to 52% +- 0.5.
 
 The 2048x39 macros stand in one row along the south core edge, flush with it, in
 level order from west to east. Their pins are on one long edge on M4, read data at
@@ -560,9 +563,15 @@ and ``scan_*`` on the south edge.
 Power, clock and scan
 ---------------------
 
-M1 and M2 carry the followpin rails, M5 straps cross the rows and the macros' M4
-pins, and M8 and M9 carry a mesh fed from the M9 block pins. Stacked vias pass M6
-and M7. Signals route on M1 to M7. The static IR drop budget is 2% for each rail,
+M1 and M2 carry the followpin rails, M5 straps (0.12 um at 5.4 um) cross the rows
+and the macros' M4 pins, M6 and M7 straps (0.544 um, a pair every 10.8 um) lie
+under M8 and M9 straps (1.6 um, a pair every 21.6 um), and the M9 straps are the
+block's supply pins. Every via joins two crossing straps. A stack from M5 straight
+to M8 would leave an M6 pad as tall as the M8 strap, over the 0.64 um M6 width
+limit, and V7 cuts without M7 enclosure. Each count macro has its own M5 straps at
+2.16 um over its M4 pins, which meet at least three M6 straps of each net across
+the macro's 33.6 um, so its supply does not depend on a single 0.12 um strap.
+Signals route on M1 to M7. The static IR drop budget is 2% for each rail,
 with 4 mW for each 2048x39 macro and 1 mW for each 128x64 macro.
 
 The core clock trunk runs from the north pin on M6 along the stripe and on M7 down

@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC) DONT_USE_CELLS="$(DONT_USE)"
 LATE = $(ORFS) FLOW_STAGE=late
 
-.PHONY: ci all grade synth floorplan place cts route final views signoff check check_floorplan \
+.PHONY: ci all grade synth floorplan place cts route eco final views signoff check check_floorplan \
   check_scan check_clock scan_shift xcheck clean_flow FORCE
 all: place
 
@@ -34,10 +34,11 @@ place: $(STAMPS)/place.done
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
-# reruns on new content and never on a touched file.
+# reruns on new content and never on a touched file. Stamps hold no paths, so
+# a build folder keeps its stamps when it is copied or the clone moves.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ echo '$(DONT_USE) $(SDC)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@{ echo '$(DONT_USE)'; sha256sum $(filter-out FORCE,$^) | cut -c1-64; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -56,30 +57,35 @@ $(STAMPS)/place.hash: $(STAMPS)/floorplan.done flow/config.mk flow/place_report.
 # Each stage starts from the database that the stage before saved.
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	sha256sum $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc > $@
+	sha256sum $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc | cut -c1-64 > $@
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash
 	$(ORFS) do-floorplan
-	sha256sum $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc > $@
+	sha256sum $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc | cut -c1-64 > $@
 
 $(STAMPS)/place.done: $(STAMPS)/place.hash
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
-	sha256sum $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc > $@
+	sha256sum $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc | cut -c1-64 > $@
 
 # LATER STAGES
 # Clock tree, routing and finish follow the same rule: each stage restarts
 # from the database that the one before saved.
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.done $(SDC) flow/config.mk flow/late.mk flow/cts_prepare.tcl \
-    flow/cts_repair.tcl flow/shift_hold.tcl FORCE
+    flow/clock_gate_clone.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/scan_stitch.tcl \
+    flow/shift_hold.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.done flow/config.mk flow/late.mk flow/global_route_prepare.tcl flow/port_hold.tcl \
     flow/scan_enable_tree.tcl FORCE
+	$(content_stamp)
+
+$(STAMPS)/eco.hash: $(STAMPS)/route.done flow/config.mk flow/late.mk flow/eco.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/final.hash: $(STAMPS)/route.done flow/config.mk flow/late.mk flow/final_prepare.tcl flow/final_timing.tcl FORCE
@@ -88,16 +94,26 @@ $(STAMPS)/final.hash: $(STAMPS)/route.done flow/config.mk flow/late.mk flow/fina
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash
 	$(LATE) do-4_1_cts
 	$(LATE) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
-	sha256sum $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc > $@
+	sha256sum $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc | cut -c1-64 > $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash
 	$(LATE) do-route
-	sha256sum $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc > $@
+	sha256sum $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc | cut -c1-64 > $@
+
+# The ECO rewrites 5_route.odb. The router's database is set aside first while
+# it still matches the route stamp, so a rerun starts from the router's output.
+# Its incremental detailed route does not converge yet, so the finish reads
+# the router's database and the ECO stays out of the chain.
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash
+	if [ "$$(sha256sum < $(RESULTS)/5_route.odb | cut -c1-64)" = "$$(head -1 $(STAMPS)/route.done)" ]; then \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_route_pre_eco.odb; fi
+	$(LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	sha256sum $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc | cut -c1-64 > $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash
 	$(LATE) do-final
 	$(LATE) do-gds
-	sha256sum $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef > $@
+	sha256sum $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef | cut -c1-64 > $@
 
 # HAND-OFF VIEWS
 # Each timing model is written in a session with its corner alone, since with
@@ -147,6 +163,20 @@ check_clock:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock \
 	  CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
 	  CHECK_REPORT=$(or $(CHECK_REPORT),$(CURDIR)/$(BUILD)/clock_check.rpt)
+
+# Grade record of a final database. The clock check runs first when its
+# report is missing or older than the database. Its own failures are left to
+# make signoff, and the record refuses a report that is still missing or stale.
+GRADE_RECORD ?= $(CURDIR)/$(BUILD)/grade_record.txt
+grade_record: $(GRADE)
+	clock_report=$(or $(CHECK_REPORT),$(CURDIR)/$(BUILD)/clock_check.rpt); \
+	[ "$$clock_report" -nt $(abspath $(CHECK_ODB)) ] || $(MAKE) --no-print-directory check_clock \
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(abspath $(CHECK_SDC)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) \
+	  CHECK_REPORT=$$clock_report || true
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/grade_record.tcl RUN_LOG_NAME_STEM=grade_record \
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_SDC=$(abspath $(CHECK_SDC)) CHECK_SPEF=$(abspath $(CHECK_SPEF)) \
+	  GRADE_MK=$(CURDIR)/$(GRADE) CLOCK_REPORT=$(or $(CHECK_REPORT),$(CURDIR)/$(BUILD)/clock_check.rpt) \
+	  GRADE_RECORD=$(GRADE_RECORD)
 
 # Shift through every chain of the final netlist
 scan_shift:

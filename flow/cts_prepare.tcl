@@ -20,3 +20,5 @@ utl::info FLW 950 "[llength $::macro_clock_pins] macro clock pins taken off the 
 # The tree is estimated on its trunk layers, where global routing puts every
 # clock net that drives no register.
 set_wire_rc -clock -layer [lindex $::env(GRADE_CLOCK_TRUNK_LAYERS) 0]
+
+source $::env(FLOW_DIR)/clock_gate_clone.tcl

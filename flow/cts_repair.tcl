@@ -92,6 +92,7 @@ dict for {key pins} $macro_pins {
 global_connect
 detailed_placement
 utl::info FLW 952 "[llength $::macro_clock_pins] macro clock pins on $count buffers of the register tree."
+source $::env(FLOW_DIR)/scan_reorder.tcl
 
 # SINKS ON TRUNK NETS
 # The tree builder leaves nets that drive both tree buffers and sinks (clock

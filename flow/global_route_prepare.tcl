@@ -17,8 +17,8 @@ source $::env(FLOW_DIR)/port_hold.tcl
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
 
 # DESIGN RULES
-# The repair after global routing is left out, so slew and load misses left by
-# the tree and hold repair are mended here, with scan_en held at 0.
+# Slew and load misses left by the tree and hold repair are mended here on
+# placement estimates, with scan_en held at 0, and again after global routing.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement

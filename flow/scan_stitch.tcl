@@ -173,6 +173,12 @@ proc take_units {queue_name room} {
   return $taken
 }
 
+# The re-stitch after the clock tree takes the units and lengths from here and
+# orders them by clock leaf itself.
+if {[info exists scan_plan_only]} {
+  return
+}
+
 # FABRIC RUN
 # The fabric flops open the chain that passes their centre, so that chain
 # changes domain once. Where they outnumber a chain, they fill it and the

@@ -36,7 +36,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 # A repair that runs out of buffers keeps what it inserted, and the misses
 # that remain show in the report below and at sign-off.
-if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 15 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -max_buffer_percent 15 -verbose} message]} {
   utl::warn FLW 956 "Shift-mode hold repair stopped: $message"
 }
 detailed_placement

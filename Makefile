@@ -116,17 +116,66 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash
 	sha256sum $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef | cut -c1-64 > $@
 
 # HAND-OFF VIEWS
-# Each timing model is written in a session with its corner alone, since with
-# both loaded the fast model gets the slow clock-to-output.
+# Views are written from the final database as it stands, so that writing
+# them never restarts the flow. Each timing model is written in a session
+# with its corner alone, since with both loaded the fast model gets the slow
+# clock-to-output. ASAP7 has one set of extraction rules, so one SPEF serves
+# every corner.
 VIEWS ?= build/views
-views: $(STAMPS)/final.done flow/views.tcl
-	mkdir -p $(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow CORNERS=slow VIEWS_DIR=$(CURDIR)/$(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast CORNERS=fast VIEWS_DIR=$(CURDIR)/$(VIEWS)
-	cp $(RESULTS)/6_final.v $(VIEWS)/andrias_lpm.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/andrias_lpm.spef
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/andrias_lpm.sdc
+VIEW_LOGS ?= $(abspath $(VIEWS))/logs
+VIEW_RUN = $(ORFS) run LOG_DIR=$(VIEW_LOGS)
+VIEW_SESSION = $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(abspath $(VIEWS))
+VIEW_FILES := andrias_lpm.gds andrias_lpm.def andrias_lpm.v andrias_lpm_physical.v andrias_lpm.spef \
+  andrias_lpm_func.sdc andrias_lpm_shift.sdc andrias_lpm.lef andrias_lpm_slow.lib andrias_lpm_fast.lib
+views: flow/views.tcl scripts/manifest.py
+	@case "$(VIEWS)" in build/?*) ;; *) echo "VIEWS must be a folder under build/"; exit 1;; esac
+	@for file in 6_final.odb 6_final.gds 6_final.def 6_final.spef; do \
+	  test -s $(RESULTS)/$$file || { echo "$(RESULTS)/$$file is missing; run make final first"; exit 1; }; \
+	done
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/logs
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=model_slow CORNERS=slow VIEWS_TASK=model
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=model_fast CORNERS=fast VIEWS_TASK=model
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=sdc_func CORNERS=slow VIEWS_TASK=sdc VIEWS_MODE=func
+	$(VIEW_SESSION) RUN_LOG_NAME_STEM=sdc_shift CORNERS=slow VIEWS_TASK=sdc VIEWS_MODE=shift
 	cp $(RESULTS)/6_final.gds $(VIEWS)/andrias_lpm.gds
+	cp $(RESULTS)/6_final.def $(VIEWS)/andrias_lpm.def
+	cp $(RESULTS)/6_final.spef $(VIEWS)/andrias_lpm.spef
+	python3 scripts/manifest.py --database $(RESULTS)/6_final.odb --out $(VIEWS)/manifest.json \
+	  $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+# Checks of the views, each on its own input so that a fault test can swap it
+VIEW_LEF ?= $(abspath $(VIEWS))/andrias_lpm.lef
+VIEW_LIB_DIR ?= $(abspath $(VIEWS))
+VIEW_NETLISTS ?= $(VIEWS)/andrias_lpm.v $(VIEWS)/andrias_lpm_physical.v
+VIEW_CORNERS ?= slow fast
+VIEW_TOLERANCE_PS := 10
+# Views of the cells that the RTL instantiates, for reading the RTL top
+RTL_CELL_VIEWS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+  fakeram7_2048x39.lib fakeregfile_128x64.lib)
+.PHONY: check_views check_lef check_liberty check_netlist_ports
+check_views:
+	@failed=""; \
+	for check in check_lef check_liberty check_netlist_ports; do \
+	  $(MAKE) --no-print-directory $$check BUILD=$(BUILD) VIEWS=$(VIEWS) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+check_lef:
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_lef.tcl RUN_LOG_NAME_STEM=check_lef \
+	  CHECK_LEF=$(VIEW_LEF) CHECK_ODB=$(RESULTS)/6_final.odb CHECK_RTL=$(CURDIR)/rtl CHECK_LIBERTY="$(RTL_CELL_VIEWS)"
+
+check_liberty:
+	@failed=""; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_liberty.tcl RUN_LOG_NAME_STEM=check_liberty_$$corner \
+	    CORNERS=$$corner CHECK_LIB=$(VIEW_LIB_DIR)/andrias_lpm_$$corner.lib CHECK_ODB=$(RESULTS)/6_final.odb \
+	    CHECK_SPEF=$(RESULTS)/6_final.spef CHECK_TOLERANCE_PS=$(VIEW_TOLERANCE_PS) || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check_liberty failed at:$$failed"; exit 1; fi
+
+check_netlist_ports:
+	python3 scripts/check_netlist_ports.py --rtl rtl $(addprefix --liberty ,$(RTL_CELL_VIEWS)) $(VIEW_NETLISTS)
 
 # SIGN-OFF
 # The command and every check of our own run to the end, and the target fails

@@ -230,3 +230,85 @@ CI runs the floorplan and scan checks on the placed database, and the
 four-state and latency run on the synthesized netlist, each with its fault
 test. ``make signoff`` runs all five on the final database and netlist, with
 the extracted parasitics for the clock figures.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of the routed block into ``build/views`` from
+the final database as it stands, and ``make check_views`` checks them.
+``scripts/manifest.py`` lists every view with its size, its SHA-256, the
+commit it was written from and the database it was written from in
+``manifest.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - ``andrias_lpm.gds``, ``andrias_lpm.def``
+     - The routed and filled block
+   * - ``andrias_lpm.v``, ``andrias_lpm_physical.v``
+     - The final netlist without and with the fill, tap and decap cells
+   * - ``andrias_lpm.spef``
+     - Parasitics from the platform's extraction rules. ASAP7 has one rule
+       set, so this SPEF serves SS, TT and FF alike. Past its header it is
+       identical to the SPEF that sign-off extracts for each corner
+   * - ``andrias_lpm_func.sdc``, ``andrias_lpm_shift.sdc``
+     - The project's SDC as sign-off reads it in each mode, written flat,
+       with the derates of SS
+   * - ``andrias_lpm.lef``
+     - Outline, signal pins as placed, VDD and VSS straps on M9 as pins, and
+       M1 to M8 obstructed but for a notch at each pin
+   * - ``andrias_lpm_slow.lib``, ``andrias_lpm_fast.lib``
+     - Functional-mode timing model at SS and at FF with the grade's derates
+
+The timing models are written by ``write_timing_model`` from constraints
+without drivers and without output loads, one corner to a session. Sign-off
+puts a BUFx4 on ``clk``, which would add about 25 ps to every arc, and a top
+has its own clock buffer there. ``write_timing_model`` sets the derates aside
+while it times the block, so its arcs are those of the bare corner. The flow
+therefore measures every arc again on clocked paths with the grade's derates
+and without them, and moves each delay and constraint table by the
+difference. At SS this moved the setup of ``key_addr[0]`` (rising data) from
+-214 ps to -185 ps and its hold from 244 ps to 288 ps. Arcs of ``scan_in`` and
+``scan_out`` are left out, because both are false paths in functional mode.
+
+Note that each clock-to-output arc is the latest arrival at its corner. Hold
+at the top read from the FF model is therefore optimistic by the spread
+between early and late arrival, which ``check_liberty`` prints. On route-2 it
+was 66 ps at FF (``key_ready``), so the top must time hold at the block's
+outputs flat or keep that margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Holds
+     - Fault test
+   * - ``scripts/check_lef.tcl``
+     - The LEF read alone into an empty database: outline equal to the
+       routed die, one pin for every port bit of the RTL top with its
+       direction, each pin on its edge of the plan on a routing layer of that
+       edge's direction up to M7, VDD and VSS on M9 only, M1 to M7 obstructed
+       over 99% of the outline or more and no pin under an obstruction
+     - ``key_ready`` moved to the north edge, ``scan_en`` as an output,
+       ``VSS`` dropped, the M3 obstruction removed
+   * - ``scripts/check_liberty.tcl``
+     - Every setup, hold and clock-to-output arc of a port with a budget in
+       functional mode lies within 10 ps of the same figure from our own
+       OpenSTA run on the routed database at that corner, with the project's
+       SDC, the grade's derates of that corner and the extracted SPEF read
+       after the constraints. As in the model, the ports have no driving
+       cell. Output arcs are read at the model's pin capacitance plus the
+       SDC's 4 fF load
+     - the setup of ``key_vrf[3]`` 40 ps too small, the clock-to-output arc
+       of ``result_hit`` removed
+   * - ``scripts/check_netlist_ports.py``
+     - Both final netlists have the RTL top's ports with their directions
+       and widths, as Yosys lists them
+     - ``irq`` declared as an input, ``scan_en`` removed
+
+On route-2 the largest differences were -3.8 ps at SS and -4.4 ps at FF, both
+on output arcs, where the model's table is read between its points.
+``tests/check_views_faults.sh`` makes the faulty views from good ones with
+``tests/cases/views_faults.py`` and expects each fault to be reported.

@@ -1,0 +1,560 @@
+Andrias-LPM integration notes
+=============================
+
+Andrias-LPM is one flat hard block, ``andrias_lpm``, on ASAP7. It looks up a
+40-bit key on its west edge and returns a 20-bit next-hop index 12 ``clk``
+cycles later, and it takes route updates through an AHB-Lite slave port on its
+north edge. The core runs at 1.1 GHz and the AHB port at 500 MHz on its own
+asynchronous clock. It is timed at SS 0.63 V 100 C at the long-life grade.
+What is seen at the ports and in the registers is specified in the interface
+note (Andrias-LPM interface).
+
+These notes give what the chip needs to place, connect, time and test the
+block. Measured figures come from the routed run named in each table. They are
+from route-2 for now and change with the next routed run. The block is not
+signed off, and the open items are listed at the end.
+
+Outline and macros
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Run
+   * - Die
+     - 437.508 x 245.160 um (107,259 um\ :sup:`2`)
+     - route-2
+   * - Core
+     - 433.188 x 240.840 um, inset 2.16 um on every side
+     - route-2
+   * - Placed instances
+     - 56,229
+     - route-2, sign-off placement check
+   * - Utilization
+     - 55.1% (cells 7,760 um\ :sup:`2` and macros 49,384 um\ :sup:`2` over the core)
+     - route-2, sign-off placement check
+   * - Signal routing
+     - M1 to M7
+     - route-2
+   * - Supply
+     - M8 and M9 mesh, pins on M9
+     - route-2
+
+The block uses every layer up to M9, so nothing of the chip may route over it.
+Its 21 memories are the kit's 2048x39 single-port macros and 128x64 two-port
+register files. The table macros stand in one row along the south edge in level order,
+and the count macros stand in the stripe above, each over its level's channel.
+Origins are the lower-left corners of the placed macros in block coordinates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_lookup.root.level.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 2.160, 2.160
+     - MY
+   * - ``u_lookup.root.level.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 43.686, 2.160
+     - R0
+   * - ``u_lookup.node_level[1].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 64.044, 2.192
+     - R180
+   * - ``u_lookup.node_level[2].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 105.570, 2.160
+     - R0
+   * - ``u_lookup.node_level[3].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 125.928, 2.192
+     - R180
+   * - ``u_lookup.node_level[3].stage.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 167.454, 2.192
+     - MX
+   * - ``u_lookup.node_level[4].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 187.812, 2.160
+     - MY
+   * - ``u_lookup.node_level[4].stage.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 229.338, 2.160
+     - R0
+   * - ``u_lookup.node_level[5].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 249.696, 2.192
+     - R180
+   * - ``u_lookup.node_level[5].stage.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 291.222, 2.192
+     - MX
+   * - ``u_lookup.node_level[6].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 311.580, 2.160
+     - MY
+   * - ``u_lookup.node_level[6].stage.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 353.106, 2.160
+     - R0
+   * - ``u_lookup.node_level[7].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 373.464, 2.192
+     - R180
+   * - ``u_lookup.node_level[7].stage.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 414.990, 2.192
+     - MX
+   * - ``u_level[1].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 86.022, 174.192
+     - R0
+   * - ``u_level[2].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 95.472, 174.192
+     - MY
+   * - ``u_level[3].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 152.658, 174.192
+     - MY
+   * - ``u_level[4].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 214.542, 174.192
+     - MY
+   * - ``u_level[5].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 276.426, 174.192
+     - R0
+   * - ``u_level[6].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 338.310, 174.192
+     - R0
+   * - ``u_level[7].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 400.194, 174.192
+     - R0
+
+Both memories have a single typical Liberty view in the kit, so every timing
+and power figure that involves them is an estimate.
+
+Ports and budgets
+-----------------
+
+Port delays count from the mean clock arrival at the block's registers, not
+from the clock pin, so the chip times each port against the arrival given under
+Clocks. Every input is constrained as driven by a ``BUFx4_ASAP7_75t_L`` and every
+output as loading 4 fF, which stand for the neighbouring block's port buffer and
+about 20 um of wire. The minimum delay is 0 on every port, so each port register
+keeps its hold check against data that changes at the clock edge. Every output
+comes straight from a register beside its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge, layer
+     - Clock
+     - Outside delay, max / min
+     - Left inside
+   * - Key in
+     - ``key_valid``, ``key_vrf[7:0]``, ``key_addr[31:0]``
+     - west, M4
+     - ``clk``
+     - 590 / 0 ps
+     - 289 ps
+   * - Result out
+     - ``key_ready``, ``result_valid``, ``result_hit``, ``result_error``,
+       ``result_nexthop[19:0]``
+     - west, M4
+     - ``clk``
+     - 590 / 0 ps
+     - 289 ps
+   * - AHB in
+     - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``,
+       ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``, ``hresetn``
+     - north, M5
+     - ``hclk``
+     - 900 / 0 ps
+     - 1,040 ps
+   * - AHB out
+     - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``, ``irq``
+     - north, M5
+     - ``hclk``
+     - 900 / 0 ps
+     - 1,040 ps
+   * - Chip reset
+     - ``rst_n``
+     - north, M5
+     - asynchronous
+     - 909 ps to its synchronizer, no hold check
+     -
+   * - Clocks
+     - ``clk``, ``hclk``
+     - north, M5
+     -
+     -
+     -
+   * - Scan in (shift)
+     - ``scan_en``, ``scan_in[7:0]``
+     - south, M5
+     - clock of the chain's first flop
+     - 3,000 / 0 ps of 10 ns
+     - 6,700 ps
+   * - Scan out (shift)
+     - ``scan_out[7:0]``
+     - south, M5
+     - clock of the chain's last flop
+     - 3,000 / 0 ps of 10 ns
+     - 6,700 ps
+
+In ``shift`` the functional ports keep the key port's 590 ps, and in ``func``
+the ``scan_out`` pins have a false path because the tester reads them only
+while shifting. ``scan_en`` must be held low in functional operation. The key
+and result pins lie between y = 173.6 and 238.1 um on the west edge, the AHB
+pins, clocks, resets and ``irq`` between x = 163.3 and 254.0 um on the north
+edge (``clk`` at 218.75 um), and the scan pins between x = 32.1 and 343.0 um on
+the south edge. The abstract gives every pin's exact shape.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - ``func``
+     - ``shift``
+     - Setup / hold uncertainty
+   * - ``clk``
+     - north edge, x = 218.75 um
+     - 909 ps (1.1 GHz)
+     - 10 ns, timed together with ``hclk``
+     - 30 ps ``func``, 300 ps ``shift`` / 10 ps
+   * - ``hclk``
+     - north edge, x = 165.32 um
+     - 2,000 ps (500 MHz), asynchronous to ``clk``
+     - 10 ns
+     - 60 ps ``func``, 300 ps ``shift`` / 10 ps
+
+The only paths between the clocks are the command and response queues and the
+reset synchronizers, each bounded to one core period inside the block, so the
+chip needs no relation between the two.
+
+The mean clock arrival at the registers is the reference of every port budget
+above. The arrival at the port registers themselves is measured by the grade
+record with the grade's derates of each corner (latest and earliest arrival of
+the rising edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Mean at all registers, SS / TT / FF (ps)
+     - Port registers at SS, early to late (ps)
+     - Port registers at FF, early to late (ps)
+     - Run
+   * - 41 key input registers
+     - ``clk``
+     - 421.0 / 301.1 / 239.5
+     - 360.6 to 482.9
+     - 205.3 to 284.1
+     - route-2
+   * - 24 result output registers
+     - ``clk``
+     - 421.0 / 301.1 / 239.5
+     - 343.6 to 481.6
+     - 195.8 to 282.8
+     - route-2
+   * - 456 AHB input registers
+     - ``hclk``
+     - 183.6 / 129.5 / 101.6
+     - 140.1 to 217.6
+     - 79.2 to 119.5
+     - route-2
+   * - 35 AHB output registers
+     - ``hclk``
+     - 183.6 / 129.5 / 101.6
+     - 140.7 to 198.4
+     - 79.9 to 112.9
+     - route-2
+
+The means come from the sign-off's clock check and the port register
+arrivals from ``make grade_record`` (see the grade record of route-2 under
+``runs/``). The sign-off holds every port register within 45.45 ps of the mean
+at SS, and ``key_ready`` misses that by 0.3 ps (see Open items).
+
+Resets
+------
+
+Both resets are active low, and each must be held low for at least 16 ``hclk``
+cycles (32 ns) with both clocks running. The queue flush counts in the plan
+(Andrias-LPM plan, Queue flush) are derived from that width.
+
+``rst_n`` is asynchronous. It reaches only a two-flop synchronizer in the
+``clk`` domain (``lpm_sync``). Once the synchronized reset is released, the core
+stays in reset for 35 more ``clk`` cycles (``CORE_RESET_CYCLES`` of 36 in
+``lpm_reset_ctrl``), so any pulse that the synchronizer catches holds the core
+for at least 36 cycles (32.7 ns), which ``hclk`` cannot miss. The fabric side
+sees the core reset through a second synchronizer on ``hclk``.
+
+``hresetn`` must be released synchronously to ``hclk``, as AHB requires, and it
+is timed as an AHB input. The AHB port uses it unsynchronized, so it takes a
+transfer in the first ``hclk`` cycle after release. The queues see a copy held
+16 ``hclk`` cycles longer (``FABRIC_RESET_CYCLES``), which also reaches the core
+through a synchronizer on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``rst_n`` (core reset)
+     - ``hresetn`` (fabric reset)
+   * - Seen inside
+     - 2 to 3 ``clk`` edges after the fall
+     - at once in the AHB port
+   * - While low
+     - ``key_ready`` low, lookups in flight dropped, ``STATUS.CORE_READY`` 0,
+       ``CMD2`` writes get ERROR
+     - ``hreadyout`` high, ``hresp`` low, no transfer taken, lookups go on
+   * - Held after release
+     - 35 ``clk`` cycles after the synchronizer
+     - 16 ``hclk`` cycles, queues only
+   * - Ready
+     - ``key_ready`` rises about 38 ``clk`` cycles after ``rst_n`` rises, and
+       ``CMD2`` is taken once ``STATUS.CORE_READY`` is 1
+     - AHB transfers in the first cycle, ``CMD2`` once ``STATUS.CORE_READY``
+       is 1 (26 ``hclk`` cycles after a pulse of minimum width)
+
+The interface note (Andrias-LPM interface, Resets and Requests that meet)
+gives what each reset clears and the order of events around it.
+
+Registers
+---------
+
+The AHB register map, the command and response formats and the interrupt are
+specified in the interface note (Andrias-LPM interface, AHB port and Register
+map). The port decodes ``haddr[11:0]``, takes single 32-bit accesses only and
+never inserts wait states.
+
+Scan
+----
+
+Every flip-flop is a scan flop on one of eight chains, stitched by location
+after global placement. The chains are balanced to 973 flops each. Chain 2 starts
+with 13 ``hclk`` flops and passes to ``clk`` through the lockup latch
+``scan_lockup_2_0``, and chain 1 is all ``hclk`` flops. Chain *n* runs from
+``scan_in[n]`` to ``scan_out[n]``, and each scan pin is timed on the clock of
+the flop next to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops
+     - ``scan_in`` clock
+     - ``scan_out`` clock
+     - Lockup latches
+     - Run
+   * - 0, 3, 4, 5, 6, 7
+     - 973 each
+     - ``clk``
+     - ``clk``
+     - none
+     - route-2
+   * - 1
+     - 973
+     - ``hclk``
+     - ``hclk``
+     - none
+     - route-2
+   * - 2
+     - 973 (13 ``hclk``, 960 ``clk``)
+     - ``hclk``
+     - ``clk``
+     - 1
+     - route-2
+
+In total 7,784 flops are on the chains and none is left off. Clock gates are
+ICG cells whose test enable is on ``scan_en``, so every gated register shifts.
+The tester shifts at 100 MHz with ``scan_en`` high and ``clk`` and ``hclk``
+pulsed together on the same 10 ns waveform. ``scan_in``, ``scan_en`` and
+``scan_out`` have 3 ns of the period outside the block.
+
+In ``shift`` the constraints hold every scan flop's SE pin at 1 and time the
+chains within and between the clocks. On route-2 the sign-off finds shift setup
+met at every corner (+845.5 ps at SS) and shift hold met at SS and TT
+(+19.8 ps and +17.3 ps). At FF, hold misses by 10.4 ps at the key port
+registers, the same paths as in ``func``, while the chain paths hold. The
+gate-level shift simulation moves a pattern through all eight chains of the
+final netlist unchanged and in order.
+
+Power
+-----
+
+The block has one supply, VDD (0.63 V at the SS corner), and one ground, VSS. Each has 20
+straps on M9 as its pins, 1.6 um wide and running the core height (y = 2.15 to
+243.01 um), with 21.6 um between straps of one net. VDD straps are centred at
+x = 8.16 + 21.6 *k* um and VSS straps at x = 6.16 + 21.6 *k* um (*k* = 0 to 19).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Power
+     - Conditions
+     - Run
+   * - ``func``
+     - 157.9 mW: memories 148.7, clock tree 4.3, registers 2.6,
+       logic 2.3 (leakage 2.8 mW of the total)
+     - TT, the testbench's workload run (a key in every cycle with
+       full-path updates), 101.6 us of activity
+     - route-2, sign-off power check
+   * - ``shift``
+     - not measured
+     - the sign-off analyses the functional workload only
+     -
+
+The memory figures rest on the kit's single typical view and are estimates.
+The activity comes from a simulation without cell delays, so glitch power is
+left out.
+
+The static IR analysis assumed the chip's bumps on the block's M9 straps: on
+every second strap of each net (VDD at x = 8.16 + 43.2 *k* um, VSS at
+x = 27.76 + 43.2 *k* um, *k* = 0 to 9) and one bump every 50 um along the strap
+(y = 22, 72, 122, 172 and 222 um). Each bump feeds three points 6 um apart, so
+each net has 150 feed points. The chip's supply must reach the
+block at least that densely. The drop is the block's own share of the chip's
+budget, and the drop of the chip's grid and package adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst static drop
+     - Where
+     - Limit
+     - Run
+   * - VSS
+     - 3.17% (22.2 mV)
+     - L1 count memory, (90.2, 190.8) um
+     - 2%
+     - route-2
+   * - VDD
+     - 2.58% (18.0 mV)
+     - L3 count memory, (156.8, 191.1) um
+     - 2%
+     - route-2
+
+Grade
+-----
+
+The block is timed at the long-life grade, which ``scripts/grade.tcl``
+derives at build time from the installed kit and which may only be tightened.
+The kit itself gives a 320 ps maximum transition, no fanout limit and no derate
+file, so every figure below is the grade's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade
+   * - OCV on cells and nets
+     - 5% early and late
+   * - Aging at SS
+     - a further 6% on late cell delays (late factor 1.11)
+   * - Clock spread at FF
+     - a further 3% either way on clock cells (0.92 / 1.08)
+   * - Memories with a typical view only
+     - 10% in place of OCV, plus the aging at SS (0.90 / 1.16)
+   * - Maximum transition at SS
+     - 90 ps on data, 50 ps on clocks
+   * - Maximum fanout
+     - 24
+   * - Clock trunks
+     - M6 and M7 only
+
+The timing models of the hand-off carry the grade's derates of their corner.
+The grade record shows what the grade costs on route-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - With the grade
+     - Without aging or clock spread
+     - Run
+   * - Setup WNS at SS
+     - -53.0 ps
+     - -1.5 ps
+     - route-2
+   * - Setup TNS at SS
+     - -2,213.6 ps
+     - -1.5 ps
+     - route-2
+   * - Hold WNS at FF
+     - -6.0 ps (the sign-off reads -10.4 ps)
+     - +6.5 ps
+     - route-2
+
+Open items
+----------
+
+The block is not signed off. These items are open on route-2, each with its
+figure and cause.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure on route-2
+     - Cause
+   * - Setup at SS
+     - -53.0 ps, 114 of 9,720 endpoints, -2.2 ns in all
+     - count memories' write data and the update engine's clock-gate enables
+   * - Hold at FF
+     - -10.4 ps at 22 key port registers, both modes
+     - their clock arrives late and setup leaves no room for more delay cells
+   * - Port register skew
+     - ``key_ready`` 45.7 ps from the mean against 45.45 ps at SS
+     - the other 64 ``clk`` and all ``hclk`` port registers are within
+   * - Transitions at SS
+     - 68 pins over 90 ps (26 at TT, 24 at FF), worst 210 ps, one on the
+       scan-enable tree (112 ps)
+     - nets that the repair before routing left within the limit on placement
+       estimates
+   * - Static IR drop
+     - 3.17% VSS, 2.58% VDD against 2%
+     - the count memories reach the M8 mesh only through their own 0.12 um M5
+       straps
+   * - DRC (220 of 1,100 windows)
+     - 378 M6.W.2 and 32 V7.M7.EN.1 markers
+     - the supply grid's M5 to M8 via stacks, which pass M6 and M7 without
+       straps
+   * - RTL comparison
+     - 2 registers unpaired (``count_op_code[1]``, ``u_engine.bad``)
+     - route-2's synthesis predates two naming fixes; a present synthesis
+       proves every register
+   * - Clock insertion at SS
+     - 514.6 ps for ``clk`` against 400 ps
+     - delay buffers at the register tree root balance it against the clock-gate
+       branches
+   * - Clock skew at SS
+     - 120.7 ps between ``clk`` sinks against 120 ps
+     - as above
+   * - Clock trunk layers
+     - 227 trunk wires below M6 beyond 1 um, on M2 to M5
+     - short runs near buffer pins
+
+The grade record of route-2 also finds 15 clock pins over the grade's 50 ps at
+SS, worst 74.2 ps at the clock pins of the count memories. The sign-off's
+transition check does not report these, so they are not yet among the items
+above.

@@ -509,10 +509,15 @@ should be looked at again with the cell count of the first routed run.
 Size at the first pass and RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The first pass through routing confirms ``NODE_MACROS`` at 12. The design
-carried 55,369 cells after the tree and hold repair (cts-5), of which 10,321 were
-hold delay cells, mostly on the scan chains. Two more node macros would add about
-1,750 cells and move the design further from 50,000.
+``NODE_MACROS`` stays at 12. The size to compare against is about 50,000 placed
+cells and 21 SRAM macros. Hold delay cells and tree buffers are repair, not size,
+so the comparison counts the cells placed before the clock tree: 41,749 at 12
+(place-11) and 41,711 with the fixed outline (place-12), with 21 macros. At 14 the
+design would have 23 macros and about 1,750 more cells. Neither choice moves the
+cell count far, and 12 matches the macro count exactly, so 12 is the nearer of
+the two. The earlier estimate of 55,369 cells after the tree (cts-5) counted
+10,321 hold cells, most of them on the scan chains, which the re-stitched chains
+no longer need.
 
 The RTL is frozen at commit 7685279. The synthesized netlist of the frozen RTL
 has 35,174 cells with the present synthesis script (7,784 flip-flops, 212
@@ -574,15 +579,47 @@ the macro's 33.6 um, so its supply does not depend on a single 0.12 um strap.
 Signals route on M1 to M7. The static IR drop budget is 2% for each rail,
 with 4 mW for each 2048x39 macro and 1 mW for each 128x64 macro.
 
-The core clock trunk runs from the north pin on M6 along the stripe and on M7 down
-each channel, and only the nets from the last buffers to the flip-flops and macros
-use lower layers. The macros' clock pins are taken off the macro tree and hung on
-the register tree, so each trie step sees the skew of two neighbours only. Port
-registers are balanced to within 30 ps of the mean arrival.
+The clock plan, for each clock at SS with the grade's derates:
 
-The tree is held to 400 ps of insertion delay and 120 ps of skew across the
-registers of each clock at SS. The 11% of late derate that OCV and aging put on
-the clock cells then costs under 50 ps between two distant registers.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Insertion delay
+     - 400 ps at most at any register
+   * - Skew
+     - 120 ps at most across the registers of one clock
+   * - Port registers
+     - within 30 ps of the mean arrival of the clock's registers
+   * - Tree
+     - built by the tree builder on the port nets ``clk`` and ``hclk`` alone
+       (``-clk_nets``), BUFx8 and BUFx12 every 60 um at most, clusters of 16
+       sinks within 20 um
+   * - Clock gates
+     - one ICGx4 for each cluster of up to 16 of a gate's registers within
+       20 um, placed at the cluster's centre and driving it directly, so a
+       gated register is one gate delay behind a free-running neighbour and
+       the tree needs no delay buffers
+   * - Macro clock pins
+     - taken off the port nets before the tree and hung on a BUFx16f beside
+       the nearest leaf buffer of the register tree, at the depth of the
+       registers that launch into them and capture from them
+   * - Trunk layers
+     - M6 and M7 for every net that feeds a tree buffer, with double spacing;
+       the nets from the last buffers to the sinks use lower layers
+   * - Scan chains
+     - re-stitched after the tree so that neighbours in a chain share a clock
+       leaf where they can
+
+The core clock trunk runs from the north pin, and the macros' clock pins hang on
+the register tree, so each trie step sees the skew of two neighbours only. The
+11% of late derate that OCV and aging put on the clock cells then costs under
+50 ps between two distant registers.
+
+A clock gate high in the tree is clocked earlier than its registers by the depth
+of the subtree below it, which the enable path loses. With the gates at the
+leaves the enable path has the whole cycle less one gate delay.
 
 Scan has eight chains balanced to within one flip-flop, stitched by location after
 global placement. The fabric flip-flops form one run with a lockup latch where a

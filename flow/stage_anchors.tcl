@@ -69,3 +69,61 @@ foreach channel $channels {
   incr anchored $index
 }
 utl::info FLW 918 "Anchored $anchored stage registers in [llength $channels] channels."
+
+# PORT REGISTERS
+# The registers behind the key inputs and in front of the result outputs are
+# held beside their pins on the west edge through global placement. Their
+# input and output budgets leave 319 ps inside the block at SS, which a
+# register in the middle of the die spends on wire alone (route-3: the result
+# registers stood 300 um from their pins), while the register-to-register
+# side of the same registers has the whole period. Clustered at the edge they
+# also share clock leaves of their own, which the port balance after the tree
+# needs. The walk from a pin passes through at most two cells of logic.
+set port_anchored 0
+set port_slot [dict create]
+set port_seen [dict create]
+proc port_anchor_walk {net direction depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set output [$iterm isOutputSignal]
+    if {($direction eq "INPUT") == $output} continue
+    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[$master isSequential]} {
+      lappend found $inst
+      continue
+    }
+    if {$depth >= 2} continue
+    foreach other [$inst getITerms] {
+      set next [$other getNet]
+      if {[$other isOutputSignal] != $output && $next ne "NULL" && ![$next isSpecial]} {
+        lappend found {*}[port_anchor_walk $next $direction [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $found
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match key_* $name] && ![string match result_* $name]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set pin_box [$bterm getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  foreach inst [port_anchor_walk $net [$bterm getIoType] 0] {
+    if {[dict exists $port_seen [$inst getName]]} continue
+    dict set port_seen [$inst getName] 1
+    set row [expr {max(0, ($pin_y - [$core yMin]) / $row_height)}]
+    # Registers of neighbouring pins fill slots 3 um apart from the edge in
+    set slot 0
+    while {[dict exists $port_slot $row,$slot]} { incr slot }
+    dict set port_slot $row,$slot 1
+    set x [expr {[$core xMin] + (4 + 3 * $slot) * $dbu}]
+    set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+    $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
+    $inst setPlacementStatus FIRM
+    incr port_anchored
+  }
+}
+utl::info FLW 917 "Anchored $port_anchored port registers beside their pins on the west edge."

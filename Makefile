@@ -127,7 +127,7 @@ VIEW_RUN = $(ORFS) run LOG_DIR=$(VIEW_LOGS)
 VIEW_SESSION = $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(abspath $(VIEWS))
 VIEW_FILES := andrias_lpm.gds andrias_lpm.def andrias_lpm.v andrias_lpm_physical.v andrias_lpm.spef \
   andrias_lpm_func.sdc andrias_lpm_shift.sdc andrias_lpm.lef andrias_lpm_slow.lib andrias_lpm_fast.lib
-views: flow/views.tcl scripts/manifest.py
+views: $(GRADE) flow/views.tcl scripts/manifest.py
 	@case "$(VIEWS)" in build/?*) ;; *) echo "VIEWS must be a folder under build/"; exit 1;; esac
 	@for file in 6_final.odb 6_final.gds 6_final.def 6_final.spef; do \
 	  test -s $(RESULTS)/$$file || { echo "$(RESULTS)/$$file is missing; run make final first"; exit 1; }; \
@@ -182,7 +182,7 @@ check_netlist_ports:
 # if any of them failed. RECORD=1 renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/andrias_lpm
 OWN_CHECKS := scan_shift xcheck check_clock check_floorplan check_scan
-signoff: $(STAMPS)/final.done
+signoff: $(GRADE) $(STAMPS)/final.done
 	@failed=""; \
 	signoff run signoff/andrias_lpm.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) \
 	  -j $(NUM_CORES) $(if $(RECORD),--record) || failed="signoff"; \

@@ -128,6 +128,80 @@ test or a run that shows it. The test names are runs of the top-level testbench
        gives the free entries.
      - ``test=ahb`` and ``test=review`` check R5
 
+Review of the first routed runs
+-------------------------------
+
+The reports and the picture of route-2 were read against the plan, and cases C1
+to C8 came out of that reading. Each row names the run that shows its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 30 28
+
+   * - ID
+     - Finding on route-2
+     - Change
+     - State and run
+   * - C1
+     - The clock tree, built by stock settings, caused most timing misses.
+       Four delay buffers balanced the register branch against the gated
+       branches (insertion 514.6 ps at SS), gates were clocked about 200 ps
+       before their registers, the count memories' write clock came 80 ps
+       before its data's launch, port registers strayed from the mean, and
+       the chains, stitched before the tree, took 7,802 shift-mode hold cells.
+     - The clock plan in ``doc/plan.rst`` with numbers. Gates cloned per
+       cluster of 16 registers as ICGx4 at the cluster centre, tree on the
+       port nets alone, chains re-stitched by clock leaf after the tree,
+       shift-mode hold repaired to 5 ps.
+     - Open. cts-8: no delay buffer, 420 functional and 232 shift-mode hold
+       cells; route-4 extracted: clk insertion 443.0 ps and skew 132.5 ps at
+       SS (own check), port registers 380.5 to 409.5 ps at SS with the
+       anchors at the west edge, hold -21.8 ps at FF at the key port
+       registers (runs/route_fourth.rst).
+   * - C2
+     - The update engine's gate enables come from ``core_reset`` through its
+       buffer tree.
+     - No RTL change. With the gates at their registers the enable path has
+       the cycle less one gate delay.
+     - Fixed without an RTL change: route-4 meets setup at SS (+0.9 ps,
+       flow's final report).
+   * - C3
+     - 68 slew misses after routing on nets that met the limit on placement
+       estimates. The repair after global routing was switched off.
+     - Repair after global routing on its parasitics with a 15% slew margin.
+       An ECO stage on the routed database was written, but its incremental
+       detailed route diverged on route-2.
+     - Open: route-4 has 13 slew pins over at SS (68 on route-2), worst
+       scan_out[0] 186.3 ps.
+   * - C4
+     - 227 clock trunk wires below M6 beyond 1 um, mostly on short gated
+       subtree nets in the update engine, where a net within one routing cell
+       gets no global route on the trunk layers.
+     - Clock gates at the leaves remove the gated subtrees.
+     - Open: route-4 has 6 trunk wires below M6 beyond 1 um (own check).
+   * - C5
+     - IR drop of 3.17% on VSS and 2.58% on VDD at the count memories, whose
+       supply reached the M8 mesh through their own 0.12 um M5 straps only.
+     - M6 and M7 straps of 0.544 um at 10.8 um under the M8 and M9 mesh, met
+       by the count memories' M5 straps.
+     - Open: route-4 2.71% VSS, 2.55% VDD at u_level[2]'s count memory
+       (signoff ir).
+   * - C6
+     - 378 M6.W.2 and 32 V7.M7.EN.1 markers at the grid's M5 to M8 via
+       stacks.
+     - Every via joins two crossing straps (M5-M6, M6-M7, M7-M8, M8-M9).
+     - Trial on the floorplan of place-12 with the flow's deck: no marker of
+       either rule. Fixed: route-4's sign-off drc passes.
+   * - C7
+     - The routed database predated two synthesis fixes.
+     - route-4 built from a clean clone of 88a8afc.
+     - Fixed: route-4's sign-off rtl passes on the layout.
+   * - C8
+     - The size argument counted hold cells as size.
+     - Restated on cells placed before the tree in ``doc/plan.rst``
+       (Sizing).
+     - place-12: 41,711 cells and 21 macros
+
 Known weaknesses
 ----------------
 

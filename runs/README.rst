@@ -153,3 +153,30 @@ DRC and routing figures exist only for runs that reached those stages.
      - 0 router violations after 7 iterations (2 h 11 min)
      - 104,329
      - route_second
+   * - place-13
+     - detailed placement and setup repair, port registers anchored at the west edge, clean clone of 88a8afc
+     - -4.8 (functional paths; scan inputs on the core clock read -2,362)
+     - not recorded
+     - not timed
+     - 0 (estimate)
+     - not run
+     - 104,329
+     - route_fourth
+   * - cts-8
+     - clock gates cloned to their clusters, tree, re-stitch by leaf, repair, on place-13
+     - -38.6
+     - -1,432
+     - -31.3 SS, -45.7 FF; shift +17.7 SS, +5.0 FF
+     - 0 (global route of route-4)
+     - not run
+     - 104,329
+     - route_fourth
+   * - route-4
+     - repair after global route, routing (25 min on 12 threads), fill, extraction and GDS, on cts-8
+     - +0.9
+     - 0
+     - +9.7 SS, -21.8 FF
+     - 0
+     - 0 router violations; sign-off drc passes in 220 of 1,100 windows
+     - 104,329
+     - route_fourth

@@ -33,21 +33,27 @@ with the supply nets hidden.
 | Shift-mode hold on the chains, SS and FF | 0 | +42.6 ps and +19.9 ps | cts-6 |
 | Utilization at the start | 52% | 52% of synthesized area at the floorplan, 53.2% placed | place-11 |
 | Outline ratio | 1.6 to 1.9 | 1.80 (433.2 x 240.8 um core, channels 21.2 um) | place-11 |
-| SLVT share | 25% of cells | 2.3% of cells (own check, final database) | route-2 |
-| Setup and hold after routing, extracted, aged, sign-off timing | 0 | setup -53.0 ps at SS (func); hold -10.4 ps at FF at the key port registers (both modes); shift mode otherwise met | route-2, `make signoff` |
-| Port registers against the mean clock arrival | 45.45 ps at SS | 45.7 ps for `key_ready`, the other 64 clk and all hclk port registers within | route-2, `make signoff` |
-| Router violations | 0 | 0 after seven iterations (2 h 11 min on 11 threads) | route-2 |
-| Transitions | 90 ps data, 50 ps clock | 68 pins over at SS, worst 210 ps, one on the scan-enable tree (112 ps) | route-2, `make signoff` |
-| Static IR drop | 2% | 3.17% VSS, 2.58% VDD, at the count register files | route-2, `make signoff` |
-| DRC (220 of 1,100 windows) | none beyond a stock block's | 378 M6.W.2 and 32 V7.M7.EN.1 markers at the supply via stacks | route-2, `make signoff` |
-| Clock insertion and skew at SS, own check | 400 ps, 120 ps | 514.6 ps and 120.7 ps for clk, 217.6 ps and 48.7 ps for hclk (extracted) | route-2 |
-| Clock trunk below M6, own check | none | 227 trunk wires over 1 um on M2 to M5 | route-2 |
-| Scan shift and four-state run of the final netlist | pass | every chain shifts; no unknown control output; latency 12 cycles | route-2, `make signoff` |
+| SLVT share | 25% of cells | 4.0% of cells (own check, final database) | route-4 |
+| Setup and hold after routing, extracted, aged | 0 | setup +0.9 ps at SS; hold +9.7 ps at SS, -21.8 ps at FF at the key port registers (flow's final report; sign-off's timing figure of route-4 not read yet) | route-4 (commit 88a8afc) |
+| Port registers against the mean clock arrival | 45.45 ps | 380.5 to 409.5 ps at SS and 229.8 to 252.0 ps at FF over the 65 clk port registers (own check); sign-off's figure of route-4 not read yet | route-4 |
+| Router violations | 0 | 0 after five iterations (25 min 29 s on 12 threads) | route-4 |
+| Transitions | 90 ps data, 50 ps clock | 13 pins over at SS, worst `scan_out[0]` 186.3 ps (flow's final report) | route-4 |
+| Static IR drop | 2% | 2.71% VSS, 2.55% VDD, at a count register file | route-4, `signoff run --only ir` |
+| DRC (220 of 1,100 windows) | none beyond a stock block's | none | route-4, `make signoff` |
+| Clock insertion and skew at SS, own check | 400 ps, 120 ps | 443.0 ps and 132.5 ps for clk, 187.0 ps and 30.3 ps for hclk (extracted) | route-4 |
+| Clock trunk below M6, own check | none | 6 trunk wires over 1 um (227 on route-2) | route-4 |
+| Scan shift and four-state run of the final netlist | pass | every chain shifts; no unknown control output | route-4, `make signoff` |
 
 Figures come from the runs named in the table, recorded under `runs/`. The
-cts-6 figures are placement estimates at both corners. The whole sign-off of
-route-2 (`make signoff`, figures in `runs/signoff.csv`) passes 17 checks and
-leaves open those that `signoff/pending` lists.
+cts-6 figures are placement estimates at both corners. Route-4 is the latest
+routed run, built from a clean clone of commit 88a8afc (`runs/route_fourth.rst`).
+Its `make signoff` passed lock, size, placement, structure, design, bench,
+coverage, grid, equiv, lvs, macros, routing, gatesim, mutants, drc and rtl
+(the last two reported FAIL only because their route-2 pending rows were
+obsolete; those rows are removed). Crossings and power pass and IR stays open
+in the separate timing run; slack, clocks and electrical had not reported when
+this was written, and `signoff/pending` holds the flow's figures for them. The
+block is not signed off.
 
 ## RTL freeze
 

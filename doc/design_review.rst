@@ -157,14 +157,15 @@ to C8 came out of that reading. Each row names the run that shows its state.
        cells; route-4 extracted: clk insertion 443.0 ps and skew 132.5 ps at
        SS (own check), port registers 380.5 to 409.5 ps at SS with the
        anchors at the west edge, hold -21.8 ps at FF at the key port
-       registers (runs/route_fourth.rst).
+       registers (sign-off: -15.6 ps), port skew 51.1 ps against 45.45 ps
+       (runs/route_fourth.rst).
    * - C2
      - The update engine's gate enables come from ``core_reset`` through its
        buffer tree.
      - No RTL change. With the gates at their registers the enable path has
        the cycle less one gate delay.
-     - Fixed without an RTL change: route-4 meets setup at SS (+0.9 ps,
-       flow's final report).
+     - Fixed without an RTL change: route-4 meets setup at SS (+5.1 ps,
+       sign-off slack).
    * - C3
      - 68 slew misses after routing on nets that met the limit on placement
        estimates. The repair after global routing was switched off.

@@ -109,18 +109,21 @@ before sign-off. The rest of that run:
               (220 of 1,100 windows; no M6.W.2 or V7.M7.EN.1 marker)
 
 The timing, power and IR checks were then run alone (``signoff run --only
-parasitics,slack,clocks,electrical,sdc,exceptions,constrained,corners,crossings,power,ir``).
-Their results as far as read before this record was written:
+parasitics,slack,clocks,electrical,sdc,exceptions,constrained,corners,crossings,power,ir``,
+12 threads, 24 min):
 
 .. code-block:: text
 
-   PASS  crossings    6 of 6
-   PASS  power        4 of 4
-   OPEN  ir           drop/VSS 2.7059 % (18.9 mV), drop/VDD 2.5549 % (17.9 mV),
-                      at u_level[2].u_count.counts.regfile
-
-Slack, clocks and electrical had not reported when this record was written;
-their pending rows hold the flow's figures above.
+   PASS  crossings corners constrained exceptions sdc power
+   OPEN  slack       34 of 36: setup +5.1 ps at SS; hold/func/FF and hold/shift/FF
+                     -15.6 ps, key_valid to u_lookup.port_valid (9 and 12 endpoints)
+   OPEN  clocks      15 of 16: port_skew/func/SS/clk 51.1 ps (45.45 at most),
+                     result_nexthop[11] at 376.7 ps, mean 325.6 ps; 18 of 65 over
+   OPEN  electrical  13 of 19: 13 pins over 90 ps at SS, 10 at TT, 7 at FF,
+                     worst scan_out[0] 186.3 ps
+   OPEN  ir          drop/VSS 2.7059 % (18.9 mV), drop/VDD 2.5549 % (17.9 mV),
+                     at u_level[2].u_count.counts.regfile
+   figures: power_mw=158.45 setup_slack_ns=0.005068 hold_slack_ns=-0.015592
 
 Views
 -----

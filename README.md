@@ -34,10 +34,10 @@ with the supply nets hidden.
 | Utilization at the start | 52% | 52% of synthesized area at the floorplan, 53.2% placed | place-11 |
 | Outline ratio | 1.6 to 1.9 | 1.80 (433.2 x 240.8 um core, channels 21.2 um) | place-11 |
 | SLVT share | 25% of cells | 4.0% of cells (own check, final database) | route-4 |
-| Setup and hold after routing, extracted, aged | 0 | setup +0.9 ps at SS; hold +9.7 ps at SS, -21.8 ps at FF at the key port registers (flow's final report; sign-off's timing figure of route-4 not read yet) | route-4 (commit 88a8afc) |
-| Port registers against the mean clock arrival | 45.45 ps | 380.5 to 409.5 ps at SS and 229.8 to 252.0 ps at FF over the 65 clk port registers (own check); sign-off's figure of route-4 not read yet | route-4 |
+| Setup and hold after routing, extracted, aged | 0 | setup +5.1 ps at SS; hold -15.6 ps at FF at the key port registers (9 func endpoints, both modes) | route-4 (commit 88a8afc), `signoff run --only slack` |
+| Port registers against the mean clock arrival | 45.45 ps | 51.1 ps at SS for `result_nexthop[11]`, 18 of 65 clk port registers over; hclk within | route-4, `signoff run --only clocks` |
 | Router violations | 0 | 0 after five iterations (25 min 29 s on 12 threads) | route-4 |
-| Transitions | 90 ps data, 50 ps clock | 13 pins over at SS, worst `scan_out[0]` 186.3 ps (flow's final report) | route-4 |
+| Transitions | 90 ps data, 50 ps clock | 13 pins over at SS, worst `scan_out[0]` 186.3 ps | route-4, `signoff run --only electrical` |
 | Static IR drop | 2% | 2.71% VSS, 2.55% VDD, at a count register file | route-4, `signoff run --only ir` |
 | DRC (220 of 1,100 windows) | none beyond a stock block's | none | route-4, `make signoff` |
 | Clock insertion and skew at SS, own check | 400 ps, 120 ps | 443.0 ps and 132.5 ps for clk, 187.0 ps and 30.3 ps for hclk (extracted) | route-4 |
@@ -50,10 +50,10 @@ routed run, built from a clean clone of commit 88a8afc (`runs/route_fourth.rst`)
 Its `make signoff` passed lock, size, placement, structure, design, bench,
 coverage, grid, equiv, lvs, macros, routing, gatesim, mutants, drc and rtl
 (the last two reported FAIL only because their route-2 pending rows were
-obsolete; those rows are removed). Crossings and power pass and IR stays open
-in the separate timing run; slack, clocks and electrical had not reported when
-this was written, and `signoff/pending` holds the flow's figures for them. The
-block is not signed off.
+obsolete; those rows are removed). In the separate run of the timing checks,
+crossings, corners, constrained, exceptions, sdc and power pass, and slack
+(hold at FF), clocks (port skew), electrical (slew) and ir stay open with the
+figures that `signoff/pending` gives. The block is not signed off.
 
 ## RTL freeze
 

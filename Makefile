@@ -85,10 +85,10 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.done flow/config.mk flow/late.mk flow/global
     flow/scan_enable_tree.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/eco.hash: $(STAMPS)/route.done flow/config.mk flow/late.mk flow/eco.tcl FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/route.done flow/config.mk flow/late.mk flow/eco_shift.tcl flow/eco.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/final.hash: $(STAMPS)/route.done flow/config.mk flow/late.mk flow/final_prepare.tcl flow/final_timing.tcl FORCE
+$(STAMPS)/final.hash: $(STAMPS)/eco.done flow/config.mk flow/late.mk flow/final_prepare.tcl flow/final_timing.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash
@@ -102,12 +102,12 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash
 
 # The ECO rewrites 5_route.odb. The router's database is set aside first while
 # it still matches the route stamp, so a rerun starts from the router's output.
-# On route-6 the ECO's second detailed route left setup at SS at -136.4 ps
-# (+9.5 ps before it), so the finish reads the router's database and the ECO
-# stays out of the chain.
+# Its first session extracts that database and chooses the shift-mode delay
+# cells; the second makes every change and routes again.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash
 	if [ "$$(sha256sum < $(RESULTS)/5_route.odb | cut -c1-64)" = "$$(head -1 $(STAMPS)/route.done)" ]; then \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_route_pre_eco.odb; fi
+	$(LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
 	$(LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	sha256sum $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc | cut -c1-64 > $@
 

@@ -92,22 +92,44 @@ proc net_snapshot {block} {
 # CONSTRAINTS WITH THE TREE
 # The SDC is read once the extracted SPEF is in, because its port budgets
 # take the mean clock arrival at the time of reading. The reference pins then
-# stay as chosen here for the rest of the session.
-extract_corners $objects/5_4_eco_before.spef
+# stay as chosen here for the rest of the session. The SPEF is the one that
+# the shift-mode session extracted from the same database.
+foreach corner {slow fast} {
+  read_spef -corner $corner $objects/5_4_eco_before.spef
+}
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC_FILE)
 set_propagated_clock [all_clocks]
 set before [eco_figures before]
 utl::report "ECO before: $before"
 
+# Chain links chosen by the shift-mode session: pin and delay cell
+set shift_links {}
+set channel [open $objects/5_4_eco_shift.txt]
+while {[gets $channel line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lappend shift_links [lrange $line 0 1]
+}
+close $channel
+
+# MARGINS
+# Functional hold at the input ports is judged with the envelope of both
+# corners' derates, about 4 ps worse at FF than sign-off (route-6), and a
+# second detailed route moved slack by up to 7 ps: 8 ps of hold, 5 ps of
+# setup. Slew is mended down to 85% of the limit, which covers the change
+# from rerouting the changed nets.
+set port_hold_margin 8
+set port_setup_margin 5
+set slew_fraction 0.85
+
 # NOTHING TO MEND
 # A routed database with no miss on its extracted parasitics is kept as the
 # router left it.
-if {[dict get $before slew] == 0 && [dict get $before cap] == 0 && [dict get $before setup_wns] >= 0 \
-    && [dict get $before hold_fast] >= 0 && [dict get $before hold_slow] >= 0} {
+if {[llength $shift_links] == 0 && [dict get $before slew] == 0 && [dict get $before cap] == 0 \
+    && [dict get $before setup_wns] >= 0 && [dict get $before hold_fast] >= 0 && [dict get $before hold_slow] >= 0} {
   file copy -force $results/5_4_route_pre_eco.odb $results/5_route.odb
   set summary [open $reports/5_4_eco.rpt w]
-  puts $summary "No slew, capacitance, setup or hold miss at SS or FF on the extracted database: $before"
+  puts $summary "No slew, capacitance, setup or hold miss at SS or FF on the extracted database, and no chain link below its margin: $before"
   puts $summary "Database kept as routed"
   close $summary
   utl::report [exec cat $reports/5_4_eco.rpt]
@@ -126,16 +148,177 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.25
 global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
 
-# New nets have no extracted load until the next extraction, so the margins
-# stand in for their wire (EST-0027 is expected here).
+proc pin_location {pin} {
+  lassign [[sta::sta_to_db_pin [get_pins $pin]] getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# SHIFT-MODE HOLD
+# The cells chosen in shift mode go in front of their SI pins. In this mode
+# the links are not timed, so nothing here can undo them.
+set shift_count 0
+foreach link $shift_links {
+  lassign $link pin cell
+  insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [pin_location $pin] \
+    -buffer_name eco_shift_buf_$shift_count -net_name eco_shift_net_$shift_count
+  incr shift_count
+}
+
+# SLEW
+# Every signal net with a load pin above the fraction of the limit on the
+# extracted parasitics gets one strong buffer at the centre of its loads,
+# which takes the loads' wire from the driver. The repair_design of route-6's
+# ECO buffered the same nets with strings of BUFx2 and BUFx3 on its own wire
+# estimates, which cost the clock-gate enables 146 ps of setup.
+proc slew_pins {file} {
+  report_check_types -scenes slow -max_slew -violators > $file
+  set pins {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return [lsort -unique $pins]
+}
+if {![info exists ::grade_max_transition]} {
+  utl::error FLW 984 "The grade's max transition is not set after reading the SDC."
+}
+set_max_transition [expr {$slew_fraction * $::grade_max_transition}] [current_design]
+set slew_nets {}
+foreach pin [slew_pins $reports/5_4_eco_slew_candidates.rpt] {
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  if {[$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0} continue
+  if {[$net getFirstOutput] eq "NULL"} continue
+  lappend slew_nets [$net getName]
+}
+set_max_transition $::grade_max_transition [current_design]
+set slew_count 0
+foreach name [lsort -unique $slew_nets] {
+  set net [$block findNet $name]
+  set sx 0.0
+  set sy 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr loads
+  }
+  if {$loads == 0} continue
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
+    -location [list [expr {$sx / $loads / $dbu}] [expr {$sy / $loads / $dbu}]] \
+    -buffer_name eco_slew_buf_$slew_count -net_name eco_slew_net_$slew_count
+  incr slew_count
+}
+utl::info FLW 985 "ECO: $shift_count chain-link delay cells, $slew_count slew buffers."
+
+# HOLD AT THE INPUT PORTS
+# The port registers' window at the key port is about 66 ps of hold at FF
+# against 219 ps of setup at SS (route-6), a ratio of 3.3 with the derates.
+# The RVT delay cells of the port repair take 3.4 (HB4xp67_R: 33 ps at FF,
+# 114 ps at SS), so they cannot meet both; the SLVT ones take about 2.3. On a
+# port register below the margin the path's delay cells become SLVT, and a
+# further SLVT delay cell goes in front of the D pin, of the size that leaves
+# the most of the smaller of the two margins.
+proc input_path_cells {pin} {
+  set cells {}
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} break
+    lappend cells $inst
+    set net [[lindex $inputs 0] getNet]
+  }
+  return $cells
+}
+set port_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
+set port_misses [dict create]
+foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
+    -group_path_count 10000 -endpoint_path_count 1 -slack_max $port_hold_margin] {
+  dict set port_misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set port_count 0
+set port_swapped 0
+set port_lines {}
+dict for {pin slack} $port_misses {
+  set setup_before [get_property [get_pins $pin] slack_max]
+  foreach inst [input_path_cells $pin] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(HB[0-9]xp67_ASAP7_75t)_(R|L)$} $master -> stem]} {
+      replace_cell [$inst getName] ${stem}_SL
+      incr port_swapped
+    }
+  }
+  set name eco_port_buf_$port_count
+  insert_buffer -buffer_cell [lindex $port_cells 0] -load_pins [get_pins $pin] -location [pin_location $pin] \
+    -buffer_name $name -net_name eco_port_net_$port_count
+  # insert_buffer appends a number to the name it is given
+  set name [[[[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput] getInst] getName]
+  set best ""
+  foreach cell $port_cells {
+    replace_cell $name $cell
+    set hold [get_property [get_pins $pin] slack_min]
+    set setup [get_property [get_pins $pin] slack_max]
+    set score [expr {min($hold - $port_hold_margin, $setup - $port_setup_margin)}]
+    if {$best eq "" || $score > [lindex $best 0]} {
+      set best [list $score $cell $hold $setup]
+    }
+  }
+  lassign $best score cell hold setup
+  replace_cell $name $cell
+  # Where even the largest cell leaves hold as the smaller margin, the path's
+  # other SLVT delay cells grow one size at a time while the margin improves.
+  foreach inst [lrange [input_path_cells $pin] 1 end] {
+    while {[regexp {^HB([1-3])xp67_ASAP7_75t_SL$} [[$inst getMaster] getName] -> size]} {
+      set old [[$inst getMaster] getName]
+      replace_cell [$inst getName] HB[expr {$size + 1}]xp67_ASAP7_75t_SL
+      set trial_hold [get_property [get_pins $pin] slack_min]
+      set trial_setup [get_property [get_pins $pin] slack_max]
+      set trial [expr {min($trial_hold - $port_hold_margin, $trial_setup - $port_setup_margin)}]
+      if {$trial <= $score} {
+        replace_cell [$inst getName] $old
+        break
+      }
+      lassign [list $trial $trial_hold $trial_setup] score hold setup
+      append cell " [$inst getName]:HB[expr {$size + 1}]"
+    }
+  }
+  lappend port_lines [format "%s: hold %.1f -> %.1f ps, setup %.1f -> %.1f ps, %s" $pin $slack $hold $setup_before $setup $cell]
+  incr port_count
+}
+utl::info FLW 986 "ECO: $port_count port registers given an SLVT delay cell, $port_swapped delay cells made SLVT."
+foreach line $port_lines {
+  utl::report "  $line"
+}
+
+# OTHER MISSES
+# Whatever still misses hold goes to the resizer with the SLVT delay cells,
+# and setup is repaired only if the changes above broke it.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 10 -repair_tns 100 \
-  -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-repair_timing -hold -hold_margin 10 -verbose
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_SL}]
+if {[catch {repair_timing -hold -hold_margin 0 -verbose} message]} {
+  utl::warn FLW 987 "ECO hold repair stopped: $message"
+}
 set_dont_use $::env(DONT_USE_CELLS)
+set slow [sta::find_scene slow]
+if {[sta::time_sta_ui [sta::worst_slack_scene $slow max]] < 0} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 \
+    -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+}
 
 # LEGALIZATION
 # Only new and resized cells may move. The others are locked for the run and
@@ -263,6 +446,7 @@ foreach {key text} {
 }
 puts $summary [format "%-34s %10d %10d" "Antenna violations" $antennas_before $antennas_after]
 puts $summary ""
+puts $summary "Chain-link delay cells $shift_count, slew buffers $slew_count, port registers given a delay cell $port_count ($port_swapped delay cells made SLVT)"
 puts $summary "Cells added $added, removed $removed, resized $resized, others moved $moved"
 puts $summary "Nets changed $rerouted, every net routed again from its guide"
 puts $summary "Router violations left $route_violations"

@@ -639,6 +639,41 @@ global placement. The fabric flip-flops form one run with a lockup latch where a
 chain changes clock domain, and no chain ends on a synchronizer's first stage.
 Clock gates are ICG cells behind a wrapper with their test enable on ``scan_en``.
 
+Repair after routing
+--------------------
+
+The ECO stage (``flow/eco_shift.tcl``, ``flow/eco.tcl``) works on the routed
+database with its extracted parasitics, read at both corners. It makes three
+kinds of change, each chosen for the cause of its miss, and no general repair:
+
+- Shift-mode hold. The flow times the functional mode, so chain links get
+  their hold repair once, after the tree, on placement estimates. A session in
+  shift mode finds every link under 10 ps and chooses for it the smallest RVT
+  delay cell that reaches the margin while shift-mode setup keeps 50 ps.
+- Slew. A net with a pin over 85% of the limit gets one BUFx12f at the centre
+  of its loads. The misses left by the repair after global routing are long
+  nets of the core reset's fan-out tree, whose slew comes from the wire more
+  than from the driver, so a larger driver would not mend them. On route-6 the
+  resizer's ``repair_design`` buffered the same nets with strings of BUFx2 and
+  BUFx3 on its own wire estimates, which cost the clock-gate enables 146 ps of
+  setup.
+- Hold at the key port registers. Their window is narrow at both ends: on
+  route-6 the input path needed 66 ps at FF for hold and could take 219 ps at
+  SS for setup, a ratio of 3.3 with the grade's derates, while the RVT delay
+  cells of the port repair take 3.4 (HB4xp67: 33 ps at FF, 114 ps at SS). The
+  SLVT delay cells take about 2.3, so on a port register under 8 ps of hold
+  the path's delay cells become SLVT and a further SLVT delay cell goes in
+  front of the D pin, of the size that leaves the most of the smaller margin.
+
+The margins cover the envelope derates of the two-corner session (hold at FF
+reads about 4 ps worse there than at sign-off) and the change from a second
+detailed route. Only new and resized cells move in legalization. The router
+does not mend a routed database (on route-5, with the changed nets' wires alone
+destroyed, its first pass reported over 700,000 violations), so every signal
+wire is destroyed and every net is routed again from its global route guide,
+which the untouched nets keep. The stage fails unless the router leaves no
+violation, placement is legal and no antenna fault is added.
+
 Timing constraints
 ------------------
 

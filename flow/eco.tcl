@@ -169,10 +169,16 @@ foreach link $shift_links {
 
 # SLEW
 # Every signal net with a load pin above the fraction of the limit on the
-# extracted parasitics gets one strong buffer at the centre of its loads,
-# which takes the loads' wire from the driver. The repair_design of route-6's
+# extracted parasitics is mended by its cause. Where the wire from the driver
+# to its loads is long (over 40 um, counting the loads' spread), one BUFx12f
+# splits it: for a single load at the wire's middle, and towards the loads'
+# centre as they spread, so that the two parts have about the same length.
+# A short net with a slow edge has a weak driver, which is sized up until the
+# net meets the fraction on its extracted wire. The repair_design of route-6's
 # ECO buffered the same nets with strings of BUFx2 and BUFx3 on its own wire
-# estimates, which cost the clock-gate enables 146 ps of setup.
+# estimates, which cost the clock-gate enables 146 ps of setup, and a buffer
+# at the loads' centre alone (eco-1, on route-6) left single-load nets with
+# the whole wire before it.
 proc slew_pins {file} {
   report_check_types -scenes slow -max_slew -violators > $file
   set pins {}
@@ -185,10 +191,53 @@ proc slew_pins {file} {
   close $channel
   return [lsort -unique $pins]
 }
+
+# Worst slew over a net's load pins, in ps
+proc net_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Cells of the same kind and flavour with a larger drive, smallest first,
+# leaving out the ones that the flow does not use
+proc stronger_cells {master} {
+  if {![regexp {^([A-Za-z0-9]+?)x([0-9]*)(p[0-9]+)?(f?)_ASAP7_75t_(R|L|SL)$} $master -> base whole fraction f vt]} {
+    return {}
+  }
+  set drive [expr {($whole eq "" ? 0 : $whole) + ($fraction eq "" ? 0 : double("0.[string range $fraction 1 end]"))}]
+  set found {}
+  foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
+    set name [get_name $cell]
+    if {![regexp "^${base}x(\[0-9\]*)(p\[0-9\]+)?(f?)_ASAP7_75t_${vt}\$" $name -> w2 f2 x2]} continue
+    set d2 [expr {($w2 eq "" ? 0 : $w2) + ($f2 eq "" ? 0 : double("0.[string range $f2 1 end]"))}]
+    if {$d2 <= $drive} continue
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $name]} {
+        set barred 1
+      }
+    }
+    if {!$barred} {
+      lappend found [list $d2 $name]
+    }
+  }
+  set names {}
+  foreach entry [lsort -real -index 0 -unique $found] {
+    lappend names [lindex $entry 1]
+  }
+  return $names
+}
+
 if {![info exists ::grade_max_transition]} {
   utl::error FLW 984 "The grade's max transition is not set after reading the SDC."
 }
-set_max_transition [expr {$slew_fraction * $::grade_max_transition}] [current_design]
+set slew_target [expr {$slew_fraction * $::grade_max_transition}]
+set_max_transition $slew_target [current_design]
 set slew_nets {}
 foreach pin [slew_pins $reports/5_4_eco_slew_candidates.rpt] {
   set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
@@ -198,25 +247,58 @@ foreach pin [slew_pins $reports/5_4_eco_slew_candidates.rpt] {
 }
 set_max_transition $::grade_max_transition [current_design]
 set slew_count 0
+set slew_sized 0
+set slew_lines {}
 foreach name [lsort -unique $slew_nets] {
   set net [$block findNet $name]
-  set sx 0.0
-  set sy 0.0
-  set loads 0
+  set driver [[$net getFirstOutput] getInst]
+  lassign [[$net getFirstOutput] getAvgXY] found dx dy
+  set points {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
-    incr loads
+    lappend points [list $x $y]
   }
-  if {$loads == 0} continue
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] \
-    -location [list [expr {$sx / $loads / $dbu}] [expr {$sy / $loads / $dbu}]] \
-    -buffer_name eco_slew_buf_$slew_count -net_name eco_slew_net_$slew_count
-  incr slew_count
+  if {[llength $points] == 0} continue
+  set cx 0.0
+  set cy 0.0
+  foreach point $points {
+    set cx [expr {$cx + [lindex $point 0] / double([llength $points])}]
+    set cy [expr {$cy + [lindex $point 1] / double([llength $points])}]
+  }
+  set spread 0.0
+  foreach point $points {
+    set spread [expr {$spread + (abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $cy)) / double([llength $points])}]
+  }
+  set reach [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
+  set spread [expr {$spread / $dbu}]
+  set before [net_load_slew $net]
+  if {$reach + $spread > 40.0} {
+    set f [expr {$reach > 0 ? min(1.0, max(0.5, ($reach + $spread) / (2.0 * $reach))) : 1.0}]
+    set bx [expr {($dx + $f * ($cx - $dx)) / $dbu}]
+    set by [expr {($dy + $f * ($cy - $dy)) / $dbu}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] -location [list $bx $by] \
+      -buffer_name eco_slew_buf_$slew_count -net_name eco_slew_net_$slew_count
+    lappend slew_lines [format "%s: %.1f ps, driver %s, wire %.0f um and spread %.0f um, BUFx12f at (%.1f, %.1f)" \
+      $name $before [[$driver getMaster] getName] $reach $spread $bx $by]
+    incr slew_count
+  } else {
+    set master [[$driver getMaster] getName]
+    set after $before
+    foreach cell [stronger_cells $master] {
+      replace_cell [$driver getName] $cell
+      set after [net_load_slew $net]
+      if {$after <= $slew_target} break
+    }
+    lappend slew_lines [format "%s: %.1f ps, driver %s, wire %.0f um and spread %.0f um, driver %s -> %s, %.1f ps" \
+      $name $before [$driver getName] $reach $spread $master [[$driver getMaster] getName] $after]
+    incr slew_sized
+  }
 }
-utl::info FLW 985 "ECO: $shift_count chain-link delay cells, $slew_count slew buffers."
+utl::info FLW 985 "ECO: $shift_count chain-link delay cells, $slew_count slew buffers, $slew_sized drivers sized up."
+foreach line $slew_lines {
+  utl::report "  $line"
+}
 
 # HOLD AT THE INPUT PORTS
 # The port registers' window at the key port is about 66 ps of hold at FF
@@ -446,7 +528,7 @@ foreach {key text} {
 }
 puts $summary [format "%-34s %10d %10d" "Antenna violations" $antennas_before $antennas_after]
 puts $summary ""
-puts $summary "Chain-link delay cells $shift_count, slew buffers $slew_count, port registers given a delay cell $port_count ($port_swapped delay cells made SLVT)"
+puts $summary "Chain-link delay cells $shift_count, slew buffers $slew_count, slew drivers sized up $slew_sized, port registers given a delay cell $port_count ($port_swapped delay cells made SLVT)"
 puts $summary "Cells added $added, removed $removed, resized $resized, others moved $moved"
 puts $summary "Nets changed $rerouted, every net routed again from its guide"
 puts $summary "Router violations left $route_violations"

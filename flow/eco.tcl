@@ -272,7 +272,7 @@ foreach name [lsort -unique $slew_nets] {
   }
   set reach [expr {(abs($cx - $dx) + abs($cy - $dy)) / $dbu}]
   set spread [expr {$spread / $dbu}]
-  set before [net_load_slew $net]
+  set slew_before [net_load_slew $net]
   if {$reach + $spread > 40.0} {
     set f [expr {$reach > 0 ? min(1.0, max(0.5, ($reach + $spread) / (2.0 * $reach))) : 1.0}]
     set bx [expr {($dx + $f * ($cx - $dx)) / $dbu}]
@@ -280,18 +280,18 @@ foreach name [lsort -unique $slew_nets] {
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $name] -location [list $bx $by] \
       -buffer_name eco_slew_buf_$slew_count -net_name eco_slew_net_$slew_count
     lappend slew_lines [format "%s: %.1f ps, driver %s, wire %.0f um and spread %.0f um, BUFx12f at (%.1f, %.1f)" \
-      $name $before [[$driver getMaster] getName] $reach $spread $bx $by]
+      $name $slew_before [[$driver getMaster] getName] $reach $spread $bx $by]
     incr slew_count
   } else {
     set master [[$driver getMaster] getName]
-    set after $before
+    set slew_after $slew_before
     foreach cell [stronger_cells $master] {
       replace_cell [$driver getName] $cell
-      set after [net_load_slew $net]
-      if {$after <= $slew_target} break
+      set slew_after [net_load_slew $net]
+      if {$slew_after <= $slew_target} break
     }
     lappend slew_lines [format "%s: %.1f ps, driver %s, wire %.0f um and spread %.0f um, driver %s -> %s, %.1f ps" \
-      $name $before [$driver getName] $reach $spread $master [[$driver getMaster] getName] $after]
+      $name $slew_before [$driver getName] $reach $spread $master [[$driver getMaster] getName] $slew_after]
     incr slew_sized
   }
 }

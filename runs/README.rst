@@ -225,3 +225,12 @@ DRC and routing figures exist only for runs that reached those stages.
      - 0 router violations
      - 104,329
      - route_fifth
+   * - eco-1
+     - ECO stage on route-6's routed database: 138 chain-link delay cells, SLVT delay cells at 41 key port registers, 14 slew buffers at their loads' centre, every net routed again (42 min 19 s on 8 threads)
+     - +3.3 (sign-off +9.6)
+     - 0
+     - +41.5 SS, +8.9 FF (sign-off +13.2 func, +10.5 shift at FF)
+     - 0
+     - 0 router violations; 5 slew pins
+     - 104,329
+     - route_sixth

@@ -155,12 +155,14 @@ to C8 came out of that reading. Each row names the run that shows its state.
        shift-mode hold repaired to 5 ps. Sinks split off a leaf net stay at
        leaf depth, and tree nets over 120 um get a BUFx16f
        (runs/route_fifth.rst).
-     - Open. Route-6 (release run): no delay buffer, 56 functional and 236
-       shift-mode hold cells at the tree; port registers within the sign-off
-       bound at every corner (369.0 to 378.6 ps at SS, own check); hold -2.5 ps
-       at FF at the key port registers, whose setup leaves no room for a delay
-       cell; clk insertion 449.6 ps and skew 142.8 ps at SS against 400 and
-       120 ps, best 443.0 and 132.5 ps on route-4 (runs/route_fifth.rst).
+     - Open for the own clock checks only. Route-6: no delay buffer, 56
+       functional and 236 shift-mode hold cells at the tree; port registers
+       within the sign-off bound at every corner (own check); clk insertion
+       449.6 ps and skew 142.8 ps at SS against 400 and 120 ps, best 443.0
+       and 132.5 ps on route-4 (runs/route_fifth.rst). The key port
+       registers' hold at FF (-2.5 ps on route-6) is fixed by the ECO stage
+       with SLVT delay cells: sign-off hold met at every corner on eco-2, the
+       release run (runs/route_sixth.rst).
    * - C2
      - The update engine's gate enables come from ``core_reset`` through its
        buffer tree.
@@ -175,10 +177,12 @@ to C8 came out of that reading. Each row names the run that shows its state.
        output port buffers moved beside their pins before it, and an ECO
        stage on the extracted database in the chain, which routes the block
        again from its guides when it changes a cell.
-     - Open: route-6 has 8 slew pins over at SS on three long data nets,
-       worst 114.7 ps (route-4: 13, route-2: 68), none at a port. The ECO
-       fixed them, but its second detailed route left setup at -136.4 ps, so
-       it is out of the flow (runs/route_fifth.rst).
+     - Fixed: eco-2, the release run, has no slew or capacitance miss at
+       any corner (sign-off electrical passes). The ECO stage is back in the
+       chain with changes chosen by cause (a buffer that splits a long wire,
+       a stronger driver on a short net); route-6's ECO had used the
+       resizer's general repair, whose BUFx2 strings cost the clock-gate
+       enables 146 ps (runs/route_sixth.rst).
    * - C4
      - 227 clock trunk wires below M6 beyond 1 um, mostly on short gated
        subtree nets in the update engine, where a net within one routing cell

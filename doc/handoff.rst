@@ -10,9 +10,12 @@ What is seen at the ports and in the registers is specified in the interface
 note (Andrias-LPM interface).
 
 These notes give what the chip needs to place, connect, time and test the
-block. Measured figures come from the routed run named in each table, which is
-route-6, the release run, where no other run is named. The block is not signed
-off, and the open items are listed at the end.
+block. Measured figures come from the routed run named in each table. The
+release run is eco-2: route-6's routed database after the ECO stage, which
+added 192 cells (delay cells and buffers), resized 83 and moved no other cell,
+so the outline, macros, clock tree and chains of route-6 stand unchanged.
+Figures marked route-6 were read before the ECO stage. The open items are
+listed at the end.
 
 Outline and macros
 ------------------
@@ -30,11 +33,11 @@ Outline and macros
      - 433.188 x 240.840 um, inset 2.16 um on every side
      - route-6
    * - Placed cells
-     - 47,599
-     - route-6, sign-off placement check
+     - 47,791
+     - eco-2, sign-off placement check
    * - Utilization
-     - 54.3% (cells 6,865 um\ :sup:`2` and macros 49,384 um\ :sup:`2` over the core)
-     - route-6, sign-off placement check
+     - 54.3% (cells 6,881 um\ :sup:`2` and macros 49,384 um\ :sup:`2` over the core)
+     - eco-2, sign-off placement check
    * - Signal routing
      - M1 to M7
      - route-6
@@ -264,32 +267,32 @@ the rising edge).
      - Run
    * - 41 key input registers
      - ``clk``
-     - 332.4 / 239.0 / 191.0
-     - 310.7 to 378.6
-     - 187.9 to 234.8
-     - route-6
+     - 332.8 / 239.3 / 191.4
+     - 310.6 to 378.8
+     - 188.1 to 234.9
+     - eco-2
    * - 24 result output registers
      - ``clk``
-     - 332.4 / 239.0 / 191.0
-     - 310.0 to 372.9
-     - 188.2 to 226.0
-     - route-6
+     - 332.8 / 239.3 / 191.4
+     - 309.9 to 372.8
+     - 188.3 to 226.2
+     - eco-2
    * - 456 AHB input registers
      - ``hclk``
-     - 162.0 / 113.0 / 87.8
-     - 131.8 to 188.6
-     - 74.0 to 101.0
-     - route-6
+     - 162.1 / 113.1 / 87.8
+     - 131.9 to 188.8
+     - 74.1 to 101.2
+     - eco-2
    * - 35 AHB output registers
      - ``hclk``
-     - 162.0 / 113.0 / 87.8
+     - 162.1 / 113.1 / 87.8
      - 133.9 to 166.9
-     - 74.9 to 93.4
-     - route-6
+     - 74.9 to 93.5
+     - eco-2
 
 The means come from the sign-off's clock check and the port register
 arrivals, earliest with the early derate to latest with the late one, from
-``make grade_record`` on route-6 (runs/route_fifth.rst). The sign-off holds
+``make grade_record`` on eco-2 (runs/route_sixth.rst). The sign-off holds
 every port register within 45.45 ps of the mean at every corner, and every one
 is within.
 
@@ -391,12 +394,10 @@ pulsed together on the same 10 ns waveform. ``scan_in``, ``scan_en`` and
 ``scan_out`` have 3 ns of the period outside the block.
 
 In ``shift`` the constraints hold every scan flop's SE pin at 1 and time the
-chains within and between the clocks. On route-6 the sign-off finds shift setup
-met at every corner (+857.5 ps at SS) and shift hold met at SS and TT
-(+5.9 ps and +2.7 ps). At FF, hold misses by 9.2 ps on 18 chain links, such
-as ``u_lookup.node_level[4].stage.request_here`` to
-``request_address[18]``, which were repaired to 5 ps on placement estimates
-(see Open items). The
+chains within and between the clocks. On eco-2 the sign-off finds shift setup
+met at every corner (+857.5 ps at SS) and shift hold met at every corner
+(+28.2 ps at SS, +20.2 ps at TT, +10.7 ps at FF); on route-6 hold had missed
+by 9.2 ps at FF on 18 chain links, which the ECO stage gave delay cells. The
 gate-level shift simulation moves a pattern through all eight chains of the
 final netlist unchanged and in order.
 
@@ -416,11 +417,11 @@ x = 8.16 + 21.6 *k* um and VSS straps at x = 6.16 + 21.6 *k* um (*k* = 0 to 19).
      - Conditions
      - Run
    * - ``func``
-     - 158.5 mW: memories 148.7, clock tree 4.9, registers 2.6,
+     - 158.6 mW: memories 148.7, clock tree 4.9, registers 2.6,
        logic 2.4 (leakage 2.8 mW of the total)
      - TT, the testbench's workload run (a key in every cycle with
        full-path updates), 101.6 us of activity
-     - route-6, sign-off power check
+     - eco-2, sign-off power check
    * - ``shift``
      - not measured
      - the sign-off analyses the functional workload only
@@ -457,6 +458,9 @@ budget, and the drop of the chip's grid and package adds to it.
      - 2%
      - route-6
 
+On eco-2 the sign-off's ir check reads 1.42% (9.9 mV) on the worse rail and
+passes; the ECO stage's 192 cells did not move the figure.
+
 Grade
 -----
 
@@ -486,7 +490,7 @@ file, so every figure below is the grade's own.
      - M6 and M7 only
 
 The timing models of the hand-off carry the grade's derates of their corner.
-The grade record shows what the grade costs on route-6.
+The grade record shows what the grade costs on eco-2.
 
 .. list-table::
    :header-rows: 1
@@ -496,51 +500,43 @@ The grade record shows what the grade costs on route-6.
      - Without aging or clock spread
      - Run
    * - Setup WNS at SS
-     - +15.6 ps
-     - +45.8 ps
-     - route-6
+     - +11.6 ps
+     - +38.9 ps
+     - eco-2
    * - Setup TNS at SS
      - 0
      - 0
-     - route-6
+     - eco-2
    * - Hold WNS at FF
-     - -4.3 ps (the sign-off reads -2.5 ps in ``func``)
-     - +4.4 ps
-     - route-6
+     - +12.5 ps (the sign-off reads +13.2 ps in ``func``)
+     - +18.5 ps
+     - eco-2
 
 Open items
 ----------
 
-The block is not signed off. These items are open on route-6, each with its
-figure and cause.
+These items are open on eco-2, each with its figure and cause. None is a
+sign-off check.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on route-6
+     - Figure on eco-2
      - Cause
-   * - Hold at FF, ``func``
-     - -2.5 ps at the key port registers, 12 of 10,026 endpoints
-     - their clock comes after the mean at FF, and setup at SS leaves no
-       room for a delay cell on ten of the key inputs
-   * - Hold at FF, ``shift``
-     - -9.2 ps on 18 chain links
-     - the chain links were repaired to 5 ps on placement estimates
-   * - Transitions
-     - 8 pins over 90 ps at SS (7 at TT, 6 at FF), worst 114.7 ps
-     - three data nets of 109 to 121 um that the repair after global
-       routing left within its margin
    * - Clock insertion at SS (own check)
-     - 449.6 ps for ``clk`` against 400 ps (best run 443.0 ps)
+     - 449.2 ps for ``clk`` against 400 ps (best run 443.0 ps, route-4)
      - the register tree's far end from the north clock pin
    * - Clock skew at SS (own check)
-     - 142.8 ps between ``clk`` sinks against 120 ps (best run 132.5 ps)
+     - 143.0 ps between ``clk`` sinks against 120 ps (best run 132.5 ps,
+       route-4)
      - from the memories' clock buffers to the latest register
    * - Clock trunk layers (own check)
-     - 12 trunk wires below M6 beyond 1 um (best run 6)
+     - 12 trunk wires below M6 beyond 1 um (best run 6, route-4)
      - short runs near buffer pins
    * - Clock transitions at SS (grade)
-     - 1,428 of 8,352 clock pins over the grade's 50 ps, worst 72.0 ps at a
+     - 1,426 of 8,352 clock pins over the grade's 50 ps, worst 72.0 ps at a
        count memory's clock pin
-     - not yet traced; the sign-off's clock slew check (60 ps at TT) passes
+     - 1,412 of the 1,428 pins over on route-6 are registers driven directly
+       by a clock gate's ICGx4 clone with up to 16 registers; the sign-off's
+       clock slew check (60 ps at TT) passes

@@ -1,11 +1,11 @@
-Andrias-LPM release 1.0
+Andrias-LPM release 1.1
 =======================
 
-Release 1.0 hands the ``andrias_lpm`` block to chip integration as a routed
+Release 1.1 hands the ``andrias_lpm`` block to chip integration as a routed
 hard block on ASAP7 with its abstract, timing models at SS and FF, netlists,
-parasitics and constraints. It is made from the best routed database. The block
-is not signed off, and the items that stay open are listed below with their
-reasons.
+parasitics and constraints. It replaces release 1.0 (route-6, commit 6eaf650),
+whose hold and slew misses the ECO stage now mends. The items that stay open
+are listed below with their reasons.
 
 .. list-table::
    :header-rows: 1
@@ -13,22 +13,25 @@ reasons.
    * - Field
      - Value
    * - Version
-     - 1.0
+     - 1.1
    * - Release commit
-     - 6eaf650, at which the release run's ``make signoff`` ran; the flow's
-       files are those of e6a9a95, from which every stage was built, and the
-       commits after 6eaf650 add only the run's records
+     - 902fea8, at which the release run's ``make signoff`` and ``make views``
+       ran; the flow's files are those of 6509865, and the commits after
+       902fea8 add only the run's records
    * - Release run
-     - route-6, from a clean clone: synthesis to routing on 8 threads
-       (detailed routing 43 min 28 s), ``make signoff`` and ``make views`` on
-       14 threads (runs/route_fifth.rst)
+     - eco-2: route-6's routed database (built from a clean clone, synthesis
+       to routing on 8 threads) through the ECO stage and the finish in the
+       same clone, with no earlier stage rerun (runs/route_sixth.rst)
    * - Sign-off verdict of the release run
-     - SIGNOFF OPEN, not signed off: 26 checks pass; slack (hold at FF) and
-       electrical (8 slew pins) stay open under their pending rows
+     - SIGNOFF PASS: a full ``signoff run --record`` at 902fea8 on the
+       release database passed 28 checks (``make signoff`` before it passed
+       the same 28 and failed record alone, against route-6's recorded hold
+       figure); the own clock checks and the grade's clock transition stay
+       open (below)
    * - Grade record of the release run
-     - setup at SS +15.6 ps (+45.8 ps without the 6% aging); hold at FF
-       -4.3 ps (+4.4 ps without the clock spread); 8 data pins over 90 ps and
-       1,428 clock pins over 50 ps at SS
+     - setup at SS +11.6 ps (+38.9 ps without the 6% aging); hold at FF
+       +12.5 ps (+18.5 ps without the clock spread); no data pin over 90 ps
+       and 1,426 clock pins over 50 ps at SS
    * - RTL
      - frozen at commit 7685279, ``NODE_MACROS`` 12
 
@@ -91,48 +94,39 @@ outline that the chip needs.
 Open items
 ----------
 
-Every item below stands in ``signoff/pending`` with the figure of the release
-run, route-6.
+Every item below stands in ``signoff/pending`` with its figure; none is a
+sign-off check.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on route-6
+     - Figure
      - Reason
-   * - Hold at FF, ``func``
-     - -2.5 ps, ``key_addr[4]`` to ``u_lookup.port_addr[4]``, 12 of 10,026
-       endpoints
-     - The key port registers' clock comes after the mean at FF, and setup at
-       SS leaves no room for a delay cell on ten of the key inputs
-   * - Hold at FF, ``shift``
-     - -9.2 ps on 18 chain links
-     - Chain links are repaired to 5 ps on placement estimates, which
-       extraction did not keep on these 18
-   * - Transitions
-     - 8 pins over 90 ps at SS (7 at TT, 6 at FF), worst 114.7 ps
-     - Three data nets of 109 to 121 um that the repair after global routing
-       left within its 25% margin. The ECO stage mends them, but its second
-       detailed route broke setup at SS (-136.4 ps), so it is not in the flow
    * - Clock insertion at SS (own check)
-     - 449.6 ps for ``clk`` against 400 ps (443.0 ps on route-4)
+     - 449.2 ps for ``clk`` against 400 ps (443.0 ps on route-4)
      - The register tree's far end from the north clock pin
    * - Clock skew at SS (own check)
-     - 142.8 ps between ``clk`` sinks against 120 ps (132.5 ps on route-4)
-     - From the memories' clock buffers at 306.8 ps to the latest register
+     - 143.0 ps between ``clk`` sinks against 120 ps (132.5 ps on route-4)
+     - From the memories' clock buffers to the latest register
    * - Clock trunk layers (own check)
      - 12 trunk wires below M6 beyond 1 um (6 on route-4)
-     - Short runs near buffer pins, worst 2.53 um on M3
+     - Short runs near buffer pins
    * - Clock transitions at SS (grade)
-     - 1,428 of 8,352 clock pins over the grade's 50 ps, worst 72.0 ps
-     - Not yet traced. The sign-off's clock slew check (60 ps at TT) passes
+     - 1,426 of 8,352 clock pins over the grade's 50 ps, worst 72.0 ps
+     - 1,412 of them (route-6) are registers driven directly by a clock
+       gate's ICGx4 clone with up to 16 registers; a smaller cluster or a
+       stronger gate needs a new tree. The sign-off's clock slew check
+       (60 ps at TT) passes
 
 The views' manifest (``build/views/manifest.json``, written by
-``scripts/manifest.py``) records commit e6a9a95 with no modified file and the
-final database's SHA-256 ``c4e59725...``; the GDS is 80.0 MB and its SHA-256
-begins ``6ce5f78c``, the LEF 37.7 kB (``1cd00733``), the slow and fast models
-124.4 kB (``adc89097``) and 124.1 kB (``81106749``). The LEF, model and netlist
-checks pass on these views.
+``scripts/manifest.py``) records commit 902fea8 with no modified file and the
+final database's SHA-256 ``ad891bcf...``; the GDS is 80.2 MB and its SHA-256
+begins ``88ab9eed``, the LEF 37.7 kB (``1cd00733``), the slow and fast models
+124.4 kB (``560a5d64``) and 124.1 kB (``c3f9596c``). The LEF check, the model
+check (492 arcs per corner, largest difference -2.2 ps at slow and -1.2 ps at
+fast against the block's own timing) and the netlist port check pass on these
+views.
 
 The two memories have a single typical Liberty view in the kit, so their
 timing, power and IR figures are estimates. The kit has no layout for them, so

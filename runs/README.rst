@@ -234,3 +234,12 @@ DRC and routing figures exist only for runs that reached those stages.
      - 0 router violations; 5 slew pins
      - 104,329
      - route_sixth
+   * - eco-2
+     - ECO stage as eco-1 with the slew repair by cause (13 buffers that split long wires, 1 driver sized up), every net routed again (41 min 40 s on 8 threads); release run
+     - +3.9 (sign-off +9.3)
+     - 0
+     - +41.6 SS, +8.0 FF (sign-off +13.2 func, +10.7 shift at FF)
+     - 0
+     - 0 router violations; no slew pin; sign-off drc passes
+     - 104,329
+     - route_sixth

@@ -103,3 +103,81 @@ BUFx12f that splits it into two parts of about equal length, and a short net
 with a slow edge gets its driver sized up until its extracted wire meets 85%
 of the limit (``_59790_``: AND3x1 to AND3x2, 77.9 to 47.9 ps). The other
 changes are eco-1's.
+
+Its first run stopped after the route, at its report, where the slew repair's
+own variable had overwritten the figures taken before the repair; as routed it
+had no data pin over 90 ps at SS. The stage was fixed and run again from the
+router's database (commit 6509865). The second run made the same choices:
+
+.. code-block:: text
+
+   ECO: 138 chain-link delay cells, 13 slew buffers, 1 drivers sized up.
+   ECO: 41 port registers given an SLVT delay cell, 82 delay cells made SLVT.
+   ECO: 192 cells added, 0 removed, 83 resized, 0 others moved, 511 nets changed.
+
+   net23277: 106.7 ps, driver BUFx10_ASAP7_75t_L, wire 108 um and spread 0 um, BUFx12f at (160.4, 66.6)
+   net27981: 114.7 ps, driver BUFx6f_ASAP7_75t_SL, wire 72 um and spread 27 um, BUFx12f at (326.6, 183.5)
+   net34392: 98.3 ps, driver BUFx6f_ASAP7_75t_L, wire 67 um and spread 36 um, BUFx12f at (179.8, 207.6)
+   _09206_: 77.9 ps, driver _59790_, wire 16 um and spread 0 um, driver AND3x1_ASAP7_75t_R -> AND3x2_ASAP7_75t_R, 47.9 ps
+
+The router left 0 violations after 41 min 40 s on 8 threads (alongside the
+landing checks). The stage's figures on the extracted database:
+
+.. code-block:: text
+
+                                       before      after
+   Max slew misses at SS                     8          0
+   Setup WNS at SS (ps)                    9.5        2.8
+   Hold WNS at FF (ps)                    -6.7        8.9
+   Hold WNS at SS (ps)                    41.1       41.6
+   Antenna violations                        0          0
+
+The finish's report (both corners with their SPEF): setup at SS +3.9 ps, hold
+at SS +41.6 ps, setup at FF +148.5 ps, hold at FF +8.0 ps.
+
+Sign-off of eco-2
+-----------------
+
+``make signoff`` ran on eco-2 in the clean clone at commit 902fea8 (10
+threads), with the pending rows of slack and electrical taken out. 28 checks
+passed, among them:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  ir            2 of 2 items passed     1.42% (9.9 mV) on the worse rail
+   PASS  drc           3 of 3 items passed
+   PASS  routing       6 of 6 items passed
+   PASS  gatesim      20 of 20 items passed
+   FAIL  record       17 of 18 items passed
+         fail hold_slack_ns: 0.010709, recorded as -0.009229 (within 0.0182)
+
+   setup_slack_func_SS_ns=0.009282  hold_slack_func_FF_ns=0.013162  hold_slack_shift_FF_ns=0.010709
+   hold_slack_func_SS_ns=0.048203   hold_slack_shift_SS_ns=0.028187  power_mw=158.56
+   placed_cells=47791  cell_area_um2=6881  utilisation_pct=54.3
+
+Record failed because ``runs/signoff.csv`` still held route-6's figures. The
+worst setup path is ``key_addr[1]`` to ``u_lookup.port_addr[1]`` (+9.3 ps at
+SS); the worst hold at FF in func is a table memory's write data input
+(+13.2 ps), with ``key_vrf[0]`` to ``u_lookup.port_vrf[0]`` next (+13.6 ps),
+and in shift a chain link in the response queue (+10.7 ps). The key port
+registers now sit inside their window at both ends. A full ``signoff run signoff/andrias_lpm.toml --record`` on the same
+database at the same commit (12 threads, 29 min) wrote the 16 figures to
+``runs/signoff.csv`` and ended in ``SIGNOFF PASS andrias_lpm: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``.
+
+The own checks on the same database: scan_shift, xcheck, check_floorplan and
+check_scan pass; check_clock fails on insertion (449.2 ps at SS), skew
+(143.0 ps) and trunk layers (12 wires), as on route-6. The grade record
+(``make grade_record``):
+
+.. code-block:: text
+
+   SETUP AT SS   grade 11.6 ps, without aging 38.9 ps (cost of the 6% aging 27.4 ps)
+   HOLD AT FF    grade 12.5 ps, without spread 18.5 ps (cost of the +-3% spread 6.0 ps)
+   TRANSITIONS   data 0 of 153,826 pins over 90 ps (worst 83.3 ps, a clock buffer's input);
+                 clock 1,426 of 8,352 pins over 50 ps, worst 72.0 ps at a count memory's rclk
+
+The views were written from eco-2 by ``make views`` at 902fea8 and pass
+``make check_views`` (``doc/release.rst``).

@@ -13,7 +13,7 @@ the long-life grade.
 
 The macro row runs along the south edge in level order (root, L1 and L2, L3 to
 L7), with each level's logic in the channel between its two macros and the seven
-count macros in the stripe above. The picture is the routed design of route-6,
+count macros in the stripe above. The picture is the routed design of eco-2 (route-6 after the ECO stage),
 with the supply nets hidden.
 
 ## Targets and measured results
@@ -24,7 +24,7 @@ with the supply nets hidden.
 | Lookup rate | 960 million/s | 962.5 million/s | bench `test=workload` |
 | Full-path update rate | 500 thousand/s | 847 thousand/s (1,298 cycles each) | bench `test=workload` |
 | Bench runs | all pass | 10 of 10 pass | `signoff run --only bench` |
-| Bench on the synthesized and final netlists | all pass | 20 of 20 items | route-6, `make signoff` |
+| Bench on the synthesized and final netlists | all pass | 20 of 20 items | eco-2, `make signoff` |
 | Line and branch coverage | 90% | 96.4% lines, 94.8% branches | `signoff run --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run --only mutants` |
 | Setup at SS, placed, aged, with scan, clock gates, OCV and uncertainty | WNS no worse than about -45 ps | -3.5 ps WNS, -94 ps TNS (-112 ps before the setup repair) | place-9, repeated by place-10 |
@@ -33,28 +33,31 @@ with the supply nets hidden.
 | Shift-mode hold on the chains, SS and FF | 0 | +42.6 ps and +19.9 ps | cts-6 |
 | Utilization at the start | 52% | 52% of synthesized area at the floorplan, 53.2% placed | place-11 |
 | Outline ratio | 1.6 to 1.9 | 1.80 (433.2 x 240.8 um core, channels 21.2 um) | place-11 |
-| SLVT share | 25% of cells | 3.5% of cells (own check, final database) | route-6 |
-| Setup and hold after routing, extracted, aged | 0 | setup +15.6 ps at SS; hold -2.5 ps at FF at the key port registers (12 func endpoints) and -9.2 ps at FF on shift-mode chain links (18 endpoints) | route-6 (commit 6eaf650), `make signoff` |
-| Port registers against the mean clock arrival | 45.45 ps | within at every corner for `clk` and `hclk` (port registers 369.0 to 378.6 ps at SS, own check) | route-6, `make signoff` |
-| Router violations | 0 | 0 after five passes (43 min 28 s on 8 threads) | route-6 |
-| Transitions | 90 ps data, 50 ps clock | 8 pins over at SS on three long data nets, worst 114.7 ps | route-6, `make signoff` |
-| Static IR drop | 2% | 1.42% VDD (9.9 mV), 1.24% VSS (8.7 mV) | route-6, `make signoff` |
-| DRC (220 of 1,100 windows) | none beyond a stock block's | none | route-6, `make signoff` |
+| SLVT share | 25% of cells | 3.7% of cells (own check, final database) | eco-2 |
+| Setup and hold after routing, extracted, aged | 0 | setup +9.3 ps at SS (key port registers); hold +13.2 ps at FF in func and +10.7 ps at FF in shift, met at every corner (route-6 before the ECO: hold -2.5 ps and -9.2 ps at FF) | eco-2 (commit 902fea8), `make signoff` |
+| Port registers against the mean clock arrival | 45.45 ps | within at every corner for `clk` and `hclk` (port registers 369.0 to 378.8 ps at SS, own check) | eco-2, `make signoff` |
+| Router violations | 0 | 0 after the ECO stage's full route (41 min 40 s on 8 threads); route-6 0 after five passes | eco-2, route-6 |
+| Transitions | 90 ps data, 50 ps clock | no data pin over at any corner (route-6: 8 pins, worst 114.7 ps); sign-off clock slew passes (45.8 ps); 50 ps clock limit of the grade at SS missed, see Status | eco-2, `make signoff` |
+| Static IR drop | 2% | 1.42% (9.9 mV), worst rail | eco-2, `make signoff` |
+| DRC (220 of 1,100 windows) | none beyond a stock block's | none | eco-2, `make signoff` |
 | Clock insertion and skew at SS, own check | 400 ps, 120 ps | best 443.0 ps and 132.5 ps for clk on route-4 (route-6: 449.6 ps and 142.8 ps); hclk 188.6 ps and 30.1 ps | route-4, route-6 |
 | Clock trunk below M6, own check | none | best 6 trunk wires over 1 um on route-4 (route-6: 12; route-2: 227) | route-4, route-6 |
-| Scan shift and four-state run of the final netlist | pass | every chain shifts; no unknown control output | route-6, `make signoff` |
-| Power, func mode at TT | none set | 158.5 mW, of which the memories' Liberty figures are most | route-6, `make signoff` |
+| Scan shift and four-state run of the final netlist | pass | every chain shifts; no unknown control output | eco-2, `make signoff` |
+| Power, func mode at TT | none set | 158.6 mW, of which the memories' Liberty figures are most | eco-2, `make signoff` |
 
 Figures come from the runs named in the table, recorded under `runs/`. The
 cts-6 figures are placement estimates at both corners. Route-6 is the latest
-routed run and the release run, built from a clean clone (`runs/route_fifth.rst`).
-Its `make signoff` at commit 6eaf650 passed 26 checks (lock, size, placement,
-structure, design, crossings, equiv, lvs, grid, coverage, macros, bench, power,
-parasitics, corners, rtl, constrained, clocks, sdc, exceptions, gatesim,
-routing, ir, mutants, drc and goals), and slack (hold at FF) and electrical
-(slew) stay open under their pending rows. The own checks scan_shift, xcheck,
-check_floorplan and check_scan pass, and check_clock fails on insertion, skew
-and trunk layers. The verdict is SIGNOFF OPEN: the block is not signed off.
+routed run, built from a clean clone (`runs/route_fifth.rst`); eco-2 is
+route-6 after the ECO stage in the same clone, with no earlier stage rerun, and
+is the release run (`runs/route_sixth.rst`). Its `make signoff` at commit
+902fea8 passed 28 checks, among them slack, electrical, ir, drc, clocks,
+routing, gatesim, equiv, rtl and mutants, and failed record alone, because
+`runs/signoff.csv` still held route-6's hold figure (-9.2 ps against
++10.7 ps). A full `signoff run --record` at the same commit on
+the same database then renewed the record and ended in SIGNOFF PASS (28 checks
+passed; record not compared while recording). The own checks scan_shift, xcheck, check_floorplan
+and check_scan pass, and check_clock fails on insertion, skew and trunk layers
+(`signoff/pending`).
 
 ## RTL freeze
 
@@ -85,6 +88,7 @@ review table (`doc/design_review.rst`), the reference model (`model/`), the RTL,
 frozen at 12 node macros, the testbench with its ten runs, coverage and
 mutants, the constraints by mode with the long-life grade, the flow from RTL to
 GDS with scan flops, stitched chains, clock gates and hold repair in both modes,
+the ECO stage on the routed database (`doc/plan.rst`, Repair after routing),
 and the project's own checks with their fault tests (`doc/verification.rst`).
 
 CI runs the model's self-test, the grade test, sign-off of the lock, design,
@@ -93,15 +97,13 @@ sign-off on the placed database (lock, placement, sdc, constrained and
 exceptions pass), the floorplan and scan checks, and the four-state and latency
 run of the synthesized netlist, with every fault test.
 
-Open, on route-6 (`runs/route_fifth.rst`): hold at FF at the key port
-registers (-2.5 ps, 12 endpoints), whose setup at SS leaves no room for a delay
-cell, and on 18 shift-mode chain links (-9.2 ps); eight slew pins on three
-long data nets (worst 114.7 ps), which the ECO stage fixes but whose second
-detailed route broke setup, so the ECO is out of the flow; and the own clock
-checks (insertion, skew and trunk layers), each missed by three routed trees
-and kept with its best figure. `signoff/pending` gives each with its figure
-and cause. The design is not signed off. The hand-off views of route-6 are
-built and pass their checks (`doc/release.rst`).
+Open, on eco-2 (`runs/route_sixth.rst`): the own clock checks (insertion,
+skew and trunk layers), each missed by three routed trees and kept with its
+best figure, and the grade's 50 ps clock transition at SS, missed on 1,428 of
+8,352 clock pins, of which 1,412 are registers driven by their clock gate's
+clone (clusters of up to 16); sign-off's own clock slew check passes.
+`signoff/pending` gives each with its figure and cause. The hand-off views of
+eco-2 are built and pass their checks (`doc/release.rst`).
 
 ## Tools
 

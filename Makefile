@@ -77,12 +77,12 @@ eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 $(STAMPS)/cts.hash: $(STAMPS)/place.done $(SDC) flow/config.mk flow/late.mk flow/cts_prepare.tcl \
-    flow/clock_gate_clone.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/scan_stitch.tcl \
+    flow/clock_gate_clone.tcl flow/clock_tree.tcl flow/clock_report.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/scan_stitch.tcl \
     flow/shift_hold.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.done flow/config.mk flow/late.mk flow/global_route_prepare.tcl flow/port_hold.tcl \
-    flow/scan_enable_tree.tcl FORCE
+    flow/scan_enable_tree.tcl flow/clock_report.tcl flow/global_route_report.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done flow/config.mk flow/late.mk flow/eco_shift.tcl flow/eco.tcl FORCE

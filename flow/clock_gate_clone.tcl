@@ -2,12 +2,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # CLOCK GATES BESIDE THEIR REGISTERS
-# The tree builder takes every clock gate for a macro pin, builds the gates a
-# tree of their own and gives the free-running registers delay buffers to match
-# the gated branches. Each gate is cloned per cluster of its registers and
-# placed at the cluster's centre. With -clk_nets on the port nets alone, a
-# clone then drives its cluster as a leaf buffer would, and the gated branches
-# need neither a tree nor delay buffers.
+# Each gate is cloned per cluster of its registers and placed at the
+# cluster's centre, where it drives its cluster as a leaf buffer would. The
+# clock tree then treats a clone as one more leaf driver, so a gated register
+# is as many cells from the pin as a free-running one.
 proc sink_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -64,10 +62,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The resizer never sizes a clock gate, because ICG cells are dont_use. Where
-# the gated nets get no tree of their own (clock_tree_synthesis -clk_nets),
-# each gate drives its cluster directly, and CLOCK_GATE_MASTER then names a
-# stronger gate: an ICGx1 on 16 registers gave up to 250 ps of clock slew.
+# The resizer never sizes a clock gate, because ICG cells are dont_use, so
+# CLOCK_GATE_MASTER names the gate that drives a cluster within the grade's
+# clock slew (scripts/clock_cells.py): an ICGx1 on 16 registers gave up to
+# 250 ps, and an ICGx4 up to 68 ps after routing.
 if {[info exists ::env(CLOCK_GATE_MASTER)] && $::env(CLOCK_GATE_MASTER) ne ""} {
   set gate_master [[ord::get_db] findMaster $::env(CLOCK_GATE_MASTER)]
   if {$gate_master eq "NULL"} {

@@ -3,7 +3,7 @@ set block [ord::get_db_block]
 # MACRO CLOCK PINS
 # The tree builder would put the memories on a macro tree of their own, clocked
 # well before the registers. Their clock pins are taken off the port net here
-# and hung on the register tree once it is built.
+# and get a leaf buffer each when the trees are built.
 set ::macro_clock_pins {}
 foreach port {clk hclk} {
   set net [[$block findBTerm $port] getNet]
@@ -22,3 +22,4 @@ utl::info FLW 950 "[llength $::macro_clock_pins] macro clock pins taken off the 
 set_wire_rc -clock -layer [lindex $::env(GRADE_CLOCK_TRUNK_LAYERS) 0]
 
 source $::env(FLOW_DIR)/clock_gate_clone.tcl
+source $::env(FLOW_DIR)/clock_tree.tcl

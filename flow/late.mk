@@ -8,22 +8,31 @@ export SHIFT_HOLD_SLACK_MARGIN = 5
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # CLOCK TREE
-# The tree is built on the port nets with the macros' clock pins taken off,
-# which are hung on the register tree afterwards. Timing is repaired once the
-# project's SDC has been read again with the tree in place.
+# Both trees are built by flow/clock_tree.tcl before the tree builder runs,
+# which then finds one root buffer on each clock port and builds nothing. Each
+# clock gate is cloned for every cluster of up to 16 of its registers within
+# 20 um and placed among them as an ICGx8DC, which drives its cluster without
+# buffers. Free-running registers get a leaf buffer per cluster of 16 within
+# 40 um, and each memory clock pin a buffer beside it. Branch and trunk levels
+# are clustered by load (pins and a wire estimate at M6, in fF) and span (um).
+# The clock cells are SLVT: a level of BUFx16f_SL takes about 33 ps at 30 fF
+# at SS against 44 ps for BUFx24_L, and the tree has nine of them.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
-# Each clock gate is cloned for every cluster of up to 16 of its registers
-# within 20 um and placed among them as an ICGx4, which drives its cluster
-# without buffers. The tree is built on the port nets alone: built below the
-# gates too, it filed them as macro pins and balanced the register branch
-# with up to 97 delay buffers.
 export CTS_CLUSTER_SIZE = 16
 export CTS_CLUSTER_DIAMETER = 20
-export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_R
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
-  -sink_clustering_size 16 -sink_clustering_max_diameter 20 \
-  -buf_list "BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L" -clk_nets "clk hclk"
+export CLOCK_GATE_MASTER = ICGx8DC_ASAP7_75t_SL
+export CLOCK_LEAF_MASTER = BUFx12f_ASAP7_75t_SL
+export CLOCK_LEAF_DIAMETER = 40
+export CLOCK_BRANCH_MASTER = BUFx16f_ASAP7_75t_SL
+export CLOCK_BRANCH_LOAD = 40
+export CLOCK_BRANCH_DIAMETER = 50
+export CLOCK_TRUNK_MASTER = BUFx16f_ASAP7_75t_SL
+export CLOCK_ROOT_MASTER = BUFx24_ASAP7_75t_SL
+export CLOCK_ROOT_SPAN = 80
+export CLOCK_TRUNK_LEVELS = 40:60 40:120 40:240 40:1000 40:1000 40:1000 40:1000
+export CLOCK_WIRE_CAP = 0.176
+export CTS_ARGS = -clk_nets "clk hclk"
 # Setup repair after the tree takes every failing endpoint, now that the
 # placement meets timing with ideal clocks.
 export TNS_END_PERCENT = 100
@@ -38,6 +47,7 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the drop analysis

@@ -177,6 +177,10 @@ if {$spef ne ""} {
   note parasitics "placement estimate, no SPEF given ($routed_nets nets carry routed wires)"
 }
 
+# CLOCK PIN SLEW BY SINK CLASS
+source $::env(FLOW_DIR)/clock_report.tcl
+clock_slew_report [expr {$spef ne "" ? "extracted" : "placement estimate"}] 5
+
 # CLOCK ARRIVALS
 # Each sink takes its late arrival, derates included, from the rising edge
 # of its clock, whichever way the pin itself switches. Reports are read in

@@ -308,8 +308,18 @@ set limits [dict create data [dict get $grade GRADE_MAX_TRANSITION_PS] clock [di
 set worst [dict create data {0 none} clock {0 none}]
 set over [dict create data {} clock {}]
 set counted [dict create data 0 clock 0]
+# Every input pin on a clock tree net counts as a clock pin, the tree's own
+# buffers included: OpenSTA's is_clock marks only the clock pins of
+# registers, gates and memories.
+source $::env(FLOW_DIR)/clock_report.tcl
+set tree_pins [dict create]
+foreach port {clk hclk} {
+  foreach entry [clock_tree_pins $port] {
+    dict set tree_pins [get_full_name [lindex $entry 0]] 1
+  }
+}
 foreach pin [get_pins -hierarchical *] {
-  set kind [expr {[get_property $pin is_clock] ? "clock" : "data"}]
+  set kind [expr {[get_property $pin is_clock] || [dict exists $tree_pins [get_full_name $pin]] ? "clock" : "data"}]
   set slew ""
   foreach vertex [$pin vertices] {
     foreach edge {rise fall} {

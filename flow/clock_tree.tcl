@@ -65,13 +65,19 @@ proc load_clusters {items limit diameter} {
 }
 
 # One buffer for each cluster of the drivers, on the clock port until the
-# level above takes it
+# level above takes it. A level that would join nothing adds a cell to every
+# path for no gain, so there the load bound is raised by a fifth at a time.
 proc buffer_level {drivers master prefix limit diameter} {
   set items [lmap driver $drivers {list {*}$driver [input_load [lindex $driver 0]]}]
   set block [ord::get_db_block]
   set port_net [[lindex $drivers 0 0] getNet]
+  set clusters [load_clusters $items $limit $diameter]
+  while {[llength $items] > 1 && [llength $clusters] == [llength $items] && $limit < 2 * $::clock_trunk_load} {
+    set limit [expr {$limit * 1.2}]
+    set clusters [load_clusters $items $limit $diameter]
+  }
   set level {}
-  foreach cluster [load_clusters $items $limit $diameter] {
+  foreach cluster $clusters {
     set centre [cluster_centre $cluster]
     if {[llength $cluster] == 1} {
       set centre [toward $centre $::clock_core_centre $::clock_single_offset]
@@ -98,6 +104,7 @@ set ::clock_wire_cap $::env(CLOCK_WIRE_CAP)
 set ::clock_dbu $dbu
 set ::clock_core_centre [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
 set ::clock_single_offset [expr {10 * $dbu}]
+set ::clock_trunk_load 0
 set leaf_diameter [expr {round($::env(CLOCK_LEAF_DIAMETER) * $dbu)}]
 set branch_load $::env(CLOCK_BRANCH_LOAD)
 set branch_diameter [expr {round($::env(CLOCK_BRANCH_DIAMETER) * $dbu)}]
@@ -165,6 +172,7 @@ foreach clock_port {clk hclk} {
   foreach bound $::env(CLOCK_TRUNK_LEVELS) {
     if {[llength $nodes] == 1} break
     lassign [split $bound :] limit diameter
+    set ::clock_trunk_load $limit
     set nodes [buffer_level $nodes $trunk_master ${clock_port}_trunk_$level $limit [expr {round($diameter * $dbu)}]]
     incr level
   }

@@ -218,6 +218,76 @@ to C8 came out of that reading. Each row names the run that shows its state.
        final database of route-6 has 47,584 cells with the tree, repair and
        hold cells (own check)
 
+Review of release 1.1
+---------------------
+
+The records, reports and picture of release 1.1 (eco-2) were read against the
+requirements' clock targets, and cases C9 to C13 came out of that reading. All five concern the clock tree, which the three routed trees
+before it (route-4 to route-6) had changed only for the port registers, hold
+and setup.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 30 28
+
+   * - ID
+     - Finding on release 1.1
+     - Change
+     - State and run
+   * - C9
+     - 1,426 of 8,352 clock pins over the grade's 50 ps at SS: 1,412 register
+       clock pins on ICGx4 clones of up to 16 registers (worst 67.8 ps), 14
+       memory clock pins on BUFx16f at the end of the wire (worst 72.0 ps),
+       two clock-gate pins. The grade record counted only clock pins of
+       registers, gates and memories, not the tree's own buffers.
+     - Gate cell and cluster size from the Liberty tables at SS
+       (``scripts/clock_cells.py``, plan: Clock trees): ICGx8DC_SL for 16
+       registers within 20 um. Every level built for 45 ps on placement
+       estimates, drivers over it sized up. Each memory clock pin gets a
+       buffer beside it. Clock pins reported by class at the tree stage,
+       after global routing and in the own clock check; the grade record
+       counts tree buffer inputs as clock pins.
+     - Fixed: on eco-3 no clock pin is over 45 ps at SS, extracted (worst
+       36.4 ps at a trunk buffer, 28.1 ps at a register, 33.5 ps at a clock
+       gate, 25.1 ps at a memory; own clock check), against 1,426 pins over
+       50 ps on eco-2
+   * - C10
+     - 12 trunk wires below M6 beyond 1 um: short runs beside tree buffer
+       pins, where the router leaves the pin sideways on a lower layer.
+     - Tree buffers moved off sites under the M5 straps (whose via columns
+       fill M3 and M4) and under the M6 strap pairs. No trunk net inside one
+       routing cell: a buffer with a single load stands 10 um from it. Global
+       routing keeps clock nets on M6 and M7 in the flow and in the ECO stage;
+       the detailed router follows the guides, and no router of the kit's
+       flow takes a layer range for single nets.
+     - Open: 16 trunk wires below M6 beyond 1 um on eco-3 (12 on route-7
+       before the ECO stage), the fourth tree to miss; the best remains 6 on
+       route-4. Causes by wire in ``signoff/pending``
+   * - C11
+     - ``clk`` insertion 449.2 ps against 400 ps: thirteen cells from the pin
+       to the latest register, BUFx12 levels every 60 um, three wire buffers
+       on one branch and the gates' macro tree.
+     - Trees built by script (``flow/clock_tree.tcl``): a root beside each
+       clock pin, SLVT trunk levels clustered by load and span, branches,
+       leaf drivers. Levels, cells and the prediction (about 380 ps) in the
+       plan (Clock trees).
+     - Fixed: ``clk`` insertion 330.3 ps at SS on eco-3, extracted (own
+       check), 359.5 ps at the tree stage and 368.0 ps at global route on
+       their estimates; ``hclk`` 143.5 ps
+   * - C12
+     - Skew 143.0 ps, from the memories' clock pins at 306.8 ps, hung on the
+       register tree beside its leaves, to the latest register at 449.2 ps.
+     - Every sink of a clock is the same number of cells from its pin: gate
+       clones, leaf buffers and memory buffers are the leaf drivers of one
+       tree. No early memory clock is planned.
+     - Fixed: ``clk`` skew 49.0 ps at SS on eco-3 (own check), memories
+       among the sinks; ``hclk`` 9.1 ps
+   * - C13
+     - The locked limits hold ``clock_slew_ps = 50`` (sign-off's clock slew at
+       TT); the project's copy of the limits did not.
+     - The copy of the limits takes it.
+     - Fixed: ``signoff run --only lock`` passes (2 of 2 items)
+
 Known weaknesses
 ----------------
 

@@ -11,11 +11,11 @@ note (Andrias-LPM interface).
 
 These notes give what the chip needs to place, connect, time and test the
 block. Measured figures come from the routed run named in each table. The
-release run is eco-2: route-6's routed database after the ECO stage, which
-added 192 cells (delay cells and buffers), resized 83 and moved no other cell,
-so the outline, macros, clock tree and chains of route-6 stand unchanged.
-Figures marked route-6 were read before the ECO stage. The open items are
-listed at the end.
+release run is eco-3: route-7, built from a clean checkout of commit 98929be
+from synthesis on, after the ECO stage, which added 121 cells (delay cells and
+buffers), resized 2 and moved no other cell, so the outline, macros, clock
+tree and chains of route-7 stand unchanged. Outline, macros and supply are as
+in route-6, the run before it. The open item is listed at the end.
 
 Outline and macros
 ------------------
@@ -28,16 +28,16 @@ Outline and macros
      - Run
    * - Die
      - 437.508 x 245.160 um (107,259 um\ :sup:`2`)
-     - route-6
+     - eco-3
    * - Core
      - 433.188 x 240.840 um, inset 2.16 um on every side
-     - route-6
+     - eco-3
    * - Placed cells
-     - 47,791
-     - eco-2, sign-off placement check
+     - 47,000
+     - eco-3, sign-off placement check
    * - Utilization
-     - 54.3% (cells 6,881 um\ :sup:`2` and macros 49,384 um\ :sup:`2` over the core)
-     - eco-2, sign-off placement check
+     - 54.5% (cells 7,089 um\ :sup:`2` and macros 49,384 um\ :sup:`2` over the core)
+     - eco-3, sign-off placement check
    * - Signal routing
      - M1 to M7
      - route-6
@@ -267,34 +267,45 @@ the rising edge).
      - Run
    * - 41 key input registers
      - ``clk``
-     - 332.8 / 239.3 / 191.4
-     - 310.6 to 378.8
-     - 188.1 to 234.9
-     - eco-2
+     - 285.5 / 222.2 / 193.3
+     - 242.5 to 307.8
+     - 166.4 to 209.9
+     - eco-3
    * - 24 result output registers
      - ``clk``
-     - 332.8 / 239.3 / 191.4
-     - 309.9 to 372.8
-     - 188.3 to 226.2
-     - eco-2
+     - 285.5 / 222.2 / 193.3
+     - 243.5 to 309.0
+     - 167.4 to 211.2
+     - eco-3
    * - 456 AHB input registers
      - ``hclk``
-     - 162.1 / 113.1 / 87.8
-     - 131.9 to 188.8
-     - 74.1 to 101.2
-     - eco-2
+     - 124.1 / 94.5 / 80.9
+     - 107.3 to 143.5
+     - 69.8 to 94.8
+     - eco-3
    * - 35 AHB output registers
      - ``hclk``
-     - 162.1 / 113.1 / 87.8
-     - 133.9 to 166.9
-     - 74.9 to 93.5
-     - eco-2
+     - 124.1 / 94.5 / 80.9
+     - 113.9 to 143.5
+     - 75.4 to 94.8
+     - eco-3
 
 The means come from the sign-off's clock check and the port register
 arrivals, earliest with the early derate to latest with the late one, from
-``make grade_record`` on eco-2 (runs/route_sixth.rst). The sign-off holds
+``make grade_record`` on eco-3 (runs/route_seventh.rst). The sign-off holds
 every port register within 45.45 ps of the mean at every corner, and every one
-is within.
+is within (18.8 ps at most).
+
+Both clock trees are built by the flow's own script and are balanced by
+construction: every sink of a clock is the same number of cells from its pin.
+``clk`` passes a BUFx24 root beside the pin, one repeater, six trunk levels,
+a branch buffer and a leaf driver (the register cluster's clock gate clone or
+leaf buffer, or a buffer beside each memory's clock pin), all SLVT. ``hclk``
+has two trunk levels. On eco-3 at SS, extracted, ``clk`` reaches its sinks
+between 281.3 and 330.3 ps and ``hclk`` between 134.4 and 143.5 ps with the
+late derates (own clock check), and no clock pin is over 36.4 ps. The memories
+are clocked at the depth of the registers around them, so the chip sees one
+latency for each clock at the block's pins.
 
 Resets
 ------
@@ -373,19 +384,19 @@ the flop next to it.
      - ``clk``
      - ``clk``
      - none
-     - route-6
+     - route-7
    * - 2
      - 973
      - ``hclk``
      - ``hclk``
      - none
-     - route-6
+     - route-7
    * - 3
      - 973 (13 ``hclk``, 960 ``clk``)
      - ``hclk``
      - ``clk``
      - 1
-     - route-6
+     - route-7
 
 In total 7,784 flops are on the chains and none is left off. Clock gates are
 ICG cells whose test enable is on ``scan_en``, so every gated register shifts.
@@ -394,10 +405,10 @@ pulsed together on the same 10 ns waveform. ``scan_in``, ``scan_en`` and
 ``scan_out`` have 3 ns of the period outside the block.
 
 In ``shift`` the constraints hold every scan flop's SE pin at 1 and time the
-chains within and between the clocks. On eco-2 the sign-off finds shift setup
-met at every corner (+857.5 ps at SS) and shift hold met at every corner
-(+28.2 ps at SS, +20.2 ps at TT, +10.7 ps at FF); on route-6 hold had missed
-by 9.2 ps at FF on 18 chain links, which the ECO stage gave delay cells. The
+chains within and between the clocks. On eco-3 the sign-off finds shift setup
+met at every corner (+857.3 ps at SS) and shift hold met at every corner
+(+32.9 ps at SS, +19.2 ps at TT, +9.0 ps at FF), after the ECO stage gave 109
+chain links under 10 ps a delay cell. The
 gate-level shift simulation moves a pattern through all eight chains of the
 final netlist unchanged and in order.
 
@@ -417,11 +428,12 @@ x = 8.16 + 21.6 *k* um and VSS straps at x = 6.16 + 21.6 *k* um (*k* = 0 to 19).
      - Conditions
      - Run
    * - ``func``
-     - 158.6 mW: memories 148.7, clock tree 4.9, registers 2.6,
-       logic 2.4 (leakage 2.8 mW of the total)
+     - 164.0 mW: memories 148.7, clock tree 10.3, registers 2.6,
+       logic 2.4 (leakage 2.9 mW of the total); the SLVT clock tree of
+       release 1.2 draws 5.4 mW more than release 1.1's
      - TT, the testbench's workload run (a key in every cycle with
        full-path updates), 101.6 us of activity
-     - eco-2, sign-off power check
+     - eco-3, sign-off power check
    * - ``shift``
      - not measured
      - the sign-off analyses the functional workload only
@@ -448,18 +460,17 @@ budget, and the drop of the chip's grid and package adds to it.
      - Limit
      - Run
    * - VSS
-     - 1.24% (8.7 mV)
+     - 1.25% (8.8 mV)
      - L2 count memory, (99.7, 190.8) um
      - 2%
-     - route-6
+     - eco-3
    * - VDD
-     - 1.42% (9.9 mV)
-     - a memory clock buffer in the count memories' stripe, (335.2, 190.9) um
+     - 1.34% (9.4 mV)
+     - a memory clock buffer in the count memories' stripe, (336.6, 206.0) um
      - 2%
-     - route-6
+     - eco-3
 
-On eco-2 the sign-off's ir check reads 1.42% (9.9 mV) on the worse rail and
-passes; the ECO stage's 192 cells did not move the figure.
+The sign-off's ir check passes on eco-3.
 
 Grade
 -----
@@ -490,7 +501,7 @@ file, so every figure below is the grade's own.
      - M6 and M7 only
 
 The timing models of the hand-off carry the grade's derates of their corner.
-The grade record shows what the grade costs on eco-2.
+The grade record shows what the grade costs on eco-3.
 
 .. list-table::
    :header-rows: 1
@@ -500,43 +511,38 @@ The grade record shows what the grade costs on eco-2.
      - Without aging or clock spread
      - Run
    * - Setup WNS at SS
-     - +11.6 ps
-     - +38.9 ps
-     - eco-2
+     - +9.3 ps (the sign-off reads +12.5 ps)
+     - +34.0 ps
+     - eco-3
    * - Setup TNS at SS
      - 0
      - 0
-     - eco-2
+     - eco-3
    * - Hold WNS at FF
-     - +12.5 ps (the sign-off reads +13.2 ps in ``func``)
-     - +18.5 ps
-     - eco-2
+     - +11.0 ps (the sign-off reads +11.0 ps in ``func``)
+     - +14.1 ps
+     - eco-3
+   * - Transitions at SS
+     - no data pin over 90 ps (worst 89.1 ps), no clock pin over 50 ps
+       (worst 36.4 ps of 8,917, tree buffers included)
+     -
+     - eco-3
 
 Open items
 ----------
 
-These items are open on eco-2, each with its figure and cause. None is a
-sign-off check.
+This item is open on eco-3, with its figure and cause. It is not a sign-off
+check.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on eco-2
+     - Figure on eco-3
      - Cause
-   * - Clock insertion at SS (own check)
-     - 449.2 ps for ``clk`` against 400 ps (best run 443.0 ps, route-4)
-     - the register tree's far end from the north clock pin
-   * - Clock skew at SS (own check)
-     - 143.0 ps between ``clk`` sinks against 120 ps (best run 132.5 ps,
-       route-4)
-     - from the memories' clock buffers to the latest register
    * - Clock trunk layers (own check)
-     - 12 trunk wires below M6 beyond 1 um (best run 6, route-4)
-     - short runs near buffer pins
-   * - Clock transitions at SS (grade)
-     - 1,426 of 8,352 clock pins over the grade's 50 ps, worst 72.0 ps at a
-       count memory's clock pin
-     - 1,412 of the 1,428 pins over on route-6 are registers driven directly
-       by a clock gate's ICGx4 clone with up to 16 registers; the sign-off's
-       clock slew check (60 ps at TT) passes
+     - 16 trunk wires below M6 beyond 1 um, 1.0 to 4.0 um each (route-7
+       before the ECO stage: 12; best run 6, route-4)
+     - M5 runs beside M7 straps, joins between two neighbouring load pins,
+       and stubs beside one pin, all on the two lowest trunk levels; the
+       detailed router takes no layer range for single nets

@@ -596,39 +596,110 @@ The clock plan, for each clock at SS with the grade's derates:
    * - Item
      - Plan
    * - Insertion delay
-     - 400 ps at most at any register
+     - 400 ps at most at any sink
    * - Skew
-     - 120 ps at most across the registers of one clock
+     - 120 ps at most across the sinks of one clock, memories included
    * - Port registers
      - within 30 ps of the mean arrival of the clock's registers
-   * - Tree
-     - built by the tree builder on the port nets ``clk`` and ``hclk`` alone
-       (``-clk_nets``), BUFx8 and BUFx12 every 60 um at most, clusters of 16
-       sinks within 20 um; a tree net over 120 um gets a BUFx16f
-   * - Sinks on tree nets
-     - sinks that the builder left on a net that also feeds tree buffers get a
-       BUFx8 of their own, fed from the same net on a trunk net and from the
-       leaf buffer's input on a leaf net, so that they stay at leaf depth
-   * - Clock gates
-     - one ICGx4 for each cluster of up to 16 of a gate's registers within
-       20 um, placed at the cluster's centre and driving it directly, so a
-       gated register is one gate delay behind a free-running neighbour and
-       the tree needs no delay buffers
-   * - Macro clock pins
-     - taken off the port nets before the tree and hung on a BUFx16f beside
-       the nearest leaf buffer of the register tree, at the depth of the
-       registers that launch into them and capture from them
+   * - Clock slew
+     - 50 ps at SS at every pin on a clock net, tree buffers included; the
+       tree is built for 45 ps on placement estimates, which leaves 5 ps for
+       the routed wire
    * - Trunk layers
      - M6 and M7 for every net that feeds a tree buffer, with double spacing;
-       the nets from the last buffers to the sinks use lower layers
-   * - Scan chains
-     - re-stitched after the tree so that neighbours in a chain share a clock
-       leaf where they can
+       the nets from the leaf drivers to the sinks use lower layers
 
-The core clock trunk runs from the north pin, and the macros' clock pins hang on
-the register tree, so each trie step sees the skew of two neighbours only. The
-11% of late derate that OCV and aging put on the clock cells then costs under
-50 ps between two distant registers.
+Clock trees
+~~~~~~~~~~~
+
+Both trees are built by ``flow/clock_tree.tcl``, not by the tree builder, so
+that every sink of a clock is the same number of cells from its pin. The tree
+builder's own tree put the clock gates on a macro tree of their own and the
+memories beside its leaves, and its levels of BUFx12 at 60 um left route-6 at
+449.6 ps of insertion and 142.8 ps of skew. From the sinks up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cell
+     - Bound
+     - Drives
+   * - Clock gate clone
+     - ICGx8DC_SL
+     - 16 registers within 20 um
+     - its cluster, from the cluster's centre
+   * - Leaf buffer
+     - BUFx12f_SL
+     - 16 free-running registers within 40 um
+     - its cluster, from the cluster's centre
+   * - Memory buffer
+     - BUFx12f_SL
+     - one memory clock pin
+     - a stub to the pin, beside it
+   * - Branch
+     - BUFx16f_SL
+     - 40 fF within 50 um
+     - clock gates alone or buffers alone, never both
+   * - Trunk levels
+     - BUFx16f_SL
+     - 40 fF within 60, 120 and 240 um, then unbounded in span
+     - the level below, until one buffer is left
+   * - Root
+     - BUFx24_SL
+     - a repeater every 80 um of feed
+     - from beside the clock pin to the top of the trunk
+
+A cluster's load counts its input pins and a Steiner estimate of its wire,
+(width + height) x sqrt(n / 2) at the 0.176 fF/um of M6. A trunk level that
+would join nothing gets its bound raised by a fifth at a time, since it would
+add a cell to every path for no gain. A buffer with a single load is set 10 um
+toward the core's centre, so that the net between them leaves its routing cell
+and gets a global route on the trunk layers. The memories' clock pins are
+taken off the port nets before the tree and get a leaf buffer each, so they sit
+at the depth of the registers that launch into them and capture from them.
+
+The gate cell and the cluster size come from the Liberty tables at SS
+(``scripts/clock_cells.py``: 40 ps input slew, 0.46 fF a register clock pin,
+cluster wire estimated as above over 20 um, delay with the 11% late derate):
+
+.. code-block:: text
+
+   Gate                  12 sinks (22.8 fF)   16 sinks (27.3 fF)   24 sinks (35.5 fF)
+                         slew / delay ps      slew / delay ps      slew / delay ps
+   ICGx4_R                87 / 80             103 / 88             132 / 103
+   ICGx5_L                60 / 59              71 / 64              89 / 73
+   ICGx6p67DC_L           44 / 41              52 / 45              66 / 52
+   ICGx8DC_L              38 / 39              44 / 42              56 / 48
+   ICGx8DC_SL             33 / 32              39 / 34              49 / 39
+
+The wire estimate is an upper bound: route-6's ICGx4_R clones reached 67.8 ps
+after routing, which the table gives for about 17 fF. ICGx8DC_SL keeps 16
+registers under 45 ps with room to spare, where ICGx8DC_L would need the whole
+margin. The DC gates' 5.9 fF clock pin is what bounds the branches: at 40 fF a
+branch takes about five clock gates.
+
+The cells are SLVT because a level costs less in it: BUFx16f_SL takes 37 ps at
+30 fF at SS with the derate, where BUFx24_L takes 49 ps. A path from the pin
+passes the root, one repeater, six trunk levels on ``clk``, a branch and a leaf
+driver. With about 33 to 40 ps a level and the feed's wire, the prediction was
+about 380 ps of insertion, and 50 to 70 ps of skew from the spans of the lower
+levels, which join clusters 60 to 240 um apart on wires of unequal length. The
+tree stage's figures against this prediction are in the run record
+(``runs/route_seventh.rst``).
+
+A tree buffer is moved, after legalization, off any site whose pins lie under
+an M5 strap (whose column of M2 to M5 vias fills M3 and M4) or under an M6
+strap pair, because the router otherwise leaves the pin on a lower layer
+sideways to reach a free M6 track, and such a run is a trunk wire below M6.
+The global route keeps clock nets on M6 and M7 (``MIN_CLK_ROUTING_LAYER``),
+and the detailed router follows its guides, in the flow's route and in the ECO
+stage's alike. Neither router takes a layer range for single nets.
+
+The tree is sized on placement estimates: a driver of a pin over 45 ps is sized
+up along BUFx12f, BUFx16f and BUFx24 (SLVT). The resizer's design repair leaves
+clock nets alone, so after global routing the clock pins are reported by class
+against the grade's 50 ps, and again after routing by the own clock check.
 
 A clock gate high in the tree is clocked earlier than its registers by the depth
 of the subtree below it, which the enable path loses. With the gates at the

@@ -1,11 +1,12 @@
-Andrias-LPM release 1.1
+Andrias-LPM release 1.2
 =======================
 
-Release 1.1 hands the ``andrias_lpm`` block to chip integration as a routed
+Release 1.2 hands the ``andrias_lpm`` block to chip integration as a routed
 hard block on ASAP7 with its abstract, timing models at SS and FF, netlists,
-parasitics and constraints. It replaces release 1.0 (route-6, commit 6eaf650),
-whose hold and slew misses the ECO stage now mends. The items that stay open
-are listed below with their reasons.
+parasitics and constraints. It replaces release 1.1 (eco-2, commit 902fea8),
+whose clock tree missed the grade's 50 ps clock transition at SS and the
+plan's insertion and skew. Both clock trees are now built by the flow's own
+script. The one item that stays open is listed below with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -13,25 +14,29 @@ are listed below with their reasons.
    * - Field
      - Value
    * - Version
-     - 1.1
+     - 1.2
    * - Release commit
-     - 902fea8, at which the release run's ``make signoff`` and ``make views``
-       ran; the flow's files are those of 6509865, and the commits after
-       902fea8 add only the run's records
+     - 98929be, from a clean checkout of which the release run's ``make
+       signoff``, ``make views`` and ``make grade_record`` ran; the commits
+       after it add only the run's records and documents
    * - Release run
-     - eco-2: route-6's routed database (built from a clean clone, synthesis
-       to routing on 8 threads) through the ECO stage and the finish in the
-       same clone, with no earlier stage rerun (runs/route_sixth.rst)
+     - route-7 and eco-3: synthesis to the finish from a clean checkout with
+       an empty build folder, ``make signoff NUM_CORES=8`` (runs/route_seventh.rst)
    * - Sign-off verdict of the release run
-     - SIGNOFF PASS: a full ``signoff run --record`` at 902fea8 on the
-       release database passed 28 checks (``make signoff`` before it passed
-       the same 28 and failed record alone, against route-6's recorded hold
-       figure); the own clock checks and the grade's clock transition stay
-       open (below)
+     - SIGNOFF PASS: a full ``signoff run --record`` at 98929be on the release
+       database passed 28 checks (``make signoff`` before it passed the same
+       28 and failed record alone, against eco-2's cell area and power)
+   * - Own checks of the release run
+     - scan_shift, xcheck, check_floorplan and check_scan pass; check_clock
+       passes insertion (330.3 ps for ``clk``, 143.5 ps for ``hclk``), skew
+       (49.0 ps and 9.1 ps), SLVT share (5.7%) and utilization (54.1%) and
+       fails trunk layers (16 wires below M6 beyond 1 um, open below)
    * - Grade record of the release run
-     - setup at SS +11.6 ps (+38.9 ps without the 6% aging); hold at FF
-       +12.5 ps (+18.5 ps without the clock spread); no data pin over 90 ps
-       and 1,426 clock pins over 50 ps at SS
+     - setup at SS +9.3 ps (+34.0 ps without the 6% aging); hold at FF
+       +11.0 ps (+14.1 ps without the clock spread); no data pin over 90 ps
+       and no clock pin over 50 ps at SS (worst 36.4 ps of 8,917)
+   * - ``signoff run --release``
+     - not run, since the trunk-layer target is open
    * - RTL
      - frozen at commit 7685279, ``NODE_MACROS`` 12
 
@@ -43,13 +48,12 @@ installed tools only:
 
 .. code-block:: text
 
-   make final
-   make signoff
+   make signoff NUM_CORES=8
    make views
    make grade_record CHECK_ODB=... CHECK_SDC=... CHECK_SPEF=...
 
-``make signoff`` runs the sign-off command and the project's own checks on the
-final database. ``make views`` writes the hand-off views from that database
+``make signoff`` builds every stage from synthesis and runs the sign-off
+command and the project's own checks on the final database. ``make views`` writes the hand-off views from that database
 without restarting the flow, and ``make grade_record`` records the grade and
 its cost on the same database (the final ODB, SDC and SPEF under
 ``results/asap7/andrias_lpm/base`` of the build).
@@ -94,7 +98,7 @@ outline that the chip needs.
 Open items
 ----------
 
-Every item below stands in ``signoff/pending`` with its figure; none is a
+The item below stands in ``signoff/pending`` with its figure; it is not a
 sign-off check.
 
 .. list-table::
@@ -103,30 +107,21 @@ sign-off check.
    * - Item
      - Figure
      - Reason
-   * - Clock insertion at SS (own check)
-     - 449.2 ps for ``clk`` against 400 ps (443.0 ps on route-4)
-     - The register tree's far end from the north clock pin
-   * - Clock skew at SS (own check)
-     - 143.0 ps between ``clk`` sinks against 120 ps (132.5 ps on route-4)
-     - From the memories' clock buffers to the latest register
    * - Clock trunk layers (own check)
-     - 12 trunk wires below M6 beyond 1 um (6 on route-4)
-     - Short runs near buffer pins
-   * - Clock transitions at SS (grade)
-     - 1,426 of 8,352 clock pins over the grade's 50 ps, worst 72.0 ps
-     - 1,412 of them (route-6) are registers driven directly by a clock
-       gate's ICGx4 clone with up to 16 registers; a smaller cluster or a
-       stronger gate needs a new tree. The sign-off's clock slew check
-       (60 ps at TT) passes
+     - 16 trunk wires below M6 beyond 1 um, 1.0 to 4.0 um each (12 on route-7
+       before the ECO stage, 6 on route-4)
+     - M5 runs beside M7 straps, joins between two neighbouring load pins of
+       one net and stubs beside one pin, on the two lowest trunk levels; the
+       detailed router takes no layer range for single nets
 
 The views' manifest (``build/views/manifest.json``, written by
-``scripts/manifest.py``) records commit 902fea8 with no modified file and the
-final database's SHA-256 ``ad891bcf...``; the GDS is 80.2 MB and its SHA-256
-begins ``88ab9eed``, the LEF 37.7 kB (``1cd00733``), the slow and fast models
-124.4 kB (``560a5d64``) and 124.1 kB (``c3f9596c``). The LEF check, the model
-check (492 arcs per corner, largest difference -2.2 ps at slow and -1.2 ps at
-fast against the block's own timing) and the netlist port check pass on these
-views.
+``scripts/manifest.py``) records commit 98929be with no modified file and the
+final database's SHA-256 ``e78c6498...``; the GDS is 79.7 MB and its SHA-256
+begins ``f1ddfca1``, the LEF 37.7 kB (``1cd00733``), the slow and fast models
+124.4 kB (``bf185a77``) and 124.1 kB (``fcc8e031``). ``make check_views``
+passes on these views: the LEF check, the model check (492 arcs per corner,
+largest difference -2.2 ps at slow and -1.2 ps at fast against the block's own
+timing) and the netlist port check.
 
 The two memories have a single typical Liberty view in the kit, so their
 timing, power and IR figures are estimates. The kit has no layout for them, so

@@ -203,7 +203,9 @@ a script that cannot read its input fails.
    * - ``scripts/check_clock.tcl``
      - SLVT at most 25% of cells, no clock-trunk wire below M6, utilization at
        most 70%, insertion delay at most 400 ps and register skew at most
-       120 ps for each clock at SS
+       120 ps for each clock at SS; it also lists the clock pins over the
+       grade's 50 ps at SS by sink class (registers, clock gates, memories,
+       tree buffers); the grade record counts the same pins
      - a third of the cells in SLVT, an unrouted trunk, delayed registers,
        added macros
    * - ``tests/scan_shift.sh``

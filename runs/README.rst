@@ -243,3 +243,39 @@ DRC and routing figures exist only for runs that reached those stages.
      - 0 router violations; no slew pin; sign-off drc passes
      - 104,329
      - route_sixth
+   * - tree trials
+     - clock trees on route-6's placement, read before timing repair on placement estimates: the tree builder with four settings, an H-tree of 16 or 32 taps, then trees clustered by load and span (clk insertion 512.1 ps and skew 166.8 ps for the builder's tree, down to 359.5 ps and 54.9 ps)
+     - not timed
+     -
+     -
+     -
+     - not run
+     - 104,329
+     - route_seventh
+   * - place-15, cts-12
+     - clean clone of 98929be with the trees of ``flow/clock_tree.tcl``; placement as place-14; tree stage clk insertion 359.5 ps and skew 54.9 ps on estimates, no clock pin over 50 ps
+     - -14.0
+     - -39.0
+     - +23.7 SS, -7.0 FF; shift +21.4 SS, +4.8 FF
+     - 0 (global route of route-7)
+     - not run
+     - 104,329
+     - route_seventh
+   * - route-7
+     - global route with repair (18 min, setup +0.04 ps), detailed route (20 min 30 s on 8 threads), fill and extraction, on cts-12; clk insertion 329.6 ps and skew 48.4 ps, no clock pin over 45 ps at SS (own check on its extraction)
+     - +4.5 (flow's view before the ECO stage)
+     - 0
+     - +48.7 SS, +9.0 FF
+     - 0
+     - 0 router violations
+     - 104,329
+     - route_seventh
+   * - eco-3
+     - ECO stage on route-7 in the same clone: 109 chain-link delay cells, 12 slew buffers, 2 drivers sized up, no key port register below 8 ps of hold, every net routed again; release run of release 1.2
+     - +5.7 (sign-off +12.5)
+     - 0
+     - +47.5 SS, +9.0 FF (sign-off +11.0 func, +9.0 shift at FF)
+     - 0
+     - 0 router violations; sign-off drc passes
+     - 104,329
+     - route_seventh

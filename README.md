@@ -13,8 +13,9 @@ the long-life grade.
 
 The macro row runs along the south edge in level order (root, L1 and L2, L3 to
 L7), with each level's logic in the channel between its two macros and the seven
-count macros in the stripe above. The picture is the routed design of eco-2 (route-6 after the ECO stage),
-with the supply nets hidden.
+count macros in the stripe above. The picture is the routed design of eco-3
+(route-7 after the ECO stage), with the supply nets hidden; `runs/route_clocks.png`
+shows its two clock trees.
 
 ## Targets and measured results
 
@@ -24,40 +25,38 @@ with the supply nets hidden.
 | Lookup rate | 960 million/s | 962.5 million/s | bench `test=workload` |
 | Full-path update rate | 500 thousand/s | 847 thousand/s (1,298 cycles each) | bench `test=workload` |
 | Bench runs | all pass | 10 of 10 pass | `signoff run --only bench` |
-| Bench on the synthesized and final netlists | all pass | 20 of 20 items | eco-2, `make signoff` |
-| Line and branch coverage | 90% | 96.4% lines, 94.8% branches | `signoff run --only coverage` |
+| Bench on the synthesized and final netlists | all pass | 20 of 20 items | eco-3, `make signoff` |
+| Line and branch coverage | 90% | 96.1% lines, 94.6% branches | eco-3, `make signoff` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run --only mutants` |
 | Setup at SS, placed, aged, with scan, clock gates, OCV and uncertainty | WNS no worse than about -45 ps | -3.5 ps WNS, -94 ps TNS (-112 ps before the setup repair) | place-9, repeated by place-10 |
-| Setup at SS after the clock tree and repair | 0 | -113.5 ps WNS, -11.2 ns TNS, worst at clock-gate enables of the update engine | cts-6 |
-| Hold after the clock tree, SS and FF, aged | 0 | -45.7 ps and -35.1 ps, at the key port registers | cts-6 |
-| Shift-mode hold on the chains, SS and FF | 0 | +42.6 ps and +19.9 ps | cts-6 |
+| Setup at SS after the clock tree and repair | 0 | -14.0 ps WNS, -39 ps TNS (placement estimates) | cts-12 |
+| Hold after the clock tree, SS and FF, aged | 0 | +23.7 ps and -7.0 ps (placement estimates) | cts-12 |
+| Shift-mode hold on the chains, SS and FF | 0 | +21.4 ps and +4.8 ps | cts-12 |
 | Utilization at the start | 52% | 52% of synthesized area at the floorplan, 53.2% placed | place-11 |
 | Outline ratio | 1.6 to 1.9 | 1.80 (433.2 x 240.8 um core, channels 21.2 um) | place-11 |
-| SLVT share | 25% of cells | 3.7% of cells (own check, final database) | eco-2 |
-| Setup and hold after routing, extracted, aged | 0 | setup +9.3 ps at SS (key port registers); hold +13.2 ps at FF in func and +10.7 ps at FF in shift, met at every corner (route-6 before the ECO: hold -2.5 ps and -9.2 ps at FF) | eco-2 (commit 902fea8), `make signoff` |
-| Port registers against the mean clock arrival | 45.45 ps | within at every corner for `clk` and `hclk` (port registers 369.0 to 378.8 ps at SS, own check) | eco-2, `make signoff` |
-| Router violations | 0 | 0 after the ECO stage's full route (41 min 40 s on 8 threads); route-6 0 after five passes | eco-2, route-6 |
-| Transitions | 90 ps data, 50 ps clock | no data pin over at any corner (route-6: 8 pins, worst 114.7 ps); sign-off clock slew passes (45.8 ps); 50 ps clock limit of the grade at SS missed, see Status | eco-2, `make signoff` |
-| Static IR drop | 2% | 1.42% (9.9 mV), worst rail | eco-2, `make signoff` |
-| DRC (220 of 1,100 windows) | none beyond a stock block's | none | eco-2, `make signoff` |
-| Clock insertion and skew at SS, own check | 400 ps, 120 ps | best 443.0 ps and 132.5 ps for clk on route-4 (route-6: 449.6 ps and 142.8 ps); hclk 188.6 ps and 30.1 ps | route-4, route-6 |
-| Clock trunk below M6, own check | none | best 6 trunk wires over 1 um on route-4 (route-6: 12; route-2: 227) | route-4, route-6 |
-| Scan shift and four-state run of the final netlist | pass | every chain shifts; no unknown control output | eco-2, `make signoff` |
-| Power, func mode at TT | none set | 158.6 mW, of which the memories' Liberty figures are most | eco-2, `make signoff` |
+| SLVT share | 25% of cells | 5.7% of cells (own check, final database) | eco-3 |
+| Setup and hold after routing, extracted, aged | 0 | setup +12.5 ps at SS; hold +11.0 ps at FF in func and +9.0 ps at FF in shift, met at every corner | eco-3 (commit 98929be), `make signoff` |
+| Port registers against the mean clock arrival | 45.45 ps | 18.8 ps at most, every corner (`clk` port registers 290.9 to 309.0 ps at SS, own check) | eco-3, `make signoff` |
+| Router violations | 0 | 0 after the ECO stage's full route; route-7 0 (20 min 30 s on 8 threads) | eco-3, route-7 |
+| Transitions | 90 ps data, 50 ps clock | no data pin over at any corner (worst 89.1 ps at SS); no clock pin over 50 ps at SS (worst 36.4 ps of 8,917, tree buffers included, grade record); sign-off clock slew 21.7 ps at TT | eco-3, `make signoff`, `make grade_record` |
+| Static IR drop | 2% | 1.34% (9.4 mV), worst rail | eco-3, `make signoff` |
+| DRC (220 of 1,100 windows) | none beyond a stock block's | none | eco-3, `make signoff` |
+| Clock insertion and skew at SS, own check | 400 ps, 120 ps | clk 330.3 ps and 49.0 ps; hclk 143.5 ps and 9.1 ps (eco-2: 449.2 ps and 143.0 ps for clk) | eco-3 |
+| Clock trunk below M6, own check | none | 16 trunk wires over 1 um (route-7 before the ECO stage: 12; best 6 on route-4), open | eco-3 |
+| Scan shift and four-state run of the final netlist | pass | every chain shifts; no unknown control output | eco-3, `make signoff` |
+| Power, func mode at TT | none set | 164.0 mW, of which the memories' Liberty figures are 148.7 mW and the clock tree 10.3 mW | eco-3, `make signoff` |
 
 Figures come from the runs named in the table, recorded under `runs/`. The
-cts-6 figures are placement estimates at both corners. Route-6 is the latest
-routed run, built from a clean clone (`runs/route_fifth.rst`); eco-2 is
-route-6 after the ECO stage in the same clone, with no earlier stage rerun, and
-is the release run (`runs/route_sixth.rst`). Its `make signoff` at commit
-902fea8 passed 28 checks, among them slack, electrical, ir, drc, clocks,
-routing, gatesim, equiv, rtl and mutants, and failed record alone, because
-`runs/signoff.csv` still held route-6's hold figure (-9.2 ps against
-+10.7 ps). A full `signoff run --record` at the same commit on
-the same database then renewed the record and ended in SIGNOFF PASS (28 checks
-passed; record not compared while recording). The own checks scan_shift, xcheck, check_floorplan
-and check_scan pass, and check_clock fails on insertion, skew and trunk layers
-(`signoff/pending`).
+cts-12 figures are placement estimates at both corners. Release 1.2 is
+route-7 and its ECO stage eco-3, built from a clean checkout of commit 98929be
+with an empty build folder by `make signoff NUM_CORES=8` from synthesis on
+(`runs/route_seventh.rst`). That run passed 28 sign-off checks and failed
+record alone, because `runs/signoff.csv` still held eco-2's cell area and
+power (3.0% and 3.4% lower). A full `signoff run --record` at the same commit
+on the same database then renewed the record and ended in SIGNOFF PASS (28
+checks passed; record not compared while recording).
+The own checks scan_shift, xcheck, check_floorplan and check_scan pass, and
+check_clock passes everything but trunk layers (`signoff/pending`).
 
 ## RTL freeze
 
@@ -97,13 +96,12 @@ sign-off on the placed database (lock, placement, sdc, constrained and
 exceptions pass), the floorplan and scan checks, and the four-state and latency
 run of the synthesized netlist, with every fault test.
 
-Open, on eco-2 (`runs/route_sixth.rst`): the own clock checks (insertion,
-skew and trunk layers), each missed by three routed trees and kept with its
-best figure, and the grade's 50 ps clock transition at SS, missed on 1,428 of
-8,352 clock pins, of which 1,412 are registers driven by their clock gate's
-clone (clusters of up to 16); sign-off's own clock slew check passes.
-`signoff/pending` gives each with its figure and cause. The hand-off views of
-eco-2 are built and pass their checks (`doc/release.rst`).
+Open, on eco-3 (`runs/route_seventh.rst`): the own trunk-layer check, with 16
+trunk wires below M6 beyond 1 um, missed by four routed trees and kept with its
+figure and cause in `signoff/pending`. The clock trees are built by
+`flow/clock_tree.tcl` (`doc/plan.rst`, Clock trees) and meet the grade's
+clock transition, insertion and skew. The hand-off views of eco-3 are built
+and pass their checks (`doc/release.rst`).
 
 ## Tools
 

@@ -191,6 +191,9 @@ The clock pin count now holds the tree's own buffer inputs, which the record
 of eco-2 (8,352 pins) left out. ``make views`` and ``make check_views`` on the
 same database pass (LEF, 492 arcs per corner within 2.2 ps, netlist ports).
 ``signoff run --release`` was not run, since the trunk-layer target is open.
+The fault tests of the two changed scripts pass on the same build:
+``tests/check_clock_faults.sh`` (on cts-12's database, every fault named) and
+``tests/grade_record_faults.sh`` (every bad input refused).
 
 Against release 1.1
 -------------------

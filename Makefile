@@ -85,7 +85,7 @@ $(STAMPS)/route.hash: $(STAMPS)/cts.done flow/config.mk flow/late.mk flow/global
     flow/scan_enable_tree.tcl flow/clock_report.tcl flow/global_route_report.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/eco.hash: $(STAMPS)/route.done flow/config.mk flow/late.mk flow/eco_shift.tcl flow/eco.tcl FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/route.done flow/config.mk flow/late.mk flow/eco_shift.tcl flow/eco.tcl flow/clock_report.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/final.hash: $(STAMPS)/eco.done flow/config.mk flow/late.mk flow/final_prepare.tcl flow/final_timing.tcl FORCE

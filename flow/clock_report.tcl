@@ -181,3 +181,131 @@ proc clock_slew_repair {margin ladders} {
   }
   return $resized
 }
+
+# TREE BUFFERS
+# The cells that flow/clock_tree.tcl places, by their names
+proc clock_tree_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(clk|hclk)_(root|trunk|branch|leaf|macro)} [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Each tree buffer keeps CLOCK_TREE_PADDING free sites on either side through
+# every legalization, so that the via stacks from its pins to M6 go straight
+# up beside no other cell's pins. The padding lives in the placer of one
+# session, so every session that legalizes after the tree sets it again.
+proc pad_clock_tree {} {
+  set names [lmap inst [clock_tree_cells] {$inst getName}]
+  if {$names eq ""} {
+    return
+  }
+  set_placement_padding -instances [get_cells $names] \
+    -left $::env(CLOCK_TREE_PADDING) -right $::env(CLOCK_TREE_PADDING)
+  utl::info FLW 975 "[llength $names] tree buffers padded by $::env(CLOCK_TREE_PADDING) sites on either side."
+}
+
+# TRUNK NETS
+# Clock nets that drive a tree buffer, from each clock port down, as the own
+# clock check takes them
+proc clock_trunk_nets {} {
+  set trunk {}
+  foreach port {clk hclk} {
+    foreach entry [clock_tree_pins_db $port] {
+      lassign $entry net loads
+      if {[lsearch -regexp $loads {^(BUF|INV|HB)}] >= 0} {
+        lappend trunk $net
+      }
+    }
+  }
+  return $trunk
+}
+
+# Each clock net under a port with the masters of its loads
+proc clock_tree_pins_db {port} {
+  set entries {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {$queue ne ""} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set class [clock_sink_class $inst]
+      lappend loads [[$inst getMaster] getName]
+      if {$class eq "tree_buffer"} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {$class eq "clock_gate" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      }
+    }
+    lappend entries [list $net $loads]
+  }
+  return $entries
+}
+
+# Pairs of loads of one trunk net whose input pins stand closer than a
+# distance, pin centre to pin centre
+proc clock_close_loads {distance} {
+  set pairs {}
+  foreach net [clock_trunk_nets] {
+    set points {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      lassign [$iterm getAvgXY] found x y
+      foreach other $points {
+        lassign $other name ox oy
+        if {abs($ox - $x) + abs($oy - $y) < $distance} {
+          lappend pairs [list [$net getName] $name [[$iterm getInst] getName]]
+        }
+      }
+      lappend points [list [[$iterm getInst] getName] $x $y]
+    }
+  }
+  return $pairs
+}
+
+# The global route's guides come in routing cells of 0.57 um. Loads within
+# two of them share guides; loads within the sibling spacing were meant to
+# be set apart.
+proc clock_load_spacing_report {label} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set cells [clock_close_loads [expr {round(1.14 * $dbu)}]]
+  set spaced [clock_close_loads [expr {round($::env(CLOCK_SIBLING_SPACING) * $dbu)}]]
+  utl::report "Trunk loads, $label: [llength $cells] pairs of one net's loads within two routing cells (1.14 um) [lrange $cells 0 4],\
+[llength $spaced] within $::env(CLOCK_SIBLING_SPACING) um [lrange $spaced 0 4]"
+}
+
+# Trunk wires below the lowest trunk layer beyond the 1 um that reaches a pin,
+# as the own clock check counts them, each with its net, length and layer
+proc clock_trunk_low_wires {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lowest [[[[ord::get_db] getTech] findLayer [lindex $::env(GRADE_CLOCK_TRUNK_LAYERS) 0]] getRoutingLevel]
+  set found {}
+  foreach net [clock_trunk_nets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [$piece cget -shape]
+        if {![$shape isSegment]} continue
+        set layer [$shape getTechLayer]
+        set length [expr {max([$shape getDX], [$shape getDY]) - [$layer getWidth]}]
+        if {[$layer getRoutingLevel] >= $lowest || $length <= $dbu} continue
+        lappend found [format "%s %.2f um on %s at (%.2f, %.2f)" [$net getName] [expr {double($length) / $dbu}] \
+          [$layer getName] [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}] [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]]
+      }
+    }
+  }
+  return $found
+}

@@ -209,15 +209,32 @@ if {$::macro_clock_pins ne ""} {
   utl::error FLW 972 "Macro clock pins on no built clock: $::macro_clock_pins"
 }
 global_connect
+pad_clock_tree
 detailed_placement
 
-# ROOM FOR VIA STACKS
-# A trunk net leaves its pins by a via stack to M6. Under an M5 strap, whose
-# column of M2 to M5 vias blocks M3 and M4, or under an M6 strap pair, the
-# router jogs below M6 to find room, and such a jog is a trunk wire below
-# M6. Tree buffers whose pins lie under either are moved to the nearest
-# site clear of both and fixed there while the other cells are legalized.
+# ROOM FOR VIA STACKS AND VERTICAL STEPS
+# A trunk net leaves its pins by a via stack to M6 and takes its vertical
+# steps on M7. Under an M5 strap, whose column of M2 to M5 vias blocks M3 and
+# M4, or under an M6 strap pair, the router jogs below M6 to find room. Where
+# a pin lies under an M7 strap pair or beside one, the vertical step above it
+# finds no M7 track and goes on M5: four of the six M5 runs of eco-3 lay
+# within 0.2 um of an M7 strap. A tree buffer's pins therefore keep
+# CLOCK_M7_CLEARANCE from every M7 strap, of the core's grid and of the
+# memories' grids alike; at 0.75 um the clearance also takes in the 1.456 um
+# between the two straps of a pair, so no pin stands inside a pair. Global
+# routing puts a net's vertical runs at its pins' columns, so the trunk's
+# vertical steps find M7 tracks there.
+#
+# Two loads of one trunk net that stand within a routing cell or two of each
+# other share their guides on every layer, and the router joins them below
+# M6 (five wires on eco-3, their pins 0.8 to 2.6 um apart). The loads of a
+# trunk net are therefore set CLOCK_SIBLING_SPACING apart, pin to pin.
+#
+# Buffers that break either rule move to the nearest site that keeps both
+# and are fixed there while the other cells are legalized.
 set margin [expr {round(0.1 * $dbu)}]
+set m7_clearance [expr {round($::env(CLOCK_M7_CLEARANCE) * $dbu)}]
+set ::clock_sibling_spacing [expr {round($::env(CLOCK_SIBLING_SPACING) * $dbu)}]
 set columns {}
 set bands {}
 foreach net [$block getNets] {
@@ -226,12 +243,42 @@ foreach net [$block getNets] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
       if {$layer eq "NULL" || [$box isVia]} continue
-      if {[$layer getName] eq "M5"} {
-        lappend columns [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}] [$box yMin] [$box yMax]]
-      } elseif {[$layer getName] eq "M6"} {
-        lappend bands [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}] [$box xMin] [$box xMax]]
+      switch [$layer getName] {
+        M5 {
+          lappend columns [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}] [$box yMin] [$box yMax]]
+        }
+        M6 {
+          lappend bands [list [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}] [$box xMin] [$box xMax]]
+        }
+        M7 {
+          lappend columns [list [expr {[$box xMin] - $m7_clearance}] [expr {[$box xMax] + $m7_clearance}] [$box yMin] [$box yMax]]
+        }
       }
     }
+  }
+}
+
+# Strap shapes and obstacles near a point, so that each candidate site is
+# tested against a short list
+proc near_columns {columns x y reach} {
+  lmap column $columns {
+    lassign $column x0 x1 y0 y1
+    if {$x0 >= $x + $reach || $x1 <= $x - $reach || $y0 >= $y + $reach || $y1 <= $y - $reach} continue
+    set column
+  }
+}
+proc near_bands {bands x y reach} {
+  lmap band $bands {
+    lassign $band y0 y1 x0 x1
+    if {$x0 >= $x + $reach || $x1 <= $x - $reach || $y0 >= $y + $reach || $y1 <= $y - $reach} continue
+    set band
+  }
+}
+proc near_boxes {boxes x y reach} {
+  lmap box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 >= $x + $reach || $x1 <= $x - $reach || $y0 >= $y + $reach || $y1 <= $y - $reach} continue
+    set box
   }
 }
 
@@ -256,6 +303,25 @@ proc stack_blocked {master x y columns bands} {
   return 0
 }
 
+# Centre of a buffer's input pin with the buffer at x, y
+proc input_point {master x y} {
+  set pin [[$master findMTerm A] getBBox]
+  return [list [expr {$x + ([$pin xMin] + [$pin xMax]) / 2}] [expr {$y + ([$pin yMin] + [$pin yMax]) / 2}]]
+}
+
+# Whether an input pin at a point stands within the spacing of a load of the
+# same net already settled
+proc sibling_close {points point} {
+  lassign $point x y
+  foreach other $points {
+    lassign $other ox oy
+    if {abs($ox - $x) + abs($oy - $y) < $::clock_sibling_spacing} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Free sites: on a row, off every blockage, macro and moved buffer
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -275,7 +341,7 @@ foreach inst [$block getInsts] {
     lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-proc site_free {x y width spans obstacles taken} {
+proc site_free {x y width spans obstacles} {
   if {![dict exists $spans $y]} {
     return 0
   }
@@ -289,7 +355,7 @@ proc site_free {x y width spans obstacles taken} {
   if {!$inside} {
     return 0
   }
-  foreach box [concat $obstacles $taken] {
+  foreach box $obstacles {
     lassign $box x0 y0 x1 y1
     if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + 1 > $y0} {
       return 0
@@ -297,22 +363,41 @@ proc site_free {x y width spans obstacles taken} {
   }
   return 1
 }
+
+# Buffers are taken from the root down, so that the loads of a net settle
+# one after another and each keeps its distance from those before it.
+proc tree_order {inst} {
+  regexp {^(?:clk|hclk)_([a-z]+)} [$inst getName] -> kind
+  return [lsearch {root trunk branch leaf macro} $kind]
+}
+set tree [lsort -command {apply {{a b} {expr {[tree_order $a] - [tree_order $b]}}}} [clock_tree_cells]]
+set settled [dict create]
 set moved {}
 set taken {}
-foreach inst [$block getInsts] {
-  if {![regexp {^(clk|hclk)_(root|trunk|branch|leaf|macro)} [$inst getName]]} continue
+set unplaced {}
+set reach [expr {10 * $dbu}]
+foreach inst $tree {
   set master [$inst getMaster]
+  set net_name [[[$inst findITerm A] getNet] getName]
+  set points [expr {[dict exists $settled $net_name] ? [dict get $settled $net_name] : {}}]
   lassign [$inst getLocation] x y
-  if {![stack_blocked $master $x $y $columns $bands]} continue
+  set near_c [near_columns $columns $x $y $reach]
+  set near_b [near_bands $bands $x $y $reach]
+  if {![stack_blocked $master $x $y $near_c $near_b] && ![sibling_close $points [input_point $master $x $y]]} {
+    dict lappend settled $net_name [input_point $master $x $y]
+    continue
+  }
+  set near_o [near_boxes [concat $obstacles $taken] $x $y $reach]
   set best ""
   for {set rows 0} {$rows <= 8 && $best eq ""} {incr rows} {
     foreach dy [lsort -unique [list $rows [expr {-$rows}]]] {
-      for {set sites 0} {$sites <= 40} {incr sites} {
+      for {set sites 0} {$sites <= 80} {incr sites} {
         foreach dx [lsort -unique [list $sites [expr {-$sites}]]] {
           set cx [expr {$x + $dx * $site_width}]
           set cy [expr {$y + $dy * $row_height}]
-          if {[stack_blocked $master $cx $cy $columns $bands]} continue
-          if {![site_free $cx $cy [$master getWidth] $row_spans $obstacles $taken]} continue
+          if {[stack_blocked $master $cx $cy $near_c $near_b]} continue
+          if {[sibling_close $points [input_point $master $cx $cy]]} continue
+          if {![site_free $cx $cy [$master getWidth] $row_spans $near_o]} continue
           set best [list $cx $cy]
           break
         }
@@ -321,10 +406,15 @@ foreach inst [$block getInsts] {
       if {$best ne ""} break
     }
   }
-  if {$best eq ""} continue
+  if {$best eq ""} {
+    lappend unplaced [$inst getName]
+    dict lappend settled $net_name [input_point $master $x $y]
+    continue
+  }
   lappend taken [list {*}$best [expr {[lindex $best 0] + [$master getWidth]}] [expr {[lindex $best 1] + [$master getHeight]}]]
   $inst setLocation {*}$best
   $inst setPlacementStatus FIRM
+  dict lappend settled $net_name [input_point $master {*}$best]
   lappend moved $inst
 }
 detailed_placement
@@ -332,8 +422,10 @@ foreach inst $moved {
   $inst setPlacementStatus PLACED
 }
 set blocked 0
-foreach inst $moved {
+foreach inst $tree {
   lassign [$inst getLocation] x y
   incr blocked [stack_blocked [$inst getMaster] $x $y $columns $bands]
 }
-utl::info FLW 973 "[llength $moved] tree buffers moved clear of the M5 and M6 straps, $blocked still under one."
+utl::info FLW 973 [format "%d tree buffers moved clear of the M5, M6 and M7 straps and of their siblings, %d found no such site %s; %d still under or beside a strap." \
+  [llength $moved] [llength $unplaced] [lrange $unplaced 0 4] $blocked]
+clock_load_spacing_report "tree stage"

@@ -21,5 +21,6 @@ utl::info FLW 950 "[llength $::macro_clock_pins] macro clock pins taken off the 
 # clock net that drives no register.
 set_wire_rc -clock -layer [lindex $::env(GRADE_CLOCK_TRUNK_LAYERS) 0]
 
+source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/clock_gate_clone.tcl
 source $::env(FLOW_DIR)/clock_tree.tcl

@@ -12,6 +12,13 @@ read_db $results/5_4_route_pre_eco.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
+# CLOCK TRUNK
+# The trunk's wires below M6 as the router left them, to be compared with
+# those after this stage's route
+source $::env(FLOW_DIR)/clock_report.tcl
+set trunk_low_before [clock_trunk_low_wires]
+utl::info FLW 976 "Trunk wires below M6 beyond 1 um before the ECO: [llength $trunk_low_before] [lrange $trunk_low_before 0 4]"
+
 # EXTRACTION
 # As in the final report, with the SPEF read at each corner
 proc extract_corners {spef} {
@@ -416,6 +423,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+pad_clock_tree
 detailed_placement
 dict for {name status} $status_before {
   [$block findInst $name] setPlacementStatus $status
@@ -470,8 +478,19 @@ global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestio
 # wires of the 154 changed nets alone destroyed, its first pass reported over
 # 700,000 violations. Every signal wire is therefore destroyed, and every net
 # is routed again from its global route guide, which the untouched nets keep.
+# The clock trunk is the exception: its nets keep the wires that the flow's
+# route gave them, on M6 and M7 with the trunk rule, wherever their pins are
+# unchanged. Routed again among the ECO's new cells, eco-3's trunk had four
+# wires below M6 more than route-7's.
+set trunk_kept 0
+set trunk_names [lmap net [clock_trunk_nets] {$net getName}]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {$name in $trunk_names && [dict exists $nets_before $name] && [dict get $nets_before $name] eq [dict get $nets_after $name]} {
+    incr trunk_kept
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -511,6 +530,8 @@ set unrouted [expr {![design_is_routed]}]
 
 extract_corners $objects/5_4_eco_after.spef
 set after [eco_figures after]
+set trunk_low_after [clock_trunk_low_wires]
+utl::info FLW 977 "Trunk wires below M6 beyond 1 um after the ECO: [llength $trunk_low_after] [lrange $trunk_low_after 0 4]"
 
 set summary [open $reports/5_4_eco.rpt w]
 puts $summary [format "%-34s %10s %10s" "" before after]
@@ -527,10 +548,11 @@ foreach {key text} {
     [format %.1f [dict get $before $key]] [format %.1f [dict get $after $key]]]
 }
 puts $summary [format "%-34s %10d %10d" "Antenna violations" $antennas_before $antennas_after]
+puts $summary [format "%-34s %10d %10d" "Trunk wires below M6 over 1 um" [llength $trunk_low_before] [llength $trunk_low_after]]
 puts $summary ""
 puts $summary "Chain-link delay cells $shift_count, slew buffers $slew_count, slew drivers sized up $slew_sized, port registers given a delay cell $port_count ($port_swapped delay cells made SLVT)"
 puts $summary "Cells added $added, removed $removed, resized $resized, others moved $moved"
-puts $summary "Nets changed $rerouted, every net routed again from its guide"
+puts $summary "Nets changed $rerouted, every net routed again from its guide but $trunk_kept trunk nets that kept their wires"
 puts $summary "Router violations left $route_violations"
 puts $summary "Placement check [expr {$placement_faults ? "failed: $placement_message" : "clean"}]"
 puts $summary "Unrouted nets [expr {$unrouted ? "present" : "none"}]"

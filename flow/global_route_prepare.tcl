@@ -43,6 +43,12 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 964 "[llength $moved_drivers] output port buffers moved beside their pins: $moved_drivers"
 
+# TREE PADDING
+# Kept through this stage's legalizations, the repair's after global routing
+# among them
+source $::env(FLOW_DIR)/clock_report.tcl
+pad_clock_tree
+
 # DESIGN RULES
 # Slew and load misses left by the tree and hold repair are mended here on
 # placement estimates, with scan_en held at 0, and again after global routing.

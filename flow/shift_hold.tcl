@@ -39,6 +39,8 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
 if {[catch {repair_timing -hold -hold_margin $::env(SHIFT_HOLD_SLACK_MARGIN) -max_buffer_percent 15 -verbose} message]} {
   utl::warn FLW 956 "Shift-mode hold repair stopped: $message"
 }
+source $::env(FLOW_DIR)/clock_report.tcl
+pad_clock_tree
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 LATE = $(ORFS) FLOW_STAGE=late
 
 .PHONY: ci all grade synth floorplan place cts route eco final views signoff check check_floorplan \
-  check_scan check_clock scan_shift xcheck clean_flow FORCE
+  check_scan check_clock trunk_wires scan_shift xcheck clean_flow FORCE
 all: place
 
 grade: $(GRADE)
@@ -82,7 +82,7 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.done $(SDC) flow/config.mk flow/late.mk flow
 	$(content_stamp)
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.done flow/config.mk flow/late.mk flow/global_route_prepare.tcl flow/port_hold.tcl \
-    flow/scan_enable_tree.tcl flow/clock_report.tcl flow/global_route_report.tcl FORCE
+    flow/scan_enable_tree.tcl flow/clock_report.tcl flow/global_route_report.tcl flow/detail_route_trunk.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done flow/config.mk flow/late.mk flow/eco_shift.tcl flow/eco.tcl flow/clock_report.tcl FORCE
@@ -213,6 +213,13 @@ check_clock:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=check_clock \
 	  CHECK_ODB=$(CHECK_ODB) CHECK_SDC=$(CHECK_SDC) CHECK_SPEF=$(CHECK_SPEF) \
 	  CHECK_REPORT=$(or $(CHECK_REPORT),$(CURDIR)/$(BUILD)/clock_check.rpt)
+
+# Trunk wires below M6 sorted by cause, with pictures of the first few when
+# TRUNK_PICTURES names a folder
+trunk_wires:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/trunk_wires.tcl RUN_LOG_NAME_STEM=trunk_wires \
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) TRUNK_REPORT=$(or $(TRUNK_REPORT),$(CURDIR)/$(BUILD)/trunk_wires.rpt) \
+	  TRUNK_PICTURES=$(TRUNK_PICTURES)
 
 # Grade record of a final database. The clock check runs first when its
 # report is missing or older than the database. Its own failures are left to

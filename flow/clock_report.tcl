@@ -282,7 +282,8 @@ proc clock_load_spacing_report {label} {
 }
 
 # Trunk wires below the lowest trunk layer beyond the 1 um that reaches a pin,
-# as the own clock check counts them, each with its net, length and layer
+# as the own clock check counts them: the net, length in um, layer and the
+# segment's centre in um
 proc clock_trunk_low_wires {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -302,10 +303,14 @@ proc clock_trunk_low_wires {} {
         set layer [$shape getTechLayer]
         set length [expr {max([$shape getDX], [$shape getDY]) - [$layer getWidth]}]
         if {[$layer getRoutingLevel] >= $lowest || $length <= $dbu} continue
-        lappend found [format "%s %.2f um on %s at (%.2f, %.2f)" [$net getName] [expr {double($length) / $dbu}] \
-          [$layer getName] [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}] [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]]
+        lappend found [list [$net getName] [expr {double($length) / $dbu}] [$layer getName] \
+          [expr {([$shape xMin] + [$shape xMax]) / 2.0 / $dbu}] [expr {([$shape yMin] + [$shape yMax]) / 2.0 / $dbu}]]
       }
     }
   }
   return $found
+}
+
+proc clock_wire_text {wires} {
+  lmap wire $wires {format "%s %.2f um on %s at (%.2f, %.2f)" {*}$wire}
 }

@@ -17,7 +17,7 @@ set block [ord::get_db_block]
 # those after this stage's route
 source $::env(FLOW_DIR)/clock_report.tcl
 set trunk_low_before [clock_trunk_low_wires]
-utl::info FLW 976 "Trunk wires below M6 beyond 1 um before the ECO: [llength $trunk_low_before] [lrange $trunk_low_before 0 4]"
+utl::info FLW 976 "Trunk wires below M6 beyond 1 um before the ECO: [llength $trunk_low_before] [clock_wire_text [lrange $trunk_low_before 0 4]]"
 
 # EXTRACTION
 # As in the final report, with the SPEF read at each corner
@@ -531,7 +531,7 @@ set unrouted [expr {![design_is_routed]}]
 extract_corners $objects/5_4_eco_after.spef
 set after [eco_figures after]
 set trunk_low_after [clock_trunk_low_wires]
-utl::info FLW 977 "Trunk wires below M6 beyond 1 um after the ECO: [llength $trunk_low_after] [lrange $trunk_low_after 0 4]"
+utl::info FLW 977 "Trunk wires below M6 beyond 1 um after the ECO: [llength $trunk_low_after] [clock_wire_text [lrange $trunk_low_after 0 4]]"
 
 set summary [open $reports/5_4_eco.rpt w]
 puts $summary [format "%-34s %10s %10s" "" before after]

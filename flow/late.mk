@@ -54,6 +54,8 @@ export SLEW_MARGIN = 25
 export CAP_MARGIN = 10
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_report.tcl
+# The clock trunk is routed on its own ahead of the other nets.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_trunk.tcl
 
 # FINISH
 # The platform gives M8 and M9 no resistance, which stops the drop analysis

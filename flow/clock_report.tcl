@@ -281,15 +281,15 @@ proc clock_load_spacing_report {label} {
 [llength $spaced] within $::env(CLOCK_SIBLING_SPACING) um [lrange $spaced 0 4]"
 }
 
-# Trunk wires below the lowest trunk layer beyond the 1 um that reaches a pin,
-# as the own clock check counts them: the net, length in um, layer and the
-# segment's centre in um
-proc clock_trunk_low_wires {} {
+# Wires of the given nets below a layer beyond the 1 um that reaches a pin,
+# as the own clock check counts them on the trunk: the net, length in um,
+# layer and the segment's centre in um
+proc clock_trunk_low_wires {nets lowest_layer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set lowest [[[[ord::get_db] getTech] findLayer [lindex $::env(GRADE_CLOCK_TRUNK_LAYERS) 0]] getRoutingLevel]
+  set lowest [[[[ord::get_db] getTech] findLayer $lowest_layer] getRoutingLevel]
   set found {}
-  foreach net [clock_trunk_nets] {
+  foreach net $nets {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
     set paths [odb::dbWirePathItr]

@@ -49,5 +49,5 @@ foreach entry $held {
     incr restored
   }
 }
-set low [clock_trunk_low_wires]
+set low [clock_trunk_low_wires [clock_trunk_nets] [lindex $::env(GRADE_CLOCK_TRUNK_LAYERS) 0]]
 utl::info FLW 978 "Trunk routed first: [dict size $trunk_names] nets, [llength $low] wires below M6 beyond 1 um [clock_wire_text [lrange $low 0 4]]; guides of [llength $held] other nets set aside and put back ($restored guides)."

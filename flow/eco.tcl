@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 # The trunk's wires below M6 as the router left them, to be compared with
 # those after this stage's route
 source $::env(FLOW_DIR)/clock_report.tcl
-set trunk_low_before [clock_trunk_low_wires]
+set trunk_low_before [clock_trunk_low_wires [clock_trunk_nets] [lindex $::env(GRADE_CLOCK_TRUNK_LAYERS) 0]]
 utl::info FLW 976 "Trunk wires below M6 beyond 1 um before the ECO: [llength $trunk_low_before] [clock_wire_text [lrange $trunk_low_before 0 4]]"
 
 # EXTRACTION
@@ -530,7 +530,7 @@ set unrouted [expr {![design_is_routed]}]
 
 extract_corners $objects/5_4_eco_after.spef
 set after [eco_figures after]
-set trunk_low_after [clock_trunk_low_wires]
+set trunk_low_after [clock_trunk_low_wires [clock_trunk_nets] [lindex $::env(GRADE_CLOCK_TRUNK_LAYERS) 0]]
 utl::info FLW 977 "Trunk wires below M6 beyond 1 um after the ECO: [llength $trunk_low_after] [clock_wire_text [lrange $trunk_low_after 0 4]]"
 
 set summary [open $reports/5_4_eco.rpt w]

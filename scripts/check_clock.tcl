@@ -114,30 +114,12 @@ foreach root {clk hclk} {
 # TRUNK LAYERS
 # A wire below M6 on a trunk net is allowed only as the short run that
 # reaches a cell pin or the clock port.
-set lowest [[$tech findLayer M6] getRoutingLevel]
-set stub [expr {round(1.0 * $dbu)}]
+source $::env(FLOW_DIR)/clock_report.tcl
 set routed 0
-set low_wires {}
 foreach net $trunk {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} continue
-  incr routed
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set piece [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $piece]} {
-      set shape [$piece cget -shape]
-      if {![$shape isSegment]} continue
-      set layer [$shape getTechLayer]
-      set length [expr {max([$shape getDX], [$shape getDY]) - [$layer getWidth]}]
-      if {[$layer getRoutingLevel] < $lowest && $length > $stub} {
-        lappend low_wires [format "%s %.2f um on %s" [$net getName] [expr {double($length) / $dbu}] [$layer getName]]
-      }
-    }
-  }
+  incr routed [expr {[$net getWire] ne "NULL"}]
 }
+set low_wires [lmap wire [clock_trunk_low_wires $trunk M6] {format "%s %.2f um on %s" {*}[lrange $wire 0 2]}]
 if {$trunk eq ""} {
   verdict trunk_layers 0 "no clock tree yet: no clock net feeds a buffer ($leaves clock nets)"
 } elseif {$routed < [llength $trunk]} {
@@ -178,7 +160,6 @@ if {$spef ne ""} {
 }
 
 # CLOCK PIN SLEW BY SINK CLASS
-source $::env(FLOW_DIR)/clock_report.tcl
 clock_slew_report [expr {$spef ne "" ? "extracted" : "placement estimate"}] 5
 
 # CLOCK ARRIVALS

@@ -37,7 +37,7 @@ proc strap_distance {straps x y} {
   return $best
 }
 
-set wires [clock_trunk_low_wires]
+set wires [clock_trunk_low_wires [clock_trunk_nets] [lindex $::env(GRADE_CLOCK_TRUNK_LAYERS) 0]]
 set counts [dict create m5_run 0 join 0 stub 0]
 set out [open $::env(TRUNK_REPORT) w]
 puts $out "[llength $wires] trunk wires below M6 beyond 1 um on $::env(CHECK_ODB)"

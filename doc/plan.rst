@@ -688,13 +688,44 @@ levels, which join clusters 60 to 240 um apart on wires of unequal length. The
 tree stage's figures against this prediction are in the run record
 (``runs/route_seventh.rst``).
 
-A tree buffer is moved, after legalization, off any site whose pins lie under
-an M5 strap (whose column of M2 to M5 vias fills M3 and M4) or under an M6
-strap pair, because the router otherwise leaves the pin on a lower layer
-sideways to reach a free M6 track, and such a run is a trunk wire below M6.
+After legalization each tree buffer is moved, if it must, to the nearest site
+where four rules hold:
+
+- its pins lie under no M5 strap (whose column of M2 to M5 vias fills M3 and
+  M4) and it stands under no M6 strap pair, so the via stack from each pin to
+  M6 goes straight up;
+- its pins keep 0.75 um from every M7 strap, of the core's grid and of the
+  memories' grids. The 0.75 um takes in the 1.456 um between the two straps
+  of a pair, so no pin stands inside a pair, and leaves about eleven M7 tracks
+  (0.064 um pitch) beside the nearest strap for the vertical step above the
+  pin. Trunk runs over the count memories are not steered: their grid leaves
+  1.456 um, about 22 M7 tracks, between straps 2 um apart;
+- the loads of one trunk net stand 3 um apart pin to pin, more than two of the
+  global route's 0.57 um routing cells, so that their guides do not overlap;
+- four free sites on either side (0.22 um, six M3 tracks), kept as padding on
+  the buffer itself in every session that legalizes after the tree: the tree
+  stage, shift-mode hold, the global route stage and the ECO stage. The
+  padding holds 0.12 um2 free beside each of the 565 tree buffers, 66 um2 in
+  all, or 0.9% of eco-3's 7,089 um2 of cell area, spread over the core.
+
+These rules came from the review of release 1.2 (C14 to C16 in the design
+review). Their trial (route-8, ``runs/route_eighth.rst``) showed that they do
+not by themselves keep the trunk off M5: the remaining M5 runs lay 0.8 um and
+more from any M7 strap, and the router took the same run to M5 with every other
+net absent. They stay in the flow, but their own effect on the count has not
+been separated from that of the routing order below.
+
 The global route keeps clock nets on M6 and M7 (``MIN_CLK_ROUTING_LAYER``),
-and the detailed router follows its guides, in the flow's route and in the ECO
-stage's alike. Neither router takes a layer range for single nets.
+and the trunk nets carry a rule of double spacing there. The detailed router
+follows guides only as a cost, so the trunk is routed first and on its own
+(``flow/detail_route_trunk.tcl``): the other nets' guides are set aside, the
+router routes the 166 trunk nets with every track free, and the guides are
+put back for the flow's detailed route, which keeps the trunk's wires and
+routes the rest around them. The ECO stage likewise keeps the trunk's wires
+wherever its pins are unchanged, and its log counts the trunk's wires below M6
+before and after its route. Neither router takes a layer range for single
+nets, and the wires below M6 that remain are the router's own repairs at
+junctions of a trunk net and at its pins (run record).
 
 The tree is sized on placement estimates: a driver of a pin over 45 ps is sized
 up along BUFx12f, BUFx16f and BUFx24 (SLVT). The resizer's design repair leaves

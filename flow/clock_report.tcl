@@ -249,14 +249,13 @@ proc clock_tree_pins_db {port} {
   return $entries
 }
 
-# Pairs of loads of one trunk net whose input pins stand closer than a
-# distance, pin centre to pin centre
+# Pairs of pins of one trunk net, loads or a load and the driver, that stand
+# closer than a distance, pin centre to pin centre
 proc clock_close_loads {distance} {
   set pairs {}
   foreach net [clock_trunk_nets] {
     set points {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
       lassign [$iterm getAvgXY] found x y
       foreach other $points {
         lassign $other name ox oy
@@ -277,7 +276,7 @@ proc clock_load_spacing_report {label} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set cells [clock_close_loads [expr {round(1.14 * $dbu)}]]
   set spaced [clock_close_loads [expr {round($::env(CLOCK_SIBLING_SPACING) * $dbu)}]]
-  utl::report "Trunk loads, $label: [llength $cells] pairs of one net's loads within two routing cells (1.14 um) [lrange $cells 0 4],\
+  utl::report "Trunk pins, $label: [llength $cells] pairs of one net's pins (loads, or a load and the driver) within two routing cells (1.14 um) [lrange $cells 0 4],\
 [llength $spaced] within $::env(CLOCK_SIBLING_SPACING) um [lrange $spaced 0 4]"
 }
 

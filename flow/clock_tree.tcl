@@ -227,8 +227,12 @@ detailed_placement
 #
 # Two loads of one trunk net that stand within a routing cell or two of each
 # other share their guides on every layer, and the router joins them below
-# M6 (five wires on eco-3, their pins 0.8 to 2.6 um apart). The loads of a
-# trunk net are therefore set CLOCK_SIBLING_SPACING apart, pin to pin.
+# M6 (five wires on eco-3, their pins 0.8 to 2.6 um apart). A load beside its
+# driver does the same: five of the ten wires left on eco-5 joined a branch
+# buffer's output to a leaf buffer 1.5 to 2.5 um from it, and one joined two
+# loads 3.0 um apart. The loads of a trunk net are therefore set
+# CLOCK_SIBLING_SPACING apart, pin to pin, from each other and from the net's
+# driver, which settles first since the buffers are taken from the root down.
 #
 # Buffers that break either rule move to the nearest site that keeps both
 # and are fixed there while the other cells are legalized.
@@ -303,14 +307,17 @@ proc stack_blocked {master x y columns bands} {
   return 0
 }
 
-# Centre of a buffer's input pin with the buffer at x, y
-proc input_point {master x y} {
-  set pin [[$master findMTerm A] getBBox]
+# Centre of a buffer's pin with the buffer at x, y
+proc pin_point {master name x y} {
+  set pin [[$master findMTerm $name] getBBox]
   return [list [expr {$x + ([$pin xMin] + [$pin xMax]) / 2}] [expr {$y + ([$pin yMin] + [$pin yMax]) / 2}]]
 }
+proc input_point {master x y} {
+  pin_point $master A $x $y
+}
 
-# Whether an input pin at a point stands within the spacing of a load of the
-# same net already settled
+# Whether an input pin at a point stands within the spacing of a pin of the
+# same net already settled: its driver or another load
 proc sibling_close {points point} {
   lassign $point x y
   foreach other $points {
@@ -383,8 +390,10 @@ foreach inst $tree {
   lassign [$inst getLocation] x y
   set near_c [near_columns $columns $x $y $reach]
   set near_b [near_bands $bands $x $y $reach]
+  set output_name [[[$inst findITerm Y] getNet] getName]
   if {![stack_blocked $master $x $y $near_c $near_b] && ![sibling_close $points [input_point $master $x $y]]} {
     dict lappend settled $net_name [input_point $master $x $y]
+    dict lappend settled $output_name [pin_point $master Y $x $y]
     continue
   }
   set near_o [near_boxes [concat $obstacles $taken] $x $y $reach]
@@ -409,12 +418,14 @@ foreach inst $tree {
   if {$best eq ""} {
     lappend unplaced [$inst getName]
     dict lappend settled $net_name [input_point $master $x $y]
+    dict lappend settled $output_name [pin_point $master Y $x $y]
     continue
   }
   lappend taken [list {*}$best [expr {[lindex $best 0] + [$master getWidth]}] [expr {[lindex $best 1] + [$master getHeight]}]]
   $inst setLocation {*}$best
   $inst setPlacementStatus FIRM
   dict lappend settled $net_name [input_point $master {*}$best]
+  dict lappend settled $output_name [pin_point $master Y {*}$best]
   lappend moved $inst
 }
 detailed_placement

@@ -32,11 +32,11 @@ export CLOCK_ROOT_MASTER = BUFx24_ASAP7_75t_SL
 export CLOCK_ROOT_SPAN = 80
 export CLOCK_TRUNK_LEVELS = 40:60 40:120 40:240 40:1000 40:1000 40:1000 40:1000
 export CLOCK_WIRE_CAP = 0.176
-# Tree buffers keep their pins 0.75 um from every M7 strap, the loads of one
-# trunk net 3 um apart, and four free sites on either side (plan, Clock
+# Tree buffers keep their pins 0.75 um from every M7 strap, the pins of one
+# trunk net 4 um apart, and four free sites on either side (plan, Clock
 # trees).
 export CLOCK_M7_CLEARANCE = 0.75
-export CLOCK_SIBLING_SPACING = 3.0
+export CLOCK_SIBLING_SPACING = 4.0
 export CLOCK_TREE_PADDING = 4
 export CTS_ARGS = -clk_nets "clk hclk"
 # Setup repair after the tree takes every failing endpoint, now that the

@@ -288,6 +288,61 @@ and setup.
      - The copy of the limits takes it.
      - Fixed: ``signoff run --only lock`` passes (2 of 2 items)
 
+Review of release 1.2
+---------------------
+
+The records, reports, pictures and scripts of release 1.2 (eco-3) were read
+against its one open target, no clock-trunk wire below M6 by the own check,
+and cases C14 to C17 came out of that reading. Their trials and figures are in
+``runs/route_eighth.rst``; ``make trunk_wires`` lists each remaining wire with
+its class.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 30 28
+
+   * - ID
+     - Finding on release 1.2
+     - Change
+     - State and run
+   * - C14
+     - Six M5 runs on eco-3, four within 0.2 um of an M7 strap: taken for
+       vertical steps that found no M7 track beside the straps.
+     - Tree buffers keep their pins 0.75 um from every M7 strap (plan, Clock
+       trees). The trial then showed the cause to be another: the router's
+       repair of its own via and wire shapes where a trunk net's M6 branch
+       meets its M7 run (a V6 cut spacing and an M7 spacing violation in its
+       first pass), which it makes with every other net absent. The trunk is
+       now routed first, on its own (``flow/detail_route_trunk.tcl``).
+     - Open: route-8 with the clearance alone had 10 M5 runs, none within
+       0.8 um of a strap; with the trunk routed first 3 remain on eco-5 and
+       on eco-6, the clean build of 627cc7e (not released: sign-off drc
+       failed on two V1 markers)
+   * - C15
+     - Five joins of two neighbouring load pins of one trunk net on M2 and
+       M3, their pins 0.8 to 2.6 um apart.
+     - The loads of a trunk net stand 3 um apart pin to pin (route-8); then 4
+       um from each other and from the net's driver (route-11 trial), after
+       eco-5 showed five wires joining a branch buffer's output to a leaf
+       buffer 1.5 to 2.5 um from it and one join of loads 3.0 um apart.
+     - Open: 3 joins on route-8, 2 joins and 5 driver-to-load runs on eco-5
+       and eco-6; the driver spacing is in the flow after 627cc7e and was
+       tried once (route-11: TRIAL3_C15)
+   * - C16
+     - Five stubs beside one pin on M3 and M4, via stacks pushed sideways.
+     - Four sites of padding on either side of every tree buffer, set again
+       in every session that legalizes.
+     - Open: stubs 3 on route-7, 7 on route-8 with the padding; the padding
+       did not lower them. Most stubs left on eco-5 lie between a driver and
+       a load under 2.5 um apart (C15's driver case)
+   * - C17
+     - The ECO stage's full route raised the count from 12 to 16 though it
+       changed no clock cell.
+     - The ECO stage keeps the wires of every trunk net whose pins are
+       unchanged and reports the count before and after its route.
+     - Fixed: eco-4 kept all 166 trunk nets (20 to 21, the router moving one
+       run of a kept net); eco-5 and eco-6 10 to 10
+
 Known weaknesses
 ----------------
 

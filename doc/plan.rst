@@ -700,8 +700,12 @@ where four rules hold:
   (0.064 um pitch) beside the nearest strap for the vertical step above the
   pin. Trunk runs over the count memories are not steered: their grid leaves
   1.456 um, about 22 M7 tracks, between straps 2 um apart;
-- the loads of one trunk net stand 3 um apart pin to pin, more than two of the
-  global route's 0.57 um routing cells, so that their guides do not overlap;
+- the loads of one trunk net stand 4 um apart pin to pin, from each other and
+  from the net's driver, some seven of the global route's 0.57 um routing
+  cells, so that their guides do not overlap and the router does not join
+  them below M6 (3 um between loads alone, on the unreleased eco-6, still left
+  one join of loads 3.0 um apart and five between a branch buffer and a leaf
+  buffer 1.5 to 2.5 um from it);
 - four free sites on either side (0.22 um, six M3 tracks), kept as padding on
   the buffer itself in every session that legalizes after the tree: the tree
   stage, shift-mode hold, the global route stage and the ECO stage. The

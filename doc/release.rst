@@ -110,9 +110,9 @@ sign-off check.
    * - Clock trunk layers (own check)
      - 16 trunk wires below M6 beyond 1 um, 1.0 to 4.0 um each (12 on route-7
        before the ECO stage, 6 on route-4)
-     - M5 runs beside M7 straps, joins between two neighbouring load pins of
-       one net and stubs beside one pin, on the two lowest trunk levels; the
-       detailed router takes no layer range for single nets
+     - M5 runs, joins between two neighbouring pins of one net and stubs
+       beside one pin, on the two lowest trunk levels; the detailed router
+       takes no layer range for single nets. The later build below has 10
 
 The views' manifest (``build/views/manifest.json``, written by
 ``scripts/manifest.py``) records commit 98929be with no modified file and the
@@ -126,3 +126,19 @@ timing) and the netlist port check.
 The two memories have a single typical Liberty view in the kit, so their
 timing, power and IR figures are estimates. The kit has no layout for them, so
 they are empty cells in the GDS and are checked by their LEF pins.
+
+Build for release 1.3, not released
+-----------------------------------
+
+A clean checkout of commit 627cc7e, whose flow routes the clock trunk on its
+own ahead of the other nets and keeps its wires through the ECO stage, was
+built with an empty build folder by ``make signoff NUM_CORES=8`` (place-16 to
+eco-6, ``runs/route_eighth.rst``). It has 10 trunk wires below M6 against
+eco-3's 16 and meets every timing, transition, IR and view target, but its
+sign-off ended in SIGNOFF FAIL on drc alone: two markers of rule V1.S.2 (V1
+corner-to-corner spacing) at the V1 of two clock gates' leaf nets, which no
+earlier build had (28 checks passed, record passed). It is therefore not a
+release, ``signoff run --release`` was not run, and release 1.2 above stays the
+release. Its views were written and pass ``make check_views`` (manifest
+commit 627cc7e, final database SHA-256 ``295a95d6...``, slow model
+``158d153b``, fast model ``faaa3c4e``), for comparison only.

@@ -205,7 +205,10 @@ a script that cannot read its input fails.
        most 70%, insertion delay at most 400 ps and register skew at most
        120 ps for each clock at SS; it also lists the clock pins over the
        grade's 50 ps at SS by sink class (registers, clock gates, memories,
-       tree buffers); the grade record counts the same pins
+       tree buffers); the grade record counts the same pins. Its walk of the
+       trunk's wires is the one in ``flow/clock_report.tcl``, which the ECO
+       stage's before-and-after counts and ``make trunk_wires`` (a listing
+       by cause, not a check) use too
      - a third of the cells in SLVT, an unrouted trunk, delayed registers,
        added macros
    * - ``tests/scan_shift.sh``
@@ -227,6 +230,11 @@ In ``func`` each clock has a false path to the SI pins of its own scan flops.
 of every scan flop and clock gate on the ``scan_en`` tree (its fault test ties
 one clock gate's SE low). With SE at 0 a scan flop takes D, so no SI path
 captures. The shift mode times these paths.
+
+When the trunk walk moved to ``flow/clock_report.tcl`` (commit ebcf465),
+``tests/check_clock_faults.sh`` was run again on cts-12's database and still
+named every fault, and ``make check_clock`` on eco-3 gave the same verdicts
+and the same 16 trunk wires as before.
 
 CI runs the floorplan and scan checks on the placed database, and the
 four-state and latency run on the synthesized netlist, each with its fault

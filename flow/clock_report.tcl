@@ -276,8 +276,9 @@ proc clock_load_spacing_report {label} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set cells [clock_close_loads [expr {round(1.14 * $dbu)}]]
   set spaced [clock_close_loads [expr {round($::env(CLOCK_SIBLING_SPACING) * $dbu)}]]
-  utl::report "Trunk pins, $label: [llength $cells] pairs of one net's pins (loads, or a load and the driver) within two routing cells (1.14 um) [lrange $cells 0 4],\
-[llength $spaced] within $::env(CLOCK_SIBLING_SPACING) um [lrange $spaced 0 4]"
+  set text [lmap pair [concat [lrange $cells 0 4] [lrange $spaced 0 4]] {format "%s:%s-%s" {*}$pair}]
+  puts "Trunk pins, $label: [llength $cells] pairs of one net's pins (loads, or a load and the driver) within two routing cells (1.14 um),\
+[llength $spaced] within $::env(CLOCK_SIBLING_SPACING) um [join [lsort -unique $text] ", "]"
 }
 
 # Wires of the given nets below a layer beyond the 1 um that reaches a pin,

@@ -279,3 +279,48 @@ DRC and routing figures exist only for runs that reached those stages.
      - 0 router violations; sign-off drc passes
      - 104,329
      - route_seventh
+   * - cts-13, route-8
+     - trial on route-7's placement (commit 41dd817): tree buffers' pins 0.75 um from every M7 strap, trunk loads 3 um apart, four sites of padding; tree stage clk insertion 358.2 ps, skew 53.7 ps; global route 17 min 34 s, detailed route 22 min; 20 trunk wires below M6 (route-7: 12)
+     - -16.8 (tree stage)
+     - -43.5
+     - +22.6 SS, -8.0 FF (tree stage)
+     - 0
+     - 0 router violations
+     - 104,329
+     - route_eighth
+   * - eco-4
+     - ECO stage on route-8 keeping the 166 trunk nets' wires: trunk wires 20 to 21
+     - +2.0 (ECO extraction)
+     - 0
+     - +11.1 FF
+     - 0
+     - 0 router violations
+     - 104,329
+     - route_eighth
+   * - trunk alone
+     - the trunk nets of route-8's global route routed with the other nets' guides set aside: 10 wires below M6 with the trunk rule, 16 without
+     - not timed
+     -
+     -
+     - 0
+     - 0 router violations
+     - 104,329
+     - route_eighth
+   * - route-9, eco-5
+     - detailed route of route-8's global route with the trunk routed first (commit 627cc7e, 7 threads, 39 min 50 s), then the ECO stage: 10 trunk wires after the trunk pass, the route and the ECO stage
+     - +2.3 (ECO extraction)
+     - 0
+     - +10.8 FF
+     - 0
+     - 0 router violations
+     - 104,329
+     - route_eighth
+   * - place-16, cts-14, route-10, eco-6
+     - clean clone of 627cc7e, ``make signoff NUM_CORES=8`` from synthesis (2 h 27 min); 10 trunk wires; SIGNOFF FAIL on drc alone (two V1.S.2 markers), 28 checks passed, record passed; not released
+     - +8.1 (sign-off)
+     - 0
+     - +12.5 func, +10.3 shift at FF (sign-off)
+     - 0
+     - 2 drc markers (V1.S.2); 0 router violations
+     - 104,329
+     - route_eighth

@@ -42,7 +42,7 @@ shows its two clock trees.
 | Static IR drop | 2% | 1.34% (9.4 mV), worst rail | eco-3, `make signoff` |
 | DRC (220 of 1,100 windows) | none beyond a stock block's | none | eco-3, `make signoff` |
 | Clock insertion and skew at SS, own check | 400 ps, 120 ps | clk 330.3 ps and 49.0 ps; hclk 143.5 ps and 9.1 ps (eco-2: 449.2 ps and 143.0 ps for clk) | eco-3 |
-| Clock trunk below M6, own check | none | 16 trunk wires over 1 um (route-7 before the ECO stage: 12; best 6 on route-4), open | eco-3 |
+| Clock trunk below M6, own check | none | 16 trunk wires over 1 um on eco-3, the release; 10 on eco-6 with the trunk routed first (clean build of 627cc7e, not released: sign-off drc failed), open | eco-3, eco-6 |
 | Scan shift and four-state run of the final netlist | pass | every chain shifts; no unknown control output | eco-3, `make signoff` |
 | Power, func mode at TT | none set | 164.0 mW, of which the memories' Liberty figures are 148.7 mW and the clock tree 10.3 mW | eco-3, `make signoff` |
 
@@ -57,6 +57,15 @@ on the same database then renewed the record and ended in SIGNOFF PASS (28
 checks passed; record not compared while recording).
 The own checks scan_shift, xcheck, check_floorplan and check_scan pass, and
 check_clock passes everything but trunk layers (`signoff/pending`).
+
+The design is not signed off on the trunk-layer target. The eighth pass
+(`runs/route_eighth.rst`) routes the clock trunk on its own ahead of the other
+nets and keeps its wires through the ECO stage, which took the count from 16
+to 10 on eco-6, a clean build of commit 627cc7e by `make signoff NUM_CORES=8`.
+That build is not a release: its sign-off failed on drc alone (two V1
+corner-spacing markers at clock-gate leaf nets, 28 checks passed, record
+passed), so release 1.2 stays the release. A later trial that also keeps each
+trunk load 4 um from its net's driver left 5 before its ECO stage (route-11).
 
 ## RTL freeze
 
@@ -97,8 +106,9 @@ exceptions pass), the floorplan and scan checks, and the four-state and latency
 run of the synthesized netlist, with every fault test.
 
 Open, on eco-3 (`runs/route_seventh.rst`): the own trunk-layer check, with 16
-trunk wires below M6 beyond 1 um, missed by four routed trees and kept with its
-figure and cause in `signoff/pending`. The clock trees are built by
+trunk wires below M6 beyond 1 um, kept with its figure and causes in
+`signoff/pending`; the unreleased eco-6 has 10 (`runs/route_eighth.rst`).
+`make trunk_wires CHECK_ODB=...` lists each remaining wire with its class. The clock trees are built by
 `flow/clock_tree.tcl` (`doc/plan.rst`, Clock trees) and meet the grade's
 clock transition, insertion and skew. The hand-off views of eco-3 are built
 and pass their checks (`doc/release.rst`).

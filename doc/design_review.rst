@@ -327,7 +327,8 @@ its class.
        buffer 1.5 to 2.5 um from it and one join of loads 3.0 um apart.
      - Open: 3 joins on route-8, 2 joins and 5 driver-to-load runs on eco-5
        and eco-6; the driver spacing is in the flow after 627cc7e and was
-       tried once (route-11: TRIAL3_C15)
+       tried once (route-11: no join left, 5 trunk wires, but its ECO stage
+       left hold at FF at -9.2 ps, not yet explained)
    * - C16
      - Five stubs beside one pin on M3 and M4, via stacks pushed sideways.
      - Four sites of padding on either side of every tree buffer, set again

@@ -324,3 +324,12 @@ DRC and routing figures exist only for runs that reached those stages.
      - 2 drc markers (V1.S.2); 0 router violations
      - 104,329
      - route_eighth
+   * - cts-15, route-11, eco-7
+     - trial on the same placement (commit 590eba3, 7 threads): trunk loads 4 um from each other and from their driver; 5 trunk wires after the trunk pass, the route and the ECO stage; the ECO stage left hold at FF at -9.2 ps (from +10.2), not explained
+     - +1.5 (ECO extraction)
+     - 0
+     - -9.2 FF, +18.1 SS (ECO extraction)
+     - 0
+     - 0 router violations
+     - 104,329
+     - route_eighth

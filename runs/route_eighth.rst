@@ -185,3 +185,29 @@ Since the sign-off failed, this build is not a release: release 1.2 stays the
 release, and ``signoff run --release`` was not run. The two markers want an
 ECO on the routed database (the nets at each marker routed again), which was
 not written in this pass.
+
+Trial 3: loads kept from their driver too (cts-15, route-11, eco-7)
+------------------------------------------------------------------
+
+Commit 590eba3 on the same placement (7 threads): the loads of a trunk net
+keep 4 um from each other and from the net's driver. The tree stage moved 414
+buffers; 10 found no site that kept every rule and stayed where they were, 9
+of them under or beside a strap. Tree stage: ``clk`` insertion 364.2 ps,
+skew 59.7 ps, setup -16.7 ps and hold at FF -8.2 ps after repair. The trunk
+pass left 5 wires below M6, the route and the ECO stage kept them:
+
+.. code-block:: text
+
+   stub    clk_trunk_2_6_net         1.15 um on M4, driver clk_trunk_2_6/Y 0.4 um
+   stub    clk_trunk_1_2_net         1.15 um on M4, load clk_trunk_0_14/A 0.7 um
+   stub    clk_trunk_0_5_net         2.88 um on M4, load clk_branch_gate_20/A 1.6 um
+   m5_run  clk_branch_buffer_32_net  1.60 um on M5, load clk_leaf_74/A 1.4 um
+   stub    clk_branch_buffer_33_net  6.71 um on M3, loads 3.3 and 3.5 um
+   By class: 1 M5 run, 0 joins, 4 stubs
+
+No join is left, and both M5 runs of ``clk_trunk_0_21_net`` are gone. But the
+ECO stage of this trial ended with a hold miss: its extraction read hold at
+FF +10.2 ps before and -9.2 ps after its changes (SS +48.0 to +18.1 ps), with
+setup -2.2 ps before and +1.5 ps after. That was not explained in this pass,
+and no sign-off was run on it, so the change is in the flow after 627cc7e
+but untested beyond this trial.

@@ -65,7 +65,9 @@ to 10 on eco-6, a clean build of commit 627cc7e by `make signoff NUM_CORES=8`.
 That build is not a release: its sign-off failed on drc alone (two V1
 corner-spacing markers at clock-gate leaf nets, 28 checks passed, record
 passed), so release 1.2 stays the release. A later trial that also keeps each
-trunk load 4 um from its net's driver left 5 before its ECO stage (route-11).
+trunk load 4 um from its net's driver left 5 (route-11 and eco-7), but its ECO
+stage left hold at FF at -9.2 ps, a miss not yet explained; that change is in
+the flow and not yet signed off.
 
 ## RTL freeze
 

@@ -208,6 +208,9 @@ pass left 5 wires below M6, the route and the ECO stage kept them:
 No join is left, and both M5 runs of ``clk_trunk_0_21_net`` are gone. But the
 ECO stage of this trial ended with a hold miss: its extraction read hold at
 FF +10.2 ps before and -9.2 ps after its changes (SS +48.0 to +18.1 ps), with
-setup -2.2 ps before and +1.5 ps after. That was not explained in this pass,
+setup -2.2 ps before and +1.5 ps after. Its hold repair found no miss, and
+its setup repair then swapped the Vt of three cells on the three failing
+endpoints; whether those swaps made the hold miss was not checked. It was not
+explained in this pass,
 and no sign-off was run on it, so the change is in the flow after 627cc7e
 but untested beyond this trial.

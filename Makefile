@@ -82,13 +82,13 @@ $(STAMPS)/cts.hash: $(STAMPS)/place.done $(SDC) flow/config.mk flow/late.mk flow
 	$(content_stamp)
 
 $(STAMPS)/route.hash: $(STAMPS)/cts.done flow/config.mk flow/late.mk flow/global_route_prepare.tcl flow/port_hold.tcl \
-    flow/scan_enable_tree.tcl flow/clock_report.tcl flow/global_route_report.tcl flow/detail_route_trunk.tcl FORCE
+    flow/scan_enable_tree.tcl flow/clock_report.tcl flow/global_route_report.tcl flow/detail_route_trunk.tcl flow/cut_keepouts.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/eco.hash: $(STAMPS)/route.done flow/config.mk flow/late.mk flow/eco_shift.tcl flow/eco.tcl flow/clock_report.tcl FORCE
 	$(content_stamp)
 
-$(STAMPS)/final.hash: $(STAMPS)/eco.done flow/config.mk flow/late.mk flow/final_prepare.tcl flow/final_timing.tcl FORCE
+$(STAMPS)/final.hash: $(STAMPS)/eco.done flow/config.mk flow/late.mk flow/final_prepare.tcl flow/cut_keepouts.tcl flow/final_timing.tcl FORCE
 	$(content_stamp)
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.hash

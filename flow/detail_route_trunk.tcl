@@ -12,6 +12,11 @@
 # Holding the other nets as special nets instead stopped the router
 # (DRT-0218, guides not connected).
 source $::env(FLOW_DIR)/clock_report.tcl
+
+# The clock gates' own V1 cuts get their keep-outs before any net is routed,
+# the trunk's included (flow/cut_keepouts.tcl)
+source $::env(FLOW_DIR)/cut_keepouts.tcl
+add_cut_keepouts
 set block [ord::get_db_block]
 set trunk_names [dict create]
 foreach net [clock_trunk_nets] {

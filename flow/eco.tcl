@@ -307,14 +307,17 @@ foreach line $slew_lines {
   utl::report "  $line"
 }
 
-# HOLD AT THE INPUT PORTS
+# HOLD AND SETUP AT THE INPUT PORTS
 # The port registers' window at the key port is about 66 ps of hold at FF
 # against 219 ps of setup at SS (route-6), a ratio of 3.3 with the derates.
 # The RVT delay cells of the port repair take 3.4 (HB4xp67_R: 33 ps at FF,
 # 114 ps at SS), so they cannot meet both; the SLVT ones take about 2.3. On a
-# port register below the margin the path's delay cells become SLVT, and a
-# further SLVT delay cell goes in front of the D pin, of the size that leaves
-# the most of the smaller of the two margins.
+# port register below either margin the path's delay cells become SLVT. Where
+# hold is then the smaller margin, a further SLVT delay cell goes in front of
+# the D pin, of the size that leaves the most of the smaller of the two
+# margins. A port register short of setup is mended here and not by the
+# resizer's setup repair, which on trial eco-7 put a BUFx4 in place of an
+# HB4xp67 delay cell of three key port paths and left hold at FF at -9.2 ps.
 proc input_path_cells {pin} {
   set cells {}
   set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
@@ -336,21 +339,38 @@ proc input_path_cells {pin} {
 }
 set port_cells {HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL}
 set port_misses [dict create]
-foreach path [find_timing_paths -path_delay min -from [all_inputs -no_clocks] \
-    -group_path_count 10000 -endpoint_path_count 1 -slack_max $port_hold_margin] {
-  dict set port_misses [get_full_name [get_property $path endpoint]] [get_property $path slack]
+foreach {side margin} [list min $port_hold_margin max $port_setup_margin] {
+  foreach path [find_timing_paths -path_delay $side -from [all_inputs -no_clocks] \
+      -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin] {
+    set pin [get_full_name [get_property $path endpoint]]
+    # Output ports and macro pins take no delay cell
+    if {[llength [get_pins -quiet $pin]] == 0} continue
+    dict set port_misses $pin 1
+  }
 }
 set port_count 0
 set port_swapped 0
+set port_setup_only 0
 set port_lines {}
-dict for {pin slack} $port_misses {
+dict for {pin unused} $port_misses {
+  set slack [get_property [get_pins $pin] slack_min]
   set setup_before [get_property [get_pins $pin] slack_max]
+  set swapped_here 0
   foreach inst [input_path_cells $pin] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(HB[0-9]xp67_ASAP7_75t)_(R|L)$} $master -> stem]} {
       replace_cell [$inst getName] ${stem}_SL
       incr port_swapped
+      incr swapped_here
     }
+  }
+  set hold [get_property [get_pins $pin] slack_min]
+  set setup [get_property [get_pins $pin] slack_max]
+  if {$hold - $port_hold_margin >= $setup - $port_setup_margin} {
+    lappend port_lines [format "%s: hold %.1f -> %.1f ps, setup %.1f -> %.1f ps, %d delay cells made SLVT, none added" \
+      $pin $slack $hold $setup_before $setup $swapped_here]
+    incr port_setup_only
+    continue
   }
   set name eco_port_buf_$port_count
   insert_buffer -buffer_cell [lindex $port_cells 0] -load_pins [get_pins $pin] -location [pin_location $pin] \
@@ -389,7 +409,7 @@ dict for {pin slack} $port_misses {
   lappend port_lines [format "%s: hold %.1f -> %.1f ps, setup %.1f -> %.1f ps, %s" $pin $slack $hold $setup_before $setup $cell]
   incr port_count
 }
-utl::info FLW 986 "ECO: $port_count port registers given an SLVT delay cell, $port_swapped delay cells made SLVT."
+utl::info FLW 986 "ECO: $port_count port registers given an SLVT delay cell, $port_setup_only short of setup mended by Vt alone, $port_swapped delay cells made SLVT."
 foreach line $port_lines {
   utl::report "  $line"
 }
@@ -403,10 +423,36 @@ if {[catch {repair_timing -hold -hold_margin 0 -verbose} message]} {
   utl::warn FLW 987 "ECO hold repair stopped: $message"
 }
 set_dont_use $::env(DONT_USE_CELLS)
+# Delay cells and the resizer's hold buffers are held through the setup
+# repair, which would otherwise take back the hold that they give (trial
+# eco-7: three key port paths' HB4xp67 became BUFx4, hold at FF -9.2 ps). A
+# second hold repair, which breaks no setup, mends whatever setup repair
+# still costs hold.
 set slow [sta::find_scene slow]
 if {[sta::time_sta_ui [sta::worst_slack_scene $slow max]] < 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] || [string match hold* [$inst getName]]} {
+      if {![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  utl::info FLW 988 "ECO: [llength $held] delay cells and hold buffers held through setup repair."
   repair_timing -setup -setup_margin 0 -repair_tns 100 \
     -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
+  foreach inst $held {
+    $inst setDoNotTouch 0
+  }
+  set fast [sta::find_scene fast]
+  if {[sta::time_sta_ui [sta::worst_slack_scene $fast min]] < 0 || [sta::time_sta_ui [sta::worst_slack_scene $slow min]] < 0} {
+    unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_SL}]
+    if {[catch {repair_timing -hold -hold_margin 0 -verbose} message]} {
+      utl::warn FLW 989 "ECO hold repair after setup repair stopped: $message"
+    }
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
 }
 
 # LEGALIZATION
@@ -550,7 +596,7 @@ foreach {key text} {
 puts $summary [format "%-34s %10d %10d" "Antenna violations" $antennas_before $antennas_after]
 puts $summary [format "%-34s %10d %10d" "Trunk wires below M6 over 1 um" [llength $trunk_low_before] [llength $trunk_low_after]]
 puts $summary ""
-puts $summary "Chain-link delay cells $shift_count, slew buffers $slew_count, slew drivers sized up $slew_sized, port registers given a delay cell $port_count ($port_swapped delay cells made SLVT)"
+puts $summary "Chain-link delay cells $shift_count, slew buffers $slew_count, slew drivers sized up $slew_sized, port registers given a delay cell $port_count, port registers short of setup mended by Vt alone $port_setup_only ($port_swapped delay cells made SLVT)"
 puts $summary "Cells added $added, removed $removed, resized $resized, others moved $moved"
 puts $summary "Nets changed $rerouted, every net routed again from its guide but $trunk_kept trunk nets that kept their wires"
 puts $summary "Router violations left $route_violations"

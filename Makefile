@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 LATE = $(ORFS) FLOW_STAGE=late
 
 .PHONY: ci all grade synth floorplan place cts route eco final views signoff check check_floorplan \
-  check_scan check_clock trunk_wires scan_shift xcheck clean_flow FORCE
+  check_scan check_clock trunk_wires cell_cuts scan_shift xcheck clean_flow FORCE
 all: place
 
 grade: $(GRADE)
@@ -220,6 +220,12 @@ trunk_wires:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/trunk_wires.tcl RUN_LOG_NAME_STEM=trunk_wires \
 	  CHECK_ODB=$(abspath $(CHECK_ODB)) TRUNK_REPORT=$(or $(TRUNK_REPORT),$(CURDIR)/$(BUILD)/trunk_wires.rpt) \
 	  TRUNK_PICTURES=$(TRUNK_PICTURES)
+
+# Router V1 cuts inside cells that draw their own, with the gap to the
+# nearest of the cell's cuts (a listing for causes, no verdict)
+cell_cuts:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/cell_cuts.tcl RUN_LOG_NAME_STEM=cell_cuts \
+	  CHECK_ODB=$(abspath $(CHECK_ODB)) CUTS_REPORT=$(or $(CUTS_REPORT),$(CURDIR)/$(BUILD)/cell_cuts.rpt)
 
 # Grade record of a final database. The clock check runs first when its
 # report is missing or older than the database. Its own failures are left to

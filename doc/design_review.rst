@@ -316,8 +316,9 @@ its class.
        now routed first, on its own (``flow/detail_route_trunk.tcl``).
      - Open: route-8 with the clearance alone had 10 M5 runs, none within
        0.8 um of a strap; with the trunk routed first 3 remain on eco-5 and
-       on eco-6, the clean build of 627cc7e (not released: sign-off drc
-       failed on two V1 markers)
+       on eco-6; release 1.3 (eco-9) has 2, one from its route
+       (``clk_branch_buffer_32_net``, 1.60 um) and one that the ECO stage's
+       route made (C17)
    * - C15
      - Five joins of two neighbouring load pins of one trunk net on M2 and
        M3, their pins 0.8 to 2.6 um apart.
@@ -325,24 +326,66 @@ its class.
        um from each other and from the net's driver (route-11 trial), after
        eco-5 showed five wires joining a branch buffer's output to a leaf
        buffer 1.5 to 2.5 um from it and one join of loads 3.0 um apart.
-     - Open: 3 joins on route-8, 2 joins and 5 driver-to-load runs on eco-5
-       and eco-6; the driver spacing is in the flow after 627cc7e and was
-       tried once (route-11: no join left, 5 trunk wires, but its ECO stage
-       left hold at FF at -9.2 ps, not yet explained)
+     - Fixed for joins: 3 on route-8, 2 on eco-5 and eco-6, none on
+       route-11 and on release 1.3 (route-12 and eco-9, commit 3fc1a90). The
+       runs between a driver and a load under 2.5 um from it are counted
+       with the stubs (C16). eco-7's hold miss came from its ECO stage, not
+       from this rule (C19)
    * - C16
      - Five stubs beside one pin on M3 and M4, via stacks pushed sideways.
      - Four sites of padding on either side of every tree buffer, set again
        in every session that legalizes.
      - Open: stubs 3 on route-7, 7 on route-8 with the padding; the padding
-       did not lower them. Most stubs left on eco-5 lie between a driver and
-       a load under 2.5 um apart (C15's driver case)
+       did not lower them. Release 1.3 (eco-9) has 5, 1.15 to 6.71 um, each
+       beside a pin 0.4 to 3.5 um away
    * - C17
      - The ECO stage's full route raised the count from 12 to 16 though it
        changed no clock cell.
      - The ECO stage keeps the wires of every trunk net whose pins are
        unchanged and reports the count before and after its route.
-     - Fixed: eco-4 kept all 166 trunk nets (20 to 21, the router moving one
-       run of a kept net); eco-5 and eco-6 10 to 10
+     - Open: the count held on eco-5, eco-6 (10 to 10) and eco-8 (5 to 5),
+       but rose on eco-4 (20 to 21) and on release 1.3's eco-9 (5 to 7): the
+       router moves runs of a kept trunk net while it repairs its
+       neighbours, with no ECO cell within 3 um. Routing the trunk first in
+       the ECO stage as well (trial eco-10) also ended with 7
+
+Review of eco-6 and eco-7
+-------------------------
+
+The sign-off report of eco-6 (the clean build of 627cc7e) and the ECO stage's
+log of eco-7 (trial 3) were read with their databases, and each fault was
+traced in a timing session or a walk of the routed vias. Figures and trials
+are in ``runs/route_ninth.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 30 28
+
+   * - ID
+     - Finding
+     - Change
+     - State and run
+   * - C18
+     - Two V1.S.2 markers on eco-6, each where the router put its V1 on the
+       M1 finger of an ICGx8DC clock gate's CLK pin, 18.4 and 20.6 nm corner
+       to corner from the cell's own cut (rule 23 nm; the router's 18 nm).
+       A walk of the routed cuts found a third such case on eco-6 outside the
+       checked windows and none on release 1.2.
+     - A V1 routing obstruction over each of the clock gates' own cuts, grown
+       by 9 nm, before any net is routed; taken off before the final
+       database (``flow/cut_keepouts.tcl``).
+     - Fixed: release 1.3 (eco-9) has no router V1 within 30 nm of a clock
+       gate's cut (``make cell_cuts``), and its sign-off drc passes
+   * - C19
+     - eco-7's ECO stage left hold at FF at -9.2 ps: its setup repair, on
+       three key port registers 2.2 ps short of setup, made the HB4xp67 delay
+       cell of a key port path a BUFx4 (35.1 to 12.6 ps at FF).
+     - Port registers short of setup are mended in the ECO stage's port
+       section (SLVT delay cells); delay cells and hold buffers are held
+       through the setup repair, and a second hold repair follows it.
+     - Fixed: eco-8 on eco-7's routed database, hold at FF +9.0 ps and
+       setup +6.0 ps on the ECO extraction; release 1.3 (eco-9) sign-off
+       hold at FF +11.9 ps func and +9.7 ps shift, setup at SS +13.7 ps
 
 Known weaknesses
 ----------------

@@ -11,11 +11,12 @@ note (Andrias-LPM interface).
 
 These notes give what the chip needs to place, connect, time and test the
 block. Measured figures come from the routed run named in each table. The
-release run is eco-3: route-7, built from a clean checkout of commit 98929be
-from synthesis on, after the ECO stage, which added 121 cells (delay cells and
-buffers), resized 2 and moved no other cell, so the outline, macros, clock
-tree and chains of route-7 stand unchanged. Outline, macros and supply are as
-in route-6, the run before it. The open item is listed at the end.
+release run is eco-9 (release 1.3): route-12, built from a clean checkout of
+commit 3fc1a90 from synthesis on, after the ECO stage, which added 147 cells
+(delay cells and buffers), resized 45 (44 delay cells made SLVT) and moved no
+other cell, so the outline, macros, clock tree and chains of route-12 stand
+unchanged. Outline, macros and supply are as in route-6. The open item is
+listed at the end.
 
 Outline and macros
 ------------------
@@ -28,16 +29,16 @@ Outline and macros
      - Run
    * - Die
      - 437.508 x 245.160 um (107,259 um\ :sup:`2`)
-     - eco-3
+     - eco-9
    * - Core
      - 433.188 x 240.840 um, inset 2.16 um on every side
-     - eco-3
+     - eco-9
    * - Placed cells
-     - 47,000
-     - eco-3, sign-off placement check
+     - 46,987
+     - eco-9, sign-off placement check
    * - Utilization
-     - 54.5% (cells 7,089 um\ :sup:`2` and macros 49,384 um\ :sup:`2` over the core)
-     - eco-3, sign-off placement check
+     - 54.5% (cells 7,087 um\ :sup:`2` and macros 49,384 um\ :sup:`2` over the core)
+     - eco-9, sign-off placement check
    * - Signal routing
      - M1 to M7
      - route-6
@@ -267,43 +268,43 @@ the rising edge).
      - Run
    * - 41 key input registers
      - ``clk``
-     - 285.5 / 222.2 / 193.3
-     - 242.5 to 307.8
-     - 166.4 to 209.9
-     - eco-3
+     - 287.2 / 223.8 / 194.8
+     - 242.9 to 308.4
+     - 166.8 to 210.9
+     - eco-9
    * - 24 result output registers
      - ``clk``
-     - 285.5 / 222.2 / 193.3
-     - 243.5 to 309.0
-     - 167.4 to 211.2
-     - eco-3
+     - 287.2 / 223.8 / 194.8
+     - 244.0 to 308.8
+     - 167.8 to 211.4
+     - eco-9
    * - 456 AHB input registers
      - ``hclk``
-     - 124.1 / 94.5 / 80.9
-     - 107.3 to 143.5
-     - 69.8 to 94.8
-     - eco-3
+     - 124.9 / 95.1 / 81.5
+     - 106.8 to 144.4
+     - 69.0 to 94.4
+     - eco-9
    * - 35 AHB output registers
      - ``hclk``
-     - 124.1 / 94.5 / 80.9
-     - 113.9 to 143.5
-     - 75.4 to 94.8
-     - eco-3
+     - 124.9 / 95.1 / 81.5
+     - 112.5 to 141.5
+     - 74.0 to 93.0
+     - eco-9
 
 The means come from the sign-off's clock check and the port register
 arrivals, earliest with the early derate to latest with the late one, from
-``make grade_record`` on eco-3 (runs/route_seventh.rst). The sign-off holds
+``make grade_record`` on eco-9 (runs/route_ninth.rst). The sign-off holds
 every port register within 45.45 ps of the mean at every corner, and every one
-is within (18.8 ps at most).
+is within (20.0 ps at most).
 
 Both clock trees are built by the flow's own script and are balanced by
 construction: every sink of a clock is the same number of cells from its pin.
 ``clk`` passes a BUFx24 root beside the pin, one repeater, six trunk levels,
 a branch buffer and a leaf driver (the register cluster's clock gate clone or
 leaf buffer, or a buffer beside each memory's clock pin), all SLVT. ``hclk``
-has two trunk levels. On eco-3 at SS, extracted, ``clk`` reaches its sinks
-between 281.3 and 330.3 ps and ``hclk`` between 134.4 and 143.5 ps with the
-late derates (own clock check), and no clock pin is over 36.4 ps. The memories
+has two trunk levels. On eco-9 at SS, extracted, ``clk`` reaches its sinks
+between 282.5 and 332.6 ps and ``hclk`` between 135.1 and 144.4 ps with the
+late derates (own clock check), and no clock pin is over 38.0 ps. The memories
 are clocked at the depth of the registers around them, so the chip sees one
 latency for each clock at the block's pins.
 
@@ -364,9 +365,9 @@ Scan
 ----
 
 Every flip-flop is a scan flop on one of eight chains, stitched by location
-after global placement. The chains are balanced to 973 flops each. Chain 2 starts
+after global placement. The chains are balanced to 973 flops each. Chain 3 starts
 with 13 ``hclk`` flops and passes to ``clk`` through the lockup latch
-``scan_lockup_2_0``, and chain 1 is all ``hclk`` flops. Chain *n* runs from
+``scan_lockup_3_0``, and chain 2 is all ``hclk`` flops. Chain *n* runs from
 ``scan_in[n]`` to ``scan_out[n]``, and each scan pin is timed on the clock of
 the flop next to it.
 
@@ -384,19 +385,19 @@ the flop next to it.
      - ``clk``
      - ``clk``
      - none
-     - route-7
+     - route-12
    * - 2
      - 973
      - ``hclk``
      - ``hclk``
      - none
-     - route-7
+     - route-12
    * - 3
      - 973 (13 ``hclk``, 960 ``clk``)
      - ``hclk``
      - ``clk``
      - 1
-     - route-7
+     - route-12
 
 In total 7,784 flops are on the chains and none is left off. Clock gates are
 ICG cells whose test enable is on ``scan_en``, so every gated register shifts.
@@ -405,9 +406,9 @@ pulsed together on the same 10 ns waveform. ``scan_in``, ``scan_en`` and
 ``scan_out`` have 3 ns of the period outside the block.
 
 In ``shift`` the constraints hold every scan flop's SE pin at 1 and time the
-chains within and between the clocks. On eco-3 the sign-off finds shift setup
-met at every corner (+857.3 ps at SS) and shift hold met at every corner
-(+32.9 ps at SS, +19.2 ps at TT, +9.0 ps at FF), after the ECO stage gave 109
+chains within and between the clocks. On eco-9 the sign-off finds shift setup
+met at every corner (+857.5 ps at SS) and shift hold met at every corner
+(+33.1 ps at SS, +18.5 ps at TT, +9.7 ps at FF), after the ECO stage gave 110
 chain links under 10 ps a delay cell. The
 gate-level shift simulation moves a pattern through all eight chains of the
 final netlist unchanged and in order.
@@ -430,10 +431,10 @@ x = 8.16 + 21.6 *k* um and VSS straps at x = 6.16 + 21.6 *k* um (*k* = 0 to 19).
    * - ``func``
      - 164.0 mW: memories 148.7, clock tree 10.3, registers 2.6,
        logic 2.4 (leakage 2.9 mW of the total); the SLVT clock tree of
-       release 1.2 draws 5.4 mW more than release 1.1's
+       releases 1.2 and 1.3 draws 5.4 mW more than release 1.1's
      - TT, the testbench's workload run (a key in every cycle with
        full-path updates), 101.6 us of activity
-     - eco-3, sign-off power check
+     - eco-9, sign-off power check
    * - ``shift``
      - not measured
      - the sign-off analyses the functional workload only
@@ -463,14 +464,14 @@ budget, and the drop of the chip's grid and package adds to it.
      - 1.25% (8.8 mV)
      - L2 count memory, (99.7, 190.8) um
      - 2%
-     - eco-3
+     - eco-9
    * - VDD
-     - 1.34% (9.4 mV)
-     - a memory clock buffer in the count memories' stripe, (336.6, 206.0) um
+     - 1.15% (8.1 mV)
+     - a clock branch buffer in the count memories' stripe, (226.3, 200.6) um
      - 2%
-     - eco-3
+     - eco-9
 
-The sign-off's ir check passes on eco-3.
+The sign-off's ir check passes on eco-9.
 
 Grade
 -----
@@ -501,7 +502,7 @@ file, so every figure below is the grade's own.
      - M6 and M7 only
 
 The timing models of the hand-off carry the grade's derates of their corner.
-The grade record shows what the grade costs on eco-3.
+The grade record shows what the grade costs on eco-9.
 
 .. list-table::
    :header-rows: 1
@@ -511,38 +512,39 @@ The grade record shows what the grade costs on eco-3.
      - Without aging or clock spread
      - Run
    * - Setup WNS at SS
-     - +9.3 ps (the sign-off reads +12.5 ps)
-     - +34.0 ps
-     - eco-3
+     - +13.5 ps (the sign-off reads +13.7 ps)
+     - +38.0 ps
+     - eco-9
    * - Setup TNS at SS
      - 0
      - 0
-     - eco-3
+     - eco-9
    * - Hold WNS at FF
-     - +11.0 ps (the sign-off reads +11.0 ps in ``func``)
-     - +14.1 ps
-     - eco-3
+     - +11.9 ps (the sign-off reads +11.9 ps in ``func``)
+     - +15.1 ps
+     - eco-9
    * - Transitions at SS
-     - no data pin over 90 ps (worst 89.1 ps), no clock pin over 50 ps
-       (worst 36.4 ps of 8,917, tree buffers included)
+     - no data pin over 90 ps (worst 86.9 ps), no clock pin over 50 ps
+       (worst 38.0 ps of 8,917, tree buffers included)
      -
-     - eco-3
+     - eco-9
 
 Open items
 ----------
 
-This item is open on eco-3, with its figure and cause. It is not a sign-off
+This item is open on eco-9, with its figure and cause. It is not a sign-off
 check.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Figure on eco-3
+     - Figure on eco-9
      - Cause
    * - Clock trunk layers (own check)
-     - 16 trunk wires below M6 beyond 1 um, 1.0 to 4.0 um each (route-7
-       before the ECO stage: 12; best run 6, route-4)
-     - M5 runs beside M7 straps, joins between two neighbouring load pins,
-       and stubs beside one pin, all on the two lowest trunk levels; the
-       detailed router takes no layer range for single nets
+     - 7 trunk wires below M6 beyond 1 um, 1.15 to 6.71 um each (route-12
+       before the ECO stage: 5; release 1.2: 16)
+     - Two M5 runs and five stubs on M3 and M4, each within 3.3 um of a pin
+       of its net, where the router mends a via stack or a junction; two
+       were made by the ECO stage's route, which moved runs of a kept trunk
+       net. The detailed router takes no layer range for single nets

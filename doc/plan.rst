@@ -727,9 +727,21 @@ router routes the 166 trunk nets with every track free, and the guides are
 put back for the flow's detailed route, which keeps the trunk's wires and
 routes the rest around them. The ECO stage likewise keeps the trunk's wires
 wherever its pins are unchanged, and its log counts the trunk's wires below M6
-before and after its route. Neither router takes a layer range for single
+before and after its route; its router may still move runs of a kept net
+while it repairs the net's neighbours (eco-9: 5 to 7), and routing the trunk
+first in the ECO stage too did no better (trial eco-10). Neither router takes a layer range for single
 nets, and the wires below M6 that remain are the router's own repairs at
 junctions of a trunk net and at its pins (run record).
+
+Every ICG cell of the library has V1 cuts of its own in its pins and
+obstructions. The router's rules hold 18 nm between V1 cuts, and it put its V1
+on the M1 finger of clock gates' CLK pins 18.0 to 20.6 nm from the cell's own
+cut, where the kit's rule V1.S.2 wants 23 nm corner to corner (two markers at
+sign-off on eco-6). Before any net is routed, a V1 routing obstruction covers
+each of the clock gates' own cuts, grown by 9 nm, so that the router keeps its
+18 nm from the grown box, at least 27 nm from the cut itself
+(``flow/cut_keepouts.tcl``); the pins keep their M2 shapes for access, and the
+obstructions are taken off before the final database is written.
 
 The tree is sized on placement estimates: a driver of a pin over 45 ps is sized
 up along BUFx12f, BUFx16f and BUFx24 (SLVT). The resizer's design repair leaves
@@ -763,13 +775,21 @@ kinds of change, each chosen for the cause of its miss, and no general repair:
   resizer's ``repair_design`` buffered the same nets with strings of BUFx2 and
   BUFx3 on its own wire estimates, which cost the clock-gate enables 146 ps of
   setup.
-- Hold at the key port registers. Their window is narrow at both ends: on
-  route-6 the input path needed 66 ps at FF for hold and could take 219 ps at
-  SS for setup, a ratio of 3.3 with the grade's derates, while the RVT delay
-  cells of the port repair take 3.4 (HB4xp67: 33 ps at FF, 114 ps at SS). The
-  SLVT delay cells take about 2.3, so on a port register under 8 ps of hold
-  the path's delay cells become SLVT and a further SLVT delay cell goes in
-  front of the D pin, of the size that leaves the most of the smaller margin.
+- Hold and setup at the key port registers. Their window is narrow at both
+  ends: on route-6 the input path needed 66 ps at FF for hold and could take
+  219 ps at SS for setup, a ratio of 3.3 with the grade's derates, while the
+  RVT delay cells of the port repair take 3.4 (HB4xp67: 33 ps at FF, 114 ps at
+  SS). The SLVT delay cells take about 2.3, so on a port register under 8 ps of
+  hold or 5 ps of setup the path's delay cells become SLVT; where hold is then
+  the smaller margin, a further SLVT delay cell goes in front of the D pin, of
+  the size that leaves the most of the smaller margin.
+
+The resizer's general repairs come after these: a hold repair, and a setup
+repair only if setup still misses. Delay cells and hold buffers are held
+(dont-touch) through the setup repair, and a second hold repair, which breaks
+no setup, follows it if hold then misses. Without that, the setup repair of
+trial eco-7 made an HB4xp67 delay cell of a key port path a BUFx4 and left hold
+at FF at -9.2 ps (``runs/route_ninth.rst``).
 
 The margins cover the envelope derates of the two-corner session (hold at FF
 reads about 4 ps worse there than at sign-off) and the change from a second

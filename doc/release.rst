@@ -1,12 +1,14 @@
-Andrias-LPM release 1.2
+Andrias-LPM release 1.3
 =======================
 
-Release 1.2 hands the ``andrias_lpm`` block to chip integration as a routed
+Release 1.3 hands the ``andrias_lpm`` block to chip integration as a routed
 hard block on ASAP7 with its abstract, timing models at SS and FF, netlists,
-parasitics and constraints. It replaces release 1.1 (eco-2, commit 902fea8),
-whose clock tree missed the grade's 50 ps clock transition at SS and the
-plan's insertion and skew. Both clock trees are now built by the flow's own
-script. The one item that stays open is listed below with its reason.
+parasitics and constraints. It replaces release 1.2 (eco-3, commit 98929be).
+The clock trunk is now routed first and alone, which takes the trunk wires
+below M6 from 16 to 7; routing obstructions over the clock gates' own V1 cuts
+keep the router's cuts clear of them; and the ECO stage no longer lets its
+setup repair take back the key port paths' hold delay cells. The one item that
+stays open is listed below with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -14,27 +16,29 @@ script. The one item that stays open is listed below with its reason.
    * - Field
      - Value
    * - Version
-     - 1.2
+     - 1.3
    * - Release commit
-     - 98929be, from a clean checkout of which the release run's ``make
-       signoff``, ``make views`` and ``make grade_record`` ran; the commits
-       after it add only the run's records and documents
+     - 3fc1a90, from a clean checkout of which the release run's ``make
+       signoff``, ``make views``, ``make check_views`` and ``make
+       grade_record`` ran; the commits after it add the run's records and
+       documents, and the listing script ``scripts/cell_cuts.tcl`` with its
+       make target, which no stage of the flow reads
    * - Release run
-     - route-7 and eco-3: synthesis to the finish from a clean checkout with
-       an empty build folder, ``make signoff NUM_CORES=8`` (runs/route_seventh.rst)
+     - place-17, cts-16, route-12 and eco-9: synthesis to the finish from a
+       clean checkout with an empty build folder, ``make signoff
+       NUM_CORES=8``, 2 h 26 min (runs/route_ninth.rst)
    * - Sign-off verdict of the release run
-     - SIGNOFF PASS: a full ``signoff run --record`` at 98929be on the release
-       database passed 28 checks (``make signoff`` before it passed the same
-       28 and failed record alone, against eco-2's cell area and power)
+     - SIGNOFF PASS: 29 checks passed, record passed against release 1.2
    * - Own checks of the release run
      - scan_shift, xcheck, check_floorplan and check_scan pass; check_clock
-       passes insertion (330.3 ps for ``clk``, 143.5 ps for ``hclk``), skew
-       (49.0 ps and 9.1 ps), SLVT share (5.7%) and utilization (54.1%) and
-       fails trunk layers (16 wires below M6 beyond 1 um, open below)
+       passes insertion (332.6 ps for ``clk``, 144.4 ps for ``hclk``), skew
+       (50.1 ps and 9.3 ps), SLVT share (5.9%) and utilization (54.1%) and
+       fails trunk layers (7 wires below M6 beyond 1 um, open below)
    * - Grade record of the release run
-     - setup at SS +9.3 ps (+34.0 ps without the 6% aging); hold at FF
-       +11.0 ps (+14.1 ps without the clock spread); no data pin over 90 ps
-       and no clock pin over 50 ps at SS (worst 36.4 ps of 8,917)
+     - setup at SS +13.5 ps (+38.0 ps without the 6% aging); hold at FF
+       +11.9 ps (+15.1 ps without the clock spread); no data pin over 90 ps
+       (worst 86.9 ps) and no clock pin over 50 ps at SS (worst 38.0 ps of
+       8,917)
    * - ``signoff run --release``
      - not run, since the trunk-layer target is open
    * - RTL
@@ -108,37 +112,41 @@ sign-off check.
      - Figure
      - Reason
    * - Clock trunk layers (own check)
-     - 16 trunk wires below M6 beyond 1 um, 1.0 to 4.0 um each (12 on route-7
-       before the ECO stage, 6 on route-4)
-     - M5 runs, joins between two neighbouring pins of one net and stubs
-       beside one pin, on the two lowest trunk levels; the detailed router
-       takes no layer range for single nets. The later build below has 10
+     - 7 trunk wires below M6 beyond 1 um, 1.15 to 6.71 um each (5 on
+       route-12 before the ECO stage; 16 on release 1.2)
+     - Two M5 runs and five stubs on M3 and M4, each within 3.3 um of a pin
+       of its net, where the router mends a via stack or a junction; two of
+       them were made by the ECO stage's route, which moved runs of a kept
+       trunk net. The detailed router takes no layer range for single nets
 
 The views' manifest (``build/views/manifest.json``, written by
-``scripts/manifest.py``) records commit 98929be with no modified file and the
-final database's SHA-256 ``e78c6498...``; the GDS is 79.7 MB and its SHA-256
-begins ``f1ddfca1``, the LEF 37.7 kB (``1cd00733``), the slow and fast models
-124.4 kB (``bf185a77``) and 124.1 kB (``fcc8e031``). ``make check_views``
-passes on these views: the LEF check, the model check (492 arcs per corner,
-largest difference -2.2 ps at slow and -1.2 ps at fast against the block's own
-timing) and the netlist port check.
+``scripts/manifest.py``) records commit 3fc1a90 with no modified file and the
+final database's SHA-256 ``4394b997...``; the GDS is 79.5 MB and its SHA-256
+begins ``2ef49a46``, the LEF 37.7 kB (``1cd00733``), the slow and fast models
+124.4 kB (``86fa4339``) and 124.1 kB (``d32f6205``). ``make check_views``
+passes on these views: the LEF check (173 pins on their edges, supply on M9
+only), the model check (492 arcs per corner, largest difference -2.2 ps at
+slow and -1.2 ps at fast against the block's own timing) and the netlist port
+check.
 
 The two memories have a single typical Liberty view in the kit, so their
 timing, power and IR figures are estimates. The kit has no layout for them, so
 they are empty cells in the GDS and are checked by their LEF pins.
 
-Build for release 1.3, not released
------------------------------------
+Earlier releases and builds
+---------------------------
 
-A clean checkout of commit 627cc7e, whose flow routes the clock trunk on its
-own ahead of the other nets and keeps its wires through the ECO stage, was
-built with an empty build folder by ``make signoff NUM_CORES=8`` (place-16 to
-eco-6, ``runs/route_eighth.rst``). It has 10 trunk wires below M6 against
-eco-3's 16 and meets every timing, transition, IR and view target, but its
-sign-off ended in SIGNOFF FAIL on drc alone: two markers of rule V1.S.2 (V1
-corner-to-corner spacing) at the V1 of two clock gates' leaf nets, which no
-earlier build had (28 checks passed, record passed). It is therefore not a
-release, ``signoff run --release`` was not run, and release 1.2 above stays the
-release. Its views were written and pass ``make check_views`` (manifest
-commit 627cc7e, final database SHA-256 ``295a95d6...``, slow model
-``158d153b``, fast model ``faaa3c4e``), for comparison only.
+Release 1.2 was eco-3 (route-7), built from a clean checkout of commit 98929be
+(SIGNOFF PASS, 28 checks; 16 trunk wires below M6). Its sign-off drc read 220
+of the die's 1,100 windows. A walk of its routed V1 cuts (``make cell_cuts``)
+found seven router cuts 18.0 nm from a clock gate's own cut, all aligned with
+it (dx 0), and none of the corner-to-corner kind that failed on eco-6; its
+other windows were not checked by any deck.
+
+A clean checkout of commit 627cc7e was built for release 1.3 first (place-16
+to eco-6, ``runs/route_eighth.rst``): 10 trunk wires below M6, every timing,
+transition, IR and view target met, but its sign-off ended in SIGNOFF FAIL on
+drc alone: two markers of rule V1.S.2 (V1 corner-to-corner spacing) where the
+router had put its V1 on the M1 finger of a clock gate's CLK pin, 18.4 and
+20.6 nm from the cell's own cut. It was not released; the cause and its fix
+are in ``runs/route_ninth.rst`` (design review C18).

@@ -236,6 +236,14 @@ When the trunk walk moved to ``flow/clock_report.tcl`` (commit ebcf465),
 named every fault, and ``make check_clock`` on eco-3 gave the same verdicts
 and the same 16 trunk wires as before.
 
+``scripts/cell_cuts.tcl`` (``make cell_cuts``) is a listing, not a check: it
+walks the routed V1 cuts that land inside cells drawing V1 cuts of their own
+and gives the gap to the nearest of them, with no verdict, since the kit's
+spacing rules are judged by the sign-off's drc alone. It served to find the
+cause of eco-6's two V1.S.2 markers and to read release 1.2's and release
+1.3's databases for the same geometry (``runs/route_ninth.rst``); on eco-6 it
+lists both marked cuts among its eleven clock-gate cuts within 23 nm.
+
 CI runs the floorplan and scan checks on the placed database, and the
 four-state and latency run on the synthesized netlist, each with its fault
 test. ``make signoff`` runs all five on the final database and netlist, with

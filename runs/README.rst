@@ -333,3 +333,30 @@ DRC and routing figures exist only for runs that reached those stages.
      - 0 router violations
      - 104,329
      - route_eighth
+   * - eco-8
+     - trial of the changed ECO stage (commit 3fc1a90: port registers short of setup mended in the port section, delay cells held through setup repair) on route-11's database, 7 threads; 5 trunk wires before and after
+     - +6.0 (ECO extraction)
+     - 0
+     - +9.0 FF, +49.2 SS (ECO extraction)
+     - 0
+     - 0 router violations
+     - 104,329
+     - route_ninth
+   * - place-17, cts-16, route-12, eco-9
+     - release 1.3: clean clone of 3fc1a90, ``make signoff NUM_CORES=8`` from synthesis (2 h 26 min); V1 keep-outs at the clock gates; SIGNOFF PASS, 29 checks passed, record passed; 7 trunk wires (5 after the route, 2 moved by the ECO stage's route)
+     - +13.7 (sign-off)
+     - 0
+     - +11.9 func, +9.7 shift at FF (sign-off)
+     - 0
+     - 0 drc markers; 0 router violations
+     - 104,329
+     - route_ninth
+   * - eco-10
+     - trial on a copy of eco-9's routed database (6 threads): the ECO stage routes the trunk first and alone, as the flow's route does; 5 wires after the trunk pass, 7 after the route, as eco-9; not kept
+     - +6.1 (ECO extraction)
+     - 0
+     - +8.8 FF (ECO extraction)
+     - 0
+     - 0 router violations
+     - 104,329
+     - route_ninth

@@ -13,9 +13,9 @@ the long-life grade.
 
 The macro row runs along the south edge in level order (root, L1 and L2, L3 to
 L7), with each level's logic in the channel between its two macros and the seven
-count macros in the stripe above. The picture is the routed design of eco-3
-(route-7 after the ECO stage), with the supply nets hidden; `runs/route_clocks.png`
-shows its two clock trees.
+count macros in the stripe above. The picture is the routed design of eco-9
+(route-12 after the ECO stage, release 1.3), with the supply nets hidden;
+`runs/route_clocks.png` shows its two clock trees.
 
 ## Targets and measured results
 
@@ -25,8 +25,8 @@ shows its two clock trees.
 | Lookup rate | 960 million/s | 962.5 million/s | bench `test=workload` |
 | Full-path update rate | 500 thousand/s | 847 thousand/s (1,298 cycles each) | bench `test=workload` |
 | Bench runs | all pass | 10 of 10 pass | `signoff run --only bench` |
-| Bench on the synthesized and final netlists | all pass | 20 of 20 items | eco-3, `make signoff` |
-| Line and branch coverage | 90% | 96.1% lines, 94.6% branches | eco-3, `make signoff` |
+| Bench on the synthesized and final netlists | all pass | 20 of 20 items | eco-9, `make signoff` |
+| Line and branch coverage | 90% | 96.1% lines, 94.6% branches | eco-9, `make signoff` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run --only mutants` |
 | Setup at SS, placed, aged, with scan, clock gates, OCV and uncertainty | WNS no worse than about -45 ps | -3.5 ps WNS, -94 ps TNS (-112 ps before the setup repair) | place-9, repeated by place-10 |
 | Setup at SS after the clock tree and repair | 0 | -14.0 ps WNS, -39 ps TNS (placement estimates) | cts-12 |
@@ -34,40 +34,40 @@ shows its two clock trees.
 | Shift-mode hold on the chains, SS and FF | 0 | +21.4 ps and +4.8 ps | cts-12 |
 | Utilization at the start | 52% | 52% of synthesized area at the floorplan, 53.2% placed | place-11 |
 | Outline ratio | 1.6 to 1.9 | 1.80 (433.2 x 240.8 um core, channels 21.2 um) | place-11 |
-| SLVT share | 25% of cells | 5.7% of cells (own check, final database) | eco-3 |
-| Setup and hold after routing, extracted, aged | 0 | setup +12.5 ps at SS; hold +11.0 ps at FF in func and +9.0 ps at FF in shift, met at every corner | eco-3 (commit 98929be), `make signoff` |
-| Port registers against the mean clock arrival | 45.45 ps | 18.8 ps at most, every corner (`clk` port registers 290.9 to 309.0 ps at SS, own check) | eco-3, `make signoff` |
-| Router violations | 0 | 0 after the ECO stage's full route; route-7 0 (20 min 30 s on 8 threads) | eco-3, route-7 |
-| Transitions | 90 ps data, 50 ps clock | no data pin over at any corner (worst 89.1 ps at SS); no clock pin over 50 ps at SS (worst 36.4 ps of 8,917, tree buffers included, grade record); sign-off clock slew 21.7 ps at TT | eco-3, `make signoff`, `make grade_record` |
-| Static IR drop | 2% | 1.34% (9.4 mV), worst rail | eco-3, `make signoff` |
-| DRC (220 of 1,100 windows) | none beyond a stock block's | none | eco-3, `make signoff` |
-| Clock insertion and skew at SS, own check | 400 ps, 120 ps | clk 330.3 ps and 49.0 ps; hclk 143.5 ps and 9.1 ps (eco-2: 449.2 ps and 143.0 ps for clk) | eco-3 |
-| Clock trunk below M6, own check | none | 16 trunk wires over 1 um on eco-3, the release; 10 on eco-6 with the trunk routed first (clean build of 627cc7e, not released: sign-off drc failed), open | eco-3, eco-6 |
-| Scan shift and four-state run of the final netlist | pass | every chain shifts; no unknown control output | eco-3, `make signoff` |
-| Power, func mode at TT | none set | 164.0 mW, of which the memories' Liberty figures are 148.7 mW and the clock tree 10.3 mW | eco-3, `make signoff` |
+| SLVT share | 25% of cells | 5.9% of cells (own check, final database) | eco-9 |
+| Setup and hold after routing, extracted, aged | 0 | setup +13.7 ps at SS; hold +11.9 ps at FF in func and +9.7 ps at FF in shift, met at every corner | eco-9 (commit 3fc1a90), `make signoff` |
+| Port registers against the mean clock arrival | 45.45 ps | 20.0 ps at most, every corner (`clk` port registers 291.4 to 308.8 ps at SS, own check) | eco-9, `make signoff` |
+| Router violations | 0 | 0 after the ECO stage's full route; route-12 0 (26 min 28 s on 8 threads, after the trunk's own pass) | eco-9, route-12 |
+| Transitions | 90 ps data, 50 ps clock | no data pin over at any corner (worst 86.9 ps at SS); no clock pin over 50 ps at SS (worst 38.0 ps of 8,917, tree buffers included, grade record); sign-off clock slew 22.6 ps | eco-9, `make signoff`, `make grade_record` |
+| Static IR drop | 2% | 1.25% (8.8 mV), worst rail | eco-9, `make signoff` |
+| DRC (220 of 1,100 windows) | none beyond a stock block's | none | eco-9, `make signoff` |
+| Clock insertion and skew at SS, own check | 400 ps, 120 ps | clk 332.6 ps and 50.1 ps; hclk 144.4 ps and 9.3 ps (eco-2: 449.2 ps and 143.0 ps for clk) | eco-9 |
+| Clock trunk below M6, own check | none | 7 trunk wires over 1 um on eco-9, release 1.3 (5 after its route, 2 made by the ECO stage's route); 16 on eco-3, release 1.2; open | eco-9, eco-3 |
+| Scan shift and four-state run of the final netlist | pass | every chain shifts; no unknown control output | eco-9, `make signoff` |
+| Power, func mode at TT | none set | 164.0 mW, of which the memories' Liberty figures are 148.7 mW and the clock tree 10.3 mW | eco-9, `make signoff` |
 
 Figures come from the runs named in the table, recorded under `runs/`. The
-cts-12 figures are placement estimates at both corners. Release 1.2 is
-route-7 and its ECO stage eco-3, built from a clean checkout of commit 98929be
-with an empty build folder by `make signoff NUM_CORES=8` from synthesis on
-(`runs/route_seventh.rst`). That run passed 28 sign-off checks and failed
-record alone, because `runs/signoff.csv` still held eco-2's cell area and
-power (3.0% and 3.4% lower). A full `signoff run --record` at the same commit
-on the same database then renewed the record and ended in SIGNOFF PASS (28
-checks passed; record not compared while recording).
-The own checks scan_shift, xcheck, check_floorplan and check_scan pass, and
-check_clock passes everything but trunk layers (`signoff/pending`).
+cts-12 figures are placement estimates at both corners. Release 1.3 is
+route-12 and its ECO stage eco-9, built from a clean checkout of commit 3fc1a90
+with an empty build folder by `make signoff NUM_CORES=8` from synthesis on, in
+2 h 26 min (`runs/route_ninth.rst`). Its sign-off ended in SIGNOFF PASS: 29
+checks passed, record passed against release 1.2. The own checks scan_shift,
+xcheck, check_floorplan and check_scan pass, and check_clock passes everything
+but trunk layers (`signoff/pending`). `make views`, `make check_views` and
+`make grade_record` pass on the same database. It replaces release 1.2 (eco-3,
+commit 98929be), on which 16 trunk wires stood below M6.
 
-The design is not signed off on the trunk-layer target. The eighth pass
-(`runs/route_eighth.rst`) routes the clock trunk on its own ahead of the other
-nets and keeps its wires through the ECO stage, which took the count from 16
-to 10 on eco-6, a clean build of commit 627cc7e by `make signoff NUM_CORES=8`.
-That build is not a release: its sign-off failed on drc alone (two V1
-corner-spacing markers at clock-gate leaf nets, 28 checks passed, record
-passed), so release 1.2 stays the release. A later trial that also keeps each
-trunk load 4 um from its net's driver left 5 (route-11 and eco-7), but its ECO
-stage left hold at FF at -9.2 ps, a miss not yet explained; that change is in
-the flow and not yet signed off.
+The design is not signed off on the trunk-layer target, and `signoff run
+--release` was not run for that reason. Release 1.3 has 7 trunk wires below M6
+beyond the check's 1 um: the route, which routes the trunk first and alone,
+left 5 (runs on M5 and stubs on M3 and M4 beside a pin), and the ECO stage's
+route moved runs of one kept trunk net and made 2 more. Release 1.3 also
+carries two fixes from the ninth pass: routing obstructions over the clock
+gates' own V1 cuts, after the clean build of 627cc7e (eco-6) failed sign-off
+on two V1 corner-spacing markers where the router had put its V1 18.4 and 20.6
+nm from a clock gate's cut, and an ECO stage that no longer lets its setup
+repair take back the key port paths' hold delay cells, after trial eco-7 left
+hold at FF at -9.2 ps.
 
 ## RTL freeze
 
@@ -107,13 +107,19 @@ sign-off on the placed database (lock, placement, sdc, constrained and
 exceptions pass), the floorplan and scan checks, and the four-state and latency
 run of the synthesized netlist, with every fault test.
 
-Open, on eco-3 (`runs/route_seventh.rst`): the own trunk-layer check, with 16
+Open, on eco-9 (`runs/route_ninth.rst`): the own trunk-layer check, with 7
 trunk wires below M6 beyond 1 um, kept with its figure and causes in
-`signoff/pending`; the unreleased eco-6 has 10 (`runs/route_eighth.rst`).
-`make trunk_wires CHECK_ODB=...` lists each remaining wire with its class. The clock trees are built by
-`flow/clock_tree.tcl` (`doc/plan.rst`, Clock trees) and meet the grade's
-clock transition, insertion and skew. The hand-off views of eco-3 are built
-and pass their checks (`doc/release.rst`).
+`signoff/pending`. `make trunk_wires CHECK_ODB=...` lists each remaining wire
+with its class, and `make cell_cuts CHECK_ODB=...` lists router V1 cuts beside
+cells' own cuts (a listing for causes, with no verdict). The clock trees are
+built by `flow/clock_tree.tcl` (`doc/plan.rst`, Clock trees) and meet the
+grade's clock transition, insertion and skew. The hand-off views of eco-9 are
+built and pass their checks (`doc/release.rst`).
+
+Known limits of what was checked: sign-off's drc reads 220 of the die's 1,100
+windows of 10 um. Release 1.2 passed on its windows; a walk of its routed V1
+cuts (`make cell_cuts`) found none of the corner-to-corner kind that failed on
+eco-6, but the windows it left out were not checked by any deck.
 
 ## Tools
 

@@ -21,14 +21,18 @@ stays open is listed below with its reason.
      - 3fc1a90, from a clean checkout of which the release run's ``make
        signoff``, ``make views``, ``make check_views`` and ``make
        grade_record`` ran; the commits after it add the run's records and
-       documents, and the listing script ``scripts/cell_cuts.tcl`` with its
-       make target, which no stage of the flow reads
+       documents, the renewed ``runs/signoff.csv``, and the listing script
+       ``scripts/cell_cuts.tcl`` with its make target, which no stage of the
+       flow reads
    * - Release run
      - place-17, cts-16, route-12 and eco-9: synthesis to the finish from a
        clean checkout with an empty build folder, ``make signoff
        NUM_CORES=8``, 2 h 26 min (runs/route_ninth.rst)
    * - Sign-off verdict of the release run
-     - SIGNOFF PASS: 29 checks passed, record passed against release 1.2
+     - SIGNOFF PASS: 29 checks passed, record passed against release 1.2;
+       then, on the same database, a full ``signoff run --record`` (SIGNOFF
+       PASS, 28 checks, ``runs/signoff.csv`` renewed) and drc on three more
+       draws of 220 windows (``--seed`` 2, 3 and 4), each passing
    * - Own checks of the release run
      - scan_shift, xcheck, check_floorplan and check_scan pass; check_clock
        passes insertion (332.6 ps for ``clk``, 144.4 ps for ``hclk``), skew

@@ -200,6 +200,13 @@ skew (332.6 and 50.1 ps against 330.3 and 49.0) and the worst clock pin (38.0
 ps against 36.4) are a little higher, within their limits. It is release 1.3. Since the trunk-layer target stays
 open (``signoff/pending``), ``signoff run --release`` was not run.
 
+After the release run, on the same database and commit: ``signoff run
+--record`` (8 threads) ended in SIGNOFF PASS with 28 checks passed (record not
+compared while recording) and renewed ``runs/signoff.csv``; ``signoff run
+--only drc`` with ``--seed`` 2, 3 and 4, three further draws of 220 of the
+1,100 windows each, passed every time (0 markers outside the rules that stock
+blocks break). The draws may overlap, so they cover at most 880 windows.
+
 Trial: the trunk routed first in the ECO stage too (eco-10)
 -----------------------------------------------------------
 

@@ -2,16 +2,16 @@ name,figure,value
 andrias_lpm,bench_latency_cycles,12
 andrias_lpm,bench_lookup_mlps,962.5
 andrias_lpm,bench_update_kups,847.4
-andrias_lpm,cell_area_um2,7089.26
+andrias_lpm,cell_area_um2,7087.27
 andrias_lpm,core_area_um2,104329
 andrias_lpm,die_area_um2,107259
 andrias_lpm,excepted_endpoints,8310
 andrias_lpm,exceptions,15
-andrias_lpm,hold_slack_ns,0.009013
+andrias_lpm,hold_slack_ns,0.009727
 andrias_lpm,max_delays_ns,0.909
 andrias_lpm,period_ns,0.909
-andrias_lpm,power_mw,163.977
-andrias_lpm,setup_slack_ns,0.012498
+andrias_lpm,power_mw,163.993
+andrias_lpm,setup_slack_ns,0.013721
 andrias_lpm,synth_cells,35153
 andrias_lpm,timed_endpoints,28540
-andrias_lpm,wire_length_um,434871
+andrias_lpm,wire_length_um,434712

@@ -54,8 +54,10 @@ with an empty build folder by `make signoff NUM_CORES=8` from synthesis on, in
 checks passed, record passed against release 1.2. The own checks scan_shift,
 xcheck, check_floorplan and check_scan pass, and check_clock passes everything
 but trunk layers (`signoff/pending`). `make views`, `make check_views` and
-`make grade_record` pass on the same database. It replaces release 1.2 (eco-3,
-commit 98929be), on which 16 trunk wires stood below M6.
+`make grade_record` pass on the same database, and so do a full `signoff run
+--record`, which renewed `runs/signoff.csv`, and three more draws of the drc
+windows (`--seed` 2, 3 and 4). It replaces release 1.2 (eco-3, commit
+98929be), on which 16 trunk wires stood below M6.
 
 The design is not signed off on the trunk-layer target, and `signoff run
 --release` was not run for that reason. Release 1.3 has 7 trunk wires below M6
@@ -117,7 +119,8 @@ grade's clock transition, insertion and skew. The hand-off views of eco-9 are
 built and pass their checks (`doc/release.rst`).
 
 Known limits of what was checked: sign-off's drc reads 220 of the die's 1,100
-windows of 10 um. Release 1.2 passed on its windows; a walk of its routed V1
+windows of 10 um. Release 1.3 passed on four draws (at most 880 windows, the
+draws may overlap). Release 1.2 passed on its one draw; a walk of its routed V1
 cuts (`make cell_cuts`) found none of the corner-to-corner kind that failed on
 eco-6, but the windows it left out were not checked by any deck.
 

@@ -253,6 +253,22 @@ xcheck:
 clean_flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
 
+# ECO 1: LOOKUP-ERROR INTERRUPT
+# The released rtl/ and tb/ stay as they are. The ECO's RTL and bench changes
+# are patches, applied here to a copy under build/eco1/src, which the ECO's
+# sign-off configuration (signoff/andrias_lpm_eco1.toml) and design file
+# (eco/eco1/design.json) read.
+ECO1_SRC := build/eco1/src
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
+.PHONY: eco1_src
+eco1_src:
+	rm -rf $(ECO1_SRC)
+	mkdir -p $(ECO1_SRC)
+	cp -r rtl tb $(ECO1_SRC)/
+	for patch_file in $(ECO1_PATCHES); do \
+	  patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch_file || exit 1; \
+	done
+
 # CONTINUOUS INTEGRATION
 # The landing checks: the model's self-test, the tests of the project's own
 # scripts, sign-off of the lock, design, bench and mutants, the flow through

@@ -204,8 +204,9 @@ Register map
    * - 0x000
      - ``ID``
      - RO
-     - 0x4C504D01
-     - Block identifier and version
+     - 0x4C504D02
+     - Block identifier and version (version 2: ECO 1, with the lookup-error
+       interrupt; release 1.3 read 0x4C504D01)
    * - 0x004
      - ``STATUS``
      - RO
@@ -249,9 +250,10 @@ Register map
      - Interrupt enables
    * - 0x034
      - ``IRQ_STATUS``
-     - RO
+     - RW1C
      - 0
-     - Interrupt causes, before the enables
+     - Interrupt causes, before the enables. Bits 0 and 1 are read-only; a
+       write of 1 to bit 2 clears it
 
 ``STATUS`` fields:
 
@@ -271,10 +273,40 @@ Register map
      - ``CORE_READY``
      - The core is out of reset and the queues are running
 
-``IRQ_STATUS`` and ``IRQ_ENABLE`` fields: bit 0 ``RSP_WAITING`` (a response is
-waiting), bit 1 ``CMD_SPACE`` (the command queue has a free entry). ``irq`` is
-the registered OR of the enabled causes, so it follows a change of state or
-enable one ``hclk`` cycle later. Other bits read 0 and ignore writes.
+``IRQ_STATUS`` and ``IRQ_ENABLE`` fields (the same bit of ``IRQ_ENABLE`` enables
+each cause):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Field
+     - ``IRQ_STATUS`` access
+     - Description
+   * - 0
+     - ``RSP_WAITING``
+     - RO
+     - A response is waiting. Follows the response queue
+   * - 1
+     - ``CMD_SPACE``
+     - RO
+     - The command queue has a free entry. Follows the command queue
+   * - 2
+     - ``LOOKUP_ERROR``
+     - W1C
+     - A lookup has returned ``result_error`` since the bit was last cleared.
+       Sticky; see `Lookup-error interrupt`_
+
+``irq`` is the registered OR of the enabled causes, so it follows a change of
+a cause or of an enable one ``hclk`` cycle later. Bits 31 to 3 of both registers
+read 0 and ignore writes. A write to ``IRQ_STATUS`` gets OKAY; it changes only
+bit 2, and only where the written bit 2 is 1. A write of 0 to bit 2, and any
+value written to bits 0 and 1, changes nothing.
+
+A read of ``IRQ_ENABLE`` in the cycle right behind a write to it returns the
+written value. A read of ``IRQ_STATUS`` in the cycle right behind a write of 1
+to bit 2 returns bit 2 as the write leaves it: 0, unless an error sets it at the
+same edge (see below).
 
 ``CMD_FREE`` and ``RSP_COUNT`` are conservative. A pop in the core shows in
 ``CMD_FREE`` two to four ``hclk`` cycles later, and a push by the core shows in
@@ -287,6 +319,105 @@ so a full response queue holds commands in the command queue. A write to
 ``CMD2`` with the command queue full gets ERROR and is not queued (the port never
 inserts wait states, so a master that posts commands without reading responses
 cannot hang the bus). Software keeps to ``CMD_FREE`` or checks the response.
+
+Lookup-error interrupt
+~~~~~~~~~~~~~~~~~~~~~~
+
+``IRQ_STATUS.LOOKUP_ERROR`` (bit 2) tells software that a lookup has returned an
+uncorrectable result, without polling ``READ_STATUS`` item 11 through the command
+queue. Times below count from the ``clk`` edge at which a result leaves, that is
+the edge after which ``result_valid`` and ``result_error`` are both high for one
+cycle.
+
+Set. Every lookup whose result leaves with ``result_error`` high sets
+``LOOKUP_ERROR`` at an ``hclk`` edge no later than the eighth ``hclk`` edge after
+the ``clk`` edge at which the result leaves. It never sets the bit earlier than
+that ``clk`` edge, and nothing else sets it. Errors that come close together may
+set the bit once for several of them, in any number of lookups, back to back or
+not; since the bit is sticky, nothing is lost by that. The bit does not depend
+on ``IRQ_ENABLE``, and it counts no errors: ``READ_STATUS`` item 11 counts them.
+
+Clear. A write of 1 to bit 2 of ``IRQ_STATUS`` clears ``LOOKUP_ERROR`` at the
+``hclk`` edge that ends the write's data phase. Where a set and that clear fall on
+the same ``hclk`` edge, the set wins and the bit stays 1. Hence:
+
+- every error whose result leaves at a ``clk`` edge after the edge that ends the
+  clear's data phase sets the bit again, within the eight ``hclk`` cycles above;
+- an error whose result leaves eight or more ``hclk`` cycles before that edge has
+  set the bit before it, and the clear removes it;
+- for an error whose result leaves less than eight ``hclk`` cycles before that
+  edge, the order is free: the bit may be 0 or 1 after the clear. Software
+  that must see every error reads item 11 after clearing the bit.
+
+``irq`` is high one ``hclk`` cycle after ``LOOKUP_ERROR`` and ``IRQ_ENABLE`` bit 2
+are both 1, and low one cycle after either is 0.
+
+Crossing. Errors can come in every core cycle, faster than the fabric clock
+samples. A core-side pending flag collects them, and a toggle changes state when
+the flag is set and at least three core cycles have passed since its last
+change. The toggle passes to ``hclk`` through a two-flop synchronizer, and the
+fabric side sets the bit whenever the synchronized toggle differs from its value
+one cycle before. The worst case from the result to the bit is three core
+cycles for the toggle (2.73 ns), one core period for the wire (0.91 ns), an
+``hclk`` period lost to a metastable first stage, two for the synchronizer and
+one for the bit: about 11.6 ns, under six ``hclk`` cycles, against the eight
+given above.
+
+Resets. Each side of the crossing is in reset while its own domain's reset or
+the other domain's reset (synchronized) is active, and leaves it only when both
+are released, as the queue sides do. Either reset clears ``LOOKUP_ERROR`` and
+``IRQ_ENABLE`` bit 2. Which errors near a reset set the bit:
+
+- Core reset (``rst_n`` low). The bit is cleared at the ``hclk`` edge at which
+  ``STATUS.CORE_READY`` first reads 0, and reads 0 from the next cycle until an
+  error of a lookup accepted after the reset. Between ``rst_n`` falling and that
+  edge, an error whose result left before the reset may still set the bit, which
+  the reset then clears. No result leaves while the core is in reset (the lookups
+  in flight are dropped), and every lookup accepted after the reset that returns
+  ``result_error`` sets the bit, the first one included: the fabric side leaves
+  its reset at most four ``hclk`` cycles after the core side, and the first
+  result leaves at least 13 core cycles after it.
+- Fabric reset (``hresetn`` low). Lookups go on. The bit is cleared at the first
+  ``hclk`` edge at which ``hresetn`` is low, and held at 0 while ``hresetn`` is low
+  and for 16 ``hclk`` cycles after it rises (the stretch of the fabric reset).
+  Errors whose results leave from that first edge up to and including the
+  second ``clk`` edge after the 16th ``hclk`` edge with ``hresetn`` high are
+  dropped. Every error whose result leaves at the fourth ``clk`` edge after that
+  ``hclk`` edge or later sets the bit; at the third, the synchronizer decides
+  (in a simulation with no metastability, it is set). An error whose result left
+  before ``hresetn`` fell either set the bit before the reset cleared it, or is
+  dropped.
+- Both resets together: the later release governs, with both rules above.
+
+An AHB access in the first cycle after either reset ends is taken as usual. A
+write of 1 to ``IRQ_STATUS`` bit 2 then clears nothing that is set (the bit is
+already 0), and a write to ``IRQ_ENABLE`` takes effect as in any cycle.
+
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 adds one interrupt cause to the AHB port's registers, with its crossing
+from the core; no port of the block is added or changed, and the lookup, its
+latency and its rates are as released.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - ECO 1
+   * - ``ID``
+     - 0x4C504D01
+     - 0x4C504D02
+   * - ``IRQ_STATUS`` bit 2
+     - reads 0
+     - ``LOOKUP_ERROR``, sticky, cleared by a write of 1
+   * - ``IRQ_ENABLE`` bit 2
+     - reads 0, ignores writes
+     - enables ``LOOKUP_ERROR`` into ``irq``
+   * - A write to ``IRQ_STATUS``
+     - ERROR response (read-only register)
+     - OKAY; changes only bit 2, where the written bit 2 is 1
 
 Commands
 --------
@@ -533,6 +664,15 @@ Requests that meet
      - OKAY, reads 0
    * - A write to ``RSP_POP`` with no response waiting
      - OKAY, no effect
+   * - A write of 1 to ``IRQ_STATUS`` bit 2 and a set of ``LOOKUP_ERROR`` at one
+       ``hclk`` edge
+     - The set wins: the bit stays 1. See `Lookup-error interrupt`_
+   * - A write of 1 to ``IRQ_STATUS`` bit 2 and an error result that leaves less
+       than eight ``hclk`` cycles before the write's data phase ends
+     - Order free: the bit may be 0 or 1 after the write. An error whose result
+       leaves after that edge always sets it again
+   * - A write to ``IRQ_STATUS``
+     - OKAY; only bit 2 changes, and only where the written bit 2 is 1
    * - An AHB access while ``hresetn`` is low
      - Not taken, ``hreadyout`` high
    * - An AHB access in the first cycle after ``hresetn`` rises
@@ -554,10 +694,13 @@ stops the update engine wherever it is, and flushes both queues. The table is
 then empty, whatever the memories hold. The fabric side of the AHB port keeps
 running: while the core is in reset, ``STATUS.CORE_READY`` is 0, writes to
 ``CMD2`` get ERROR and ``RSP0`` and ``RSP1`` read 0. ``rst_n`` also resets the fabric
-registers (``CMD0``, ``CMD1``, ``IRQ_ENABLE``).
+registers (``CMD0``, ``CMD1``, ``IRQ_ENABLE``) and clears
+``IRQ_STATUS.LOOKUP_ERROR``; which errors near a core reset set that bit is given
+under `Lookup-error interrupt`_.
 
-A fabric reset (``hresetn`` low) resets the AHB port registers and flushes both
-queues. The update engine completes the command it is running, so that the table
+A fabric reset (``hresetn`` low) resets the AHB port registers, clears
+``IRQ_STATUS.LOOKUP_ERROR`` (and drops the errors given under `Lookup-error
+interrupt`_) and flushes both queues. The update engine completes the command it is running, so that the table
 stays consistent, and its response is dropped. Commands still queued are lost.
 Lookups go on.
 

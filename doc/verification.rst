@@ -105,7 +105,10 @@ Runs
        fold and reuse, all checked by READ_COUNT. A leaf lifted by a fold into
        L5 with a longer route added under it in a sharing VRF, and two hosts
        that part at L1 with one deleted in a sharing VRF: the copies that must
-       stay are checked by counts and lookups
+       stay are checked by counts and lookups. Last, the copy of a shared L1
+       node with eight child pointers stopped by a two-bit error in the node's
+       last entry: ``ECC`` at L1, the new node freed, the children's counts
+       lowered again, then the same insert after a repair of the entry
    * - ``test=exhaust``
      - Host routes that leave no node behind (DR5), every L1 node allocated with
        its count read, ``NO_NODE`` and recovery, every node folded and reused
@@ -167,7 +170,7 @@ replay takes half.
      - 103 us
      - about 100,000 lookups, raw reads with unlisted word 2 bits set
    * - ecc, core_reset, fabric_reset, ahb, counts
-     - 36, 33, 17, 4, 20 us
+     - 36, 33, 17, 4, 26 us
      -
    * - exhaust, review
      - 207, 128 us
@@ -175,6 +178,65 @@ replay takes half.
    * - cases
      - 617 us
      - four traces, 1,219 commands and 4,533 lookups
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant draw for release 1.3 (``signoff run
+signoff/andrias_lpm.toml --only mutants``; the draw follows the RTL text)
+leaves no survivor among its 30 mutants over all modules and two among its 20
+control mutants. Neither changes an output under any input, so no test can
+catch them. Each needs an invariant of a state machine to be proved, and the
+command's proof stopped undecided within its time limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place and change
+     - Run that should catch it, and why none can
+   * - 92
+     - ``rtl/lpm_free_map.sv`` line 107, the L1 free map
+       (``u_level[1].u_free``): ``release_valid`` stuck at 0 in
+       ``take_valid && !release_valid``, so a cycle that takes and releases
+       an L1 node at once would count one more node in use
+     - A run that reads the nodes in use (READ_STATUS items 1 to 7) after
+       takes and releases at L1: ``counts``, ``exhaust``, ``random``,
+       ``review``. The update engine never takes and releases nodes of one
+       level in the same cycle: ``free_take_valid`` is set only in the states
+       ``S_ALLOC_PICK`` and ``S_LINK_PICK``, ``free_release_valid`` only in
+       ``S_COPY_WAIT`` and ``S_REL_FREE``, both fall in every other cycle,
+       and the sequencer is one-hot and takes one arm per cycle
+   * - 102
+     - ``rtl/lpm_engine_copy.sv`` line 136, the copy unit
+       (``u_engine.copy``): ``if (start)`` in state ``IDLE`` taken as true
+       for ``child_mask``, so the mask is cleared in every idle cycle and not
+       only when a job starts
+     - A run in which a copy stops on an uncorrectable entry after it has
+       raised its children's counts, which ``UNDO`` lowers again by
+       ``child_mask``. No run reached ``UNDO`` (the branches at lines 175,
+       224, 226, 231 and 235 of the copy unit were not covered).
+       ``child_mask`` is read only in
+       ``UNDO``, and every way into ``UNDO`` begins in ``IDLE`` with
+       ``start`` high, which clears the mask in the design and in the mutant
+       alike, and passes no other idle cycle
+
+The counts run now ends with the copy error steps (see Runs), which answer the
+behaviour around both survivors that no run checked: an L1 node taken and
+released again by a stopped copy, checked by the nodes in use, and ``UNDO``
+lowering eight children's counts, checked by READ_COUNT. The steps were seen
+to fail on two faults planted in copies of the RTL: an ``UNDO`` that lowers no
+count (eight counts of 2, ``counts copy_error_children_lowered_again``), and a
+stopped copy whose node is not freed (L1 in use one too high,
+``counts copy_error_new_node_freed``).
+
+After these steps, ``signoff run signoff/andrias_lpm.toml --only
+design,bench,coverage,mutants -j 4`` on commit 48a3916 with these steps passes
+all four checks: 10 of 10 runs pass (12.0 s of simulation), line coverage is
+97.7% (1,186 of 1,214 lines; 96.1% before) and branch coverage 96.1% (498 of
+518; 94.6% before). The mutant figures stay at 30 of 30 over all modules
+(three more proved equivalent) and 18 of 20 in control logic (one set aside
+and redrawn), since mutants 92 and 102 survive every test.
 
 Checks on the netlist and layout
 --------------------------------

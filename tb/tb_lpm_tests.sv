@@ -1236,9 +1236,87 @@ package tb_lpm_tests;
       lookup.streaming = 0;
       lookup.drain();
       sweep('{8'd1, 8'd2, 8'd3, 8'd4, 8'd5, 8'd10, 8'd11});
+      copy_error_steps(20, 21);
       check(lookup.errors == 0, "counts lookups_match", $sformatf("%0d errors", lookup.errors));
       check(errors == 0, "counts responses_match", $sformatf("%0d errors", errors));
       finish(12, 500);
+    endtask
+
+    // COPY ERROR
+    // The copy of a shared L1 node with eight child pointers meets a two-bit
+    // error in the node's last entry, after it has raised the counts of all
+    // eight children. The insert ends with ECC at L1, the new node is freed
+    // and the children's counts are lowered again. After a repair of the
+    // entry the same insert copies the node. Part of the counts run.
+    task copy_error_steps(bit [7:0] vrf, bit [7:0] sharer);
+      int counts[8];
+      int baseline[8];
+      bit [38:0] word;
+      bit [38:0] original;
+      bit [7:0] node;
+      bit [7:0] children[8];
+      bit [10:0] last;
+      bit ok;
+
+      for (int i = 0; i < 8; i++) begin
+        post(insert_command(vrf, {4'h1, 4'(i), 24'h0}, 12, 20'h200 + 20'(i)));
+        lookup.add_route({4'h1, 4'(i), 24'h0}, 12);
+      end
+      wait_idle();
+      run_command(share_command(sharer, vrf));
+
+      // The shared L1 node, its eight children and its empty last entry
+      read_entry(0, vrf[7], {vrf[6:0], 4'h1}, word);
+      node = word[7:0];
+      ok = word[31:30] == 2'd2;
+      for (int i = 0; i < 8; i++) begin
+        read_entry(1, node[7], {node[6:0], 4'(i)}, word);
+        children[i] = word[7:0];
+        if (word[31:30] != 2'd2)
+          ok = 0;
+      end
+      last = {node[6:0], 4'hF};
+      read_entry(1, node[7], last, original);
+      check(ok && original == encode(32'h0), "counts copy_error_setup",
+            $sformatf("L1 node %0d, last entry %09h", node, original));
+      check_count("counts copy_error_shared_node", 1, node, 2);
+      nodes_in_use(baseline);
+
+      // The copy stops at entry 15
+      run_command(write_raw_command(1, node[7], last, original ^ 39'h3));
+      expect_command(insert_command(sharer, 32'h1001_0000, 16, 20'h77), ST_ECC, 1);
+      check(response_status == ST_ECC && response_word0[18:16] == 3'd1, "counts copy_error_ecc_at_l1",
+            $sformatf("RSP0 %08h", response_word0));
+      check_nodes("counts copy_error_new_node_freed", baseline);
+      check_count("counts copy_error_shared_node_kept", 1, node, 2);
+      ok = 1;
+      for (int i = 0; i < 8; i++) begin
+        run_command(read_count_command(2, children[i]));
+        if (response_word1 != 1) begin
+          ok = 0;
+          report($sformatf("L2 node %0d count %0d after the stopped copy, expected 1", children[i], response_word1));
+        end
+      end
+      check(ok, "counts copy_error_children_lowered_again");
+
+      // Repaired, the insert copies the L1 node and L2 node of its path and
+      // leaf-pushes an L3 node
+      run_command(write_raw_command(1, node[7], last, original));
+      run_command(insert_command(sharer, 32'h1001_0000, 16, 20'h77));
+      lookup.add_route(32'h1001_0000, 16);
+      counts = baseline;
+      for (int level = 1; level <= 3; level++)
+        counts[level]++;
+      check_nodes("counts copy_error_repaired_insert", counts);
+      check_count("counts copy_error_shared_node_lowered", 1, node, 1);
+      ok = 1;
+      for (int i = 0; i < 8; i++) begin
+        run_command(read_count_command(2, children[i]));
+        if (response_word1 != ((i == 0) ? 1 : 2))
+          ok = 0;
+      end
+      check(ok, "counts copy_error_children_shared_by_copy");
+      sweep('{vrf, sharer});
     endtask
 
     // EXHAUST

@@ -15,6 +15,24 @@ SDC ?= $(firstword $(wildcard $(CURDIR)/constraints/andrias_lpm.sdc) $(CURDIR)/$
 RTL ?= $(wildcard rtl/*.sv)
 GRADE := build/grade/grade.mk
 
+# ECO 1's copy of the patched sources and its build folder (see ECO 1 below)
+ECO1_SRC := build/eco1/src
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
+ECO1_BUILD ?= build/eco1/flow
+ECO1_RESULTS := $(CURDIR)/$(ECO1_BUILD)/results/asap7/andrias_lpm/base
+ECO1_REPORTS := $(CURDIR)/$(ECO1_BUILD)/reports/asap7/andrias_lpm/base
+ECO1_OBJECTS := $(CURDIR)/$(ECO1_BUILD)/objects/asap7/andrias_lpm/base
+ECO1_STAMPS := $(ECO1_BUILD)/stamps
+ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(ECO1_BUILD) \
+  NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC) DONT_USE_CELLS="$(DONT_USE)"
+ECO1_LATE = $(ECO1_ORFS) FLOW_STAGE=late
+ECO1_START := $(RESULTS)/6_final.odb
+# The registers of the AHB port, whose logic the patch changes, by their
+# synthesized names: those of u_ahb and those named after the port's outputs
+# and queue wires (eco/eco1/cone.tcl, SCOPE)
+ECO1_SCOPE := u_ahb.* ahb_h* irq$$* cmd_push*
+
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC) DONT_USE_CELLS="$(DONT_USE)"
@@ -182,8 +200,19 @@ check_netlist_ports:
 # The command and every check of our own run to the end, and the target fails
 # if any of them failed. RECORD=1 renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/andrias_lpm
+ECO1_SIGNOFF_OUT ?= build/signoff/andrias_lpm_eco1
 OWN_CHECKS := scan_shift xcheck check_clock check_floorplan check_scan
-signoff: $(GRADE) $(STAMPS)/final.done
+# Release 1.3's configuration and own checks run on its final database, and
+# ECO 1's on the ECO's, each to the end. Each part writes its failures to a
+# file and the target fails if either lists one. With make -j2 the release's
+# sign-off runs while the ECO is built.
+.PHONY: signoff_release signoff_eco1
+signoff: signoff_release signoff_eco1
+	@failed="$$(cat $(BUILD)/signoff_failed.txt $(ECO1_BUILD)/signoff_failed.txt)"; \
+	if [ -n "$$(echo $$failed)" ]; then echo "failed: $$failed"; exit 1; fi; \
+	echo "make signoff: both configurations and every own check passed"
+
+signoff_release: $(GRADE) $(STAMPS)/final.done
 	@failed=""; \
 	signoff run signoff/andrias_lpm.toml -D build=$(BUILD) --out $(SIGNOFF_OUT) \
 	  -j $(NUM_CORES) $(if $(RECORD),--record) || failed="signoff"; \
@@ -192,7 +221,20 @@ signoff: $(GRADE) $(STAMPS)/final.done
 	    CHECK_SDC=$(RESULTS)/6_final.sdc CHECK_SPEF=$(RESULTS)/6_final.spef > $(BUILD)/$$check.log 2>&1 || failed="$$failed $$check"; \
 	  echo "$$check: $$(grep -cE '^FAIL|FAIL:' $(BUILD)/$$check.log) failures, log in $(BUILD)/$$check.log"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "failed: $$failed"; exit 1; fi
+	echo "$$failed" > $(BUILD)/signoff_failed.txt
+
+signoff_eco1: $(GRADE) $(ECO1_STAMPS)/final.done
+	@failed=""; \
+	$(MAKE) --no-print-directory eco1_src > /dev/null || failed="eco1_src"; \
+	signoff run signoff/andrias_lpm_eco1.toml -D build=$(BUILD) -D eco=$(ECO1_BUILD) --out $(ECO1_SIGNOFF_OUT) \
+	  -j $(NUM_CORES) $(if $(RECORD),--record) || failed="$$failed signoff_eco1"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check BUILD=$(ECO1_BUILD) CHECK_ODB=$(ECO1_RESULTS)/6_final.odb \
+	    CHECK_SDC=$(ECO1_RESULTS)/6_final.sdc CHECK_SPEF=$(ECO1_RESULTS)/6_final.spef > $(ECO1_BUILD)/$$check.log 2>&1 \
+	    || failed="$$failed $${check}_eco1"; \
+	  echo "$$check (ECO 1): $$(grep -cE '^FAIL|FAIL:' $(ECO1_BUILD)/$$check.log) failures, log in $(ECO1_BUILD)/$$check.log"; \
+	done; \
+	echo "$$failed" > $(ECO1_BUILD)/signoff_failed.txt
 
 # CHECKS
 CHECK_ODB ?= $(RESULTS)/3_place.odb
@@ -254,13 +296,17 @@ clean_flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
 
 # ECO 1: LOOKUP-ERROR INTERRUPT
-# The released rtl/ and tb/ stay as they are. The ECO's RTL and bench changes
-# are patches, applied here to a copy under build/eco1/src, which the ECO's
-# sign-off configuration (signoff/andrias_lpm_eco1.toml) and design file
-# (eco/eco1/design.json) read.
-ECO1_SRC := build/eco1/src
-ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
-.PHONY: eco1_src
+# The released rtl/ and tb/ stay as they are, so that the stages above still
+# build release 1.3's database. The ECO's RTL and bench changes are patches,
+# applied here to a copy under build/eco1/src, which the ECO's sign-off
+# configuration (signoff/andrias_lpm_eco1.toml) reads through
+# eco/eco1/design.json. The ECO's own build folder is build/eco1/flow:
+#   synthesis of the patched RTL with the frozen synthesis script,
+#   the changed cones (eco/eco1/cone.tcl, against release 1.3's netlist),
+#   the change on release 1.3's final database (eco/eco1/eco1_edit.tcl),
+#   hold and setup of the changed pins in each mode (eco/eco1/eco1_hold.tcl),
+#   the route (eco/eco1/eco1_route.tcl) and the flow's finish.
+.PHONY: eco1_src eco1 eco1_synth eco1_cone eco1_edit eco1_route eco1_final
 eco1_src:
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
@@ -268,6 +314,72 @@ eco1_src:
 	for patch_file in $(ECO1_PATCHES); do \
 	  patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch_file || exit 1; \
 	done
+
+eco1: eco1_final
+eco1_synth: $(ECO1_STAMPS)/synth.done
+eco1_cone: $(ECO1_STAMPS)/cone.done
+eco1_edit: $(ECO1_STAMPS)/edit.done
+eco1_route: $(ECO1_STAMPS)/route.done
+eco1_final: $(ECO1_STAMPS)/final.done
+
+$(ECO1_STAMPS)/synth.hash: $(STAMPS)/synth.done $(ECO1_PATCHES) FORCE
+	$(content_stamp)
+
+$(ECO1_STAMPS)/cone.hash: $(ECO1_STAMPS)/synth.done $(STAMPS)/synth.done eco/eco1/cone.tcl Makefile FORCE
+	$(content_stamp)
+
+$(ECO1_STAMPS)/edit.hash: $(ECO1_STAMPS)/cone.done $(STAMPS)/final.done eco/eco1/eco1_edit.tcl \
+    eco/eco1/eco1_hold.tcl flow/clock_report.tcl FORCE
+	$(content_stamp)
+
+$(ECO1_STAMPS)/route.hash: $(ECO1_STAMPS)/edit.done eco/eco1/eco1_route.tcl flow/cut_keepouts.tcl FORCE
+	$(content_stamp)
+
+$(ECO1_STAMPS)/final.hash: $(ECO1_STAMPS)/route.done flow/config.mk flow/late.mk flow/final_prepare.tcl \
+    flow/cut_keepouts.tcl flow/final_timing.tcl FORCE
+	$(content_stamp)
+
+# The patched RTL goes through the frozen synthesis script; its netlist is
+# the ECO configuration's files.synth.
+$(ECO1_STAMPS)/synth.done: $(ECO1_STAMPS)/synth.hash
+	$(MAKE) --no-print-directory eco1_src
+	files="$(CURDIR)/$(ECO1_SRC)/rtl/lpm_pkg.sv $$(ls $(CURDIR)/$(ECO1_SRC)/rtl/*.sv | grep -v '/lpm_pkg.sv$$')"; \
+	$(ECO1_ORFS) VERILOG_FILES="$$files" do-yosys-canonicalize do-yosys do-1_synth
+	sha256sum $(ECO1_RESULTS)/1_2_yosys.v | cut -c1-64 > $@
+
+$(ECO1_STAMPS)/cone.done: $(ECO1_STAMPS)/cone.hash
+	mkdir -p $(ECO1_OBJECTS)
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1/cone.tcl RUN_LOG_NAME_STEM=eco1_cone_release \
+	  CONE_NETLIST=$(RESULTS)/1_2_yosys.v CONE_SIGNATURES=$(ECO1_OBJECTS)/cones_release.txt CONE_SCOPE='$(ECO1_SCOPE)'
+	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1/cone.tcl RUN_LOG_NAME_STEM=eco1_cone_patch \
+	  CONE_NETLIST=$(ECO1_RESULTS)/1_2_yosys.v CONE_SIGNATURES=$(ECO1_OBJECTS)/cones_eco1.txt \
+	  CONE_BEFORE=$(ECO1_OBJECTS)/cones_release.txt CONE_PATCH=$(ECO1_OBJECTS)/eco1_patch.txt CONE_SCOPE='$(ECO1_SCOPE)'
+	sha256sum $(ECO1_OBJECTS)/eco1_patch.txt | cut -c1-64 > $@
+
+$(ECO1_STAMPS)/edit.done: $(ECO1_STAMPS)/edit.hash
+	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_edit.tcl RUN_LOG_NAME_STEM=eco1_1_edit \
+	  ECO1_START=$(ECO1_START) ECO1_PATCH=$(ECO1_OBJECTS)/eco1_patch.txt
+	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_hold.tcl RUN_LOG_NAME_STEM=eco1_2_hold_func \
+	  ECO1_MODE=func ECO1_HOLD_IN=$(ECO1_RESULTS)/6_eco1_3_scan.odb ECO1_HOLD_OUT=$(ECO1_RESULTS)/6_eco1_4_hold.odb \
+	  ECO1_HOLD_PINS=$(ECO1_REPORTS)/eco1_endpoints.txt ECO1_HOLD_REPORT=$(ECO1_REPORTS)/eco1_hold_func.rpt \
+	  ECO1_FILLERS=$(ECO1_REPORTS)/eco1_fillers.txt
+	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_hold.tcl RUN_LOG_NAME_STEM=eco1_3_hold_shift \
+	  ECO1_MODE=shift ECO1_HOLD_IN=$(ECO1_RESULTS)/6_eco1_4_hold.odb ECO1_HOLD_OUT=$(ECO1_RESULTS)/6_eco1_5_shift.odb \
+	  ECO1_HOLD_PINS=$(ECO1_REPORTS)/eco1_links.txt ECO1_HOLD_REPORT=$(ECO1_REPORTS)/eco1_hold_shift.rpt \
+	  ECO1_FILLERS=$(ECO1_REPORTS)/eco1_fillers.txt
+	sha256sum $(ECO1_RESULTS)/6_eco1_5_shift.odb | cut -c1-64 > $@
+
+$(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.hash
+	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
+	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_4_route \
+	  ECO1_ROUTE_IN=$(ECO1_RESULTS)/6_eco1_5_shift.odb ECO1_CELLS=$(ECO1_REPORTS)/eco1_cells.txt \
+	  ECO1_FILLERS=$(ECO1_REPORTS)/eco1_fillers.txt
+	sha256sum $(ECO1_RESULTS)/5_route.odb | cut -c1-64 > $@
+
+$(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.hash
+	$(ECO1_LATE) do-final
+	$(ECO1_LATE) do-gds
+	sha256sum $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef | cut -c1-64 > $@
 
 # CONTINUOUS INTEGRATION
 # The landing checks: the model's self-test, the tests of the project's own

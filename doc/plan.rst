@@ -882,8 +882,8 @@ Crossings and asynchronous inputs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every crossing between ``clk`` and ``hclk`` ends on the first stage of a two-flop
-synchronizer (the Gray pointers of both queues and the reset views) or on a
-queue's read register. We do not use clock groups, which would leave these paths
+synchronizer (the Gray pointers of both queues, the reset views and, with ECO 1,
+the lookup-error toggle) or on a queue's read register. We do not use clock groups, which would leave these paths
 unbounded. Instead, in ``func`` each path from the other clock into a first stage,
 and each path from a queue's words, has a maximum delay of one core period (909
 ps) without clock latency and no hold check. The bound keeps the bits of a Gray
@@ -945,3 +945,123 @@ flow's session with the slow and fast corners together takes the envelope: cells
 0.95 / 1.11, clock cells 0.92 / 1.11 and memories 0.90 / 1.16 at both corners. This
 costs a few hold buffers at FF and a little setup margin at SS, against the
 sign-off corners.
+
+ECO 1: lookup-error interrupt
+-----------------------------
+
+ECO 1 adds ``IRQ_STATUS.LOOKUP_ERROR`` and ``IRQ_ENABLE`` bit 2 (interface,
+"Lookup-error interrupt"). It is made on release 1.3's final database as
+``make signoff`` builds it, and the released ``rtl/``, ``tb/`` and flow scripts
+stay as they are, so that the stages above still build that database.
+
+Function and crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+The event is ``u_lookup.return_error[1]``, the register that feeds
+``result_error``, brought out of the lookup as ``error_event``. The new module
+``lpm_error_irq`` holds the core side (``pending``, a two-bit ``hold`` count and
+``toggle``), the toggle's two-flop synchronizer (``lpm_sync``, ``toggle_sync``)
+and the fabric side (``seen`` and the sticky bit). The AHB port gets
+``IRQ_ENABLE`` bit 2, a write flag for ``IRQ_STATUS`` and the new ``ID``. The
+toggle changes at most once every three core cycles (2.73 ns), longer than an
+``hclk`` period, so the fabric samples every change; the constraints' rule for
+every synchronizer first stage (Crossings and asynchronous inputs) bounds its
+wire to one core period with no hold check, and the sign-off configuration
+lists it as a synchronizer crossing. Each side is in reset by its own domain's
+reset or the other's synchronized one; the fabric side's last value follows the
+synchronized toggle in reset, so a change made while it is in reset sets
+nothing.
+
+Patch and synthesis
+~~~~~~~~~~~~~~~~~~~
+
+``eco/eco1/rtl.patch`` and ``eco/eco1/tb.patch`` apply to a copy of ``rtl/`` and
+``tb/`` under ``build/eco1/src`` (``make eco1_src``), which
+``eco/eco1/design.json`` names. The patched RTL goes through the frozen
+synthesis script into ``build/eco1/flow``; that netlist is the ECO
+configuration's ``files.synth``. Synthesis adds ten flip-flops (four on ``clk``:
+``u_error.pending``, ``u_error.hold[1:0]``, ``u_error.toggle``; six on ``hclk``:
+``u_error.toggle_sync.first`` and ``.data_out``, ``u_error.seen``,
+``lookup_error``, ``u_ahb.write_irq_status``, ``u_ahb.irq_enable[2]``) and no
+clock gate. It names the released ``u_lookup.return_error[1]`` after the new
+wire (``lookup_error_event``); the cone script recognizes it by its inputs and
+keeps the released name.
+
+Changed cones
+~~~~~~~~~~~~~
+
+Synthesis of the whole block maps unchanged logic differently from one run to
+the next: between the released and the patched netlist, 4,479 register data
+inputs have other cones by structure. ``eco/eco1/cone.tcl`` therefore compares
+functions. Every leaf (register and macro output, input port) gets a fixed
+random value of 256 bits from its name and every cell the value of its Liberty
+function; an input whose value differs is changed. Random values seldom reach
+a decode term of some twenty inputs, so the data inputs of the AHB port's
+registers, whose module the patch changes, are compared by exact tables over
+every combination of their leaves where a cone has at most 16, and taken as
+changed where it has more. On the patched netlist this gives 49 changed
+register inputs: the ten new registers, ``irq`` (changed in value), and 38 of
+the port's registers whose cones are wider than 16 leaves (``ahb_hrdata``,
+``ahb_hreadyout``, ``ahb_hresp``, the write flags). Their cones hold 502 logic
+cells and no constant; the command words and the first two enable bits
+compare equal by their exact tables and stay as they are.
+
+Layout
+~~~~~~
+
+``eco/eco1/eco1_edit.tcl`` works on release 1.3's final database and writes a
+database after each step:
+
+1. Logic: the new registers are created as scan flops under their synthesized
+   names; the 502 cone cells are copied with their connections, leaves found by
+   name (a register's output, an input port's buffer output); each changed
+   register input is moved to its new cone, and logic that then drives nothing
+   is removed, back through its inputs.
+2. Placement: each new cell starts at the mean place of the cells that it
+   connects to (a new register also at its domain's anchor, the lookup's return
+   registers or the AHB port's enable registers, and never at a new register of
+   the other clock), filler cells are taken out within 5 um along the row and
+   two rows either way, and legalization moves only the new cells while every
+   other cell is locked.
+3. Clock: each new register joins the nearest leaf of its own clock that a
+   free-running leaf buffer drives and that has fewer than 16 registers (the
+   tree's cluster bound), so that the leaf stays within its fanout and the
+   grade's 50 ps clock transition.
+4. Scan: the new flops go into the chains after the nearest flop of their own
+   clock, fabric flops into the fabric-only chain up to its share and the rest
+   into the fabric run at the head of the mixed chain; core flops are then moved
+   from the longest chains' tails to the shortest ones' until all eight chains
+   are within one flop, with no chain ending on a synchronizer's first stage.
+
+``eco/eco1/eco1_hold.tcl`` then times the changed pins alone, in the functional
+mode (the changed register inputs, to the flow's 20 ps hold margin) and in the
+shift mode (the scan inputs whose link changed, to 10 ps), on placement
+estimates, and puts up to two SLVT delay cells in front of a pin that falls
+short. ``eco/eco1/eco1_route.tcl`` routes as the flow's ECO stage does: a global
+route, every signal wire destroyed but those of the trunk nets whose pins are
+unchanged, the clock gates' V1 keep-outs, and a detailed route from the guides
+(E5 of the review: a route of only the touched nets left hundreds of thousands
+of violations on route-5). The filler cells that the change took out go back
+under their own names where their sites stayed free, and the other gaps get
+new fill. The flow's finish writes the final database, its parasitics and the
+GDS.
+
+Bounds of the frozen figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Derived from the patch's synthesized cone before the first layout run:
+
+- ``cells_moved``: 0. Every unchanged cell is locked.
+- ``cells_added`` at most 2,010: 502 logic cells and 10 registers, at most two
+  delay cells on each of the 49 changed register inputs and on each of at most
+  30 changed chain links (158), and at most two new filler cells beside each of
+  these 670 cells, in the gap on either side (1,340).
+- ``cells_removed`` at most 2,681: the logic replaced, which does what the new
+  cone does but the interrupt, at most the new cone's 502 cells times the
+  growth of the released design from synthesis to its final database (35,174 to
+  46,987 cells, 1.34), 671, and at most three filler cells under each of the 670
+  new cells (2,010).
+- ``nets_rerouted`` is recorded, not bounded: the route takes every signal net
+  again.
+- Trunk wires below M6 beyond 1 um (own check): no more than release 1.3's 7.
+

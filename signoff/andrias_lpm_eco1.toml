@@ -16,6 +16,33 @@ synth = "$eco/results/asap7/andrias_lpm/base/1_2_yosys.v"
 odb = "$eco/results/asap7/andrias_lpm/base/6_final.odb"
 gds = "$eco/results/asap7/andrias_lpm/base/6_final.gds"
 
+# FROZEN
+# Release 1.3's final database as make signoff builds it is the start.
+[frozen]
+start = "$build/results/asap7/andrias_lpm/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M8", "M9"]
+
+# TARGETS OF THE ECO
+# Bounds derived in the plan (ECO 1, "Bounds of the frozen figures") from the
+# patch's synthesized cone before the first layout run. nets_rerouted is
+# recorded: the route takes every signal net again.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 2010
+
+[[goal]]
+figure = "cells_removed"
+max = 2681
+
+[[goal]]
+figure = "nets_rerouted"
+value = "nets_rerouted"
+
 # MODES
 # One SDC serves both modes and picks its clocks and case analysis from SIGNOFF_MODE.
 [[mode]]
@@ -60,6 +87,18 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # CROSSINGS
+# The lookup-error toggle is the ECO's one new crossing. The constraints hold
+# every path into a synchronizer's first stage from the other clock to one
+# core period with no hold check (constraints/andrias_lpm.sdc, "Clock domain
+# crossings"), which takes in u_error.toggle_sync.first with no change to
+# the file: one core period keeps the toggle's wire delay under its spacing
+# of three core cycles, and the clocks are unrelated, so a hold check has no
+# meaning.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_error.toggle"]
+reason = "lookup-error toggle of the core side, which changes at most once every three core cycles, through the two-flop synchronizer of the fabric side"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

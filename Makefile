@@ -343,7 +343,7 @@ $(ECO1_STAMPS)/final.hash: $(ECO1_STAMPS)/route.done flow/config.mk flow/late.mk
 # the ECO configuration's files.synth.
 $(ECO1_STAMPS)/synth.done: $(ECO1_STAMPS)/synth.hash
 	$(MAKE) --no-print-directory eco1_src
-	files="$(CURDIR)/$(ECO1_SRC)/rtl/lpm_pkg.sv $$(ls $(CURDIR)/$(ECO1_SRC)/rtl/*.sv | grep -v '/lpm_pkg.sv$$')"; \
+	files="$(CURDIR)/$(ECO1_SRC)/rtl/lpm_pkg.sv $$(ls $(CURDIR)/$(ECO1_SRC)/rtl/*.sv | grep -v '/lpm_pkg.sv$$' | tr '\n' ' ')"; \
 	$(ECO1_ORFS) VERILOG_FILES="$$files" do-yosys-canonicalize do-yosys do-1_synth
 	sha256sum $(ECO1_RESULTS)/1_2_yosys.v | cut -c1-64 > $@
 
@@ -376,6 +376,13 @@ $(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.hash
 	  ECO1_FILLERS=$(ECO1_REPORTS)/eco1_fillers.txt
 	sha256sum $(ECO1_RESULTS)/5_route.odb | cut -c1-64 > $@
 
+# The frozen table's exceptions follow from the ECO's own cell lists. The file
+# is committed; after a change of the ECO, this target writes it again.
+.PHONY: eco1_except
+eco1_except:
+	python3 eco/eco1/frozen_except.py --cells $(ECO1_REPORTS)/eco1_cells.txt \
+	  --fillers $(ECO1_REPORTS)/eco1_fillers_lost.txt --out signoff/andrias_lpm_eco1.except.toml
+
 $(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.hash
 	$(ECO1_LATE) do-final
 	$(ECO1_LATE) do-gds
@@ -383,7 +390,8 @@ $(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.hash
 
 # CONTINUOUS INTEGRATION
 # The landing checks: the model's self-test, the tests of the project's own
-# scripts, sign-off of the lock, design, bench and mutants, the flow through
+# scripts, sign-off of the lock, design, bench and mutants, the lock, design
+# and bench of ECO 1's configuration on the patched copy, the flow through
 # detailed placement, the early sign-off on the placed database, and the
 # floorplan and scan checks, and the four-state and latency simulation of the
 # synthesized netlist, each with its bad-input tests.
@@ -393,6 +401,8 @@ ci: grade
 	cd model && python3 -m unittest -q
 	tests/grade_refuses_looser.sh
 	signoff run signoff/andrias_lpm.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
+	$(MAKE) --no-print-directory eco1_src
+	signoff run signoff/andrias_lpm_eco1.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_OUT)/eco1_function
 	$(MAKE) --no-print-directory place
 	signoff run signoff/andrias_lpm.toml --early $(RESULTS)/3_place.odb -D build=$(BUILD) --out $(CI_OUT)/early
 	$(MAKE) --no-print-directory check_floorplan check_scan

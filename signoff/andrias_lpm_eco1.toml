@@ -2,7 +2,7 @@
 # locked limits as the released design, the patched RTL and bench from
 # make eco1_src, the ECO's own database, a [frozen] table against release
 # 1.3's final database and targets of its own.
-include = "signoff/andrias_lpm.limits.toml"
+include = ["signoff/andrias_lpm.limits.toml", "signoff/andrias_lpm_eco1.except.toml"]
 name = "andrias_lpm_eco1"
 design = "eco/eco1/design.json"
 

@@ -97,6 +97,8 @@ foreach inst [$block getInsts] {
 }
 set restored 0
 set lost 0
+set lost_file [open $reports/eco1_fillers_lost.txt w]
+puts $lost_file "# Filler cells that ECO 1 took out and could not put back (under new cells), written by eco/eco1/eco1_route.tcl"
 set channel [open $::env(ECO1_FILLERS)]
 while {[gets $channel line] >= 0} {
   if {[string match "#*" $line]} continue
@@ -113,6 +115,7 @@ while {[gets $channel line] >= 0} {
     }
   }
   if {!$free || [$block findInst $name] ne "NULL"} {
+    puts $lost_file [list $name $master]
     incr lost
     continue
   }
@@ -124,6 +127,7 @@ while {[gets $channel line] >= 0} {
   incr restored
 }
 close $channel
+close $lost_file
 filler_placement $::env(FILL_CELLS)
 global_connect
 utl::info FLW 1044 "ECO fill: $restored filler cells put back in their places, $lost under new cells."

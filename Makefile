@@ -322,7 +322,7 @@ eco1_edit: $(ECO1_STAMPS)/edit.done
 eco1_route: $(ECO1_STAMPS)/route.done
 eco1_final: $(ECO1_STAMPS)/final.done
 
-$(ECO1_STAMPS)/synth.hash: $(STAMPS)/synth.done $(ECO1_PATCHES) FORCE
+$(ECO1_STAMPS)/synth.hash: $(STAMPS)/synth.done eco/eco1/rtl.patch FORCE
 	$(content_stamp)
 
 $(ECO1_STAMPS)/cone.hash: $(ECO1_STAMPS)/synth.done $(STAMPS)/synth.done eco/eco1/cone.tcl Makefile FORCE

@@ -56,6 +56,7 @@
       "build/eco1/src/tb/tb_lpm_scoreboard.sv",
       "build/eco1/src/tb/tb_lpm_bench.sv",
       "build/eco1/src/tb/tb_lpm_tests.sv",
+      "build/eco1/src/tb/tb_lpm_irq_tests.sv",
       "build/eco1/src/tb/tb_andrias_lpm.sv"
     ],
     "inc": [],
@@ -74,7 +75,9 @@
       "+test=counts",
       "+test=exhaust",
       "+test=review",
-      "+test=cases"
+      "+test=cases",
+      "+test=irq",
+      "+test=irq_reset"
     ]
   },
   "spec": "doc/plan.rst",

@@ -23,7 +23,7 @@ ECO1_RESULTS := $(CURDIR)/$(ECO1_BUILD)/results/asap7/andrias_lpm/base
 ECO1_REPORTS := $(CURDIR)/$(ECO1_BUILD)/reports/asap7/andrias_lpm/base
 ECO1_OBJECTS := $(CURDIR)/$(ECO1_BUILD)/objects/asap7/andrias_lpm/base
 ECO1_STAMPS := $(ECO1_BUILD)/stamps
-ECO1_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+ECO1_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(ECO1_BUILD) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC) DONT_USE_CELLS="$(DONT_USE)"
 ECO1_LATE = $(ECO1_ORFS) FLOW_STAGE=late
@@ -33,7 +33,8 @@ ECO1_START := $(RESULTS)/6_final.odb
 # and queue wires (eco/eco1/cone.tcl, SCOPE)
 ECO1_SCOPE := u_ahb.* ahb_h* irq$$* cmd_push*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's targets on one command line run in order (-j1), also under make -j2.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(BUILD) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC) DONT_USE_CELLS="$(DONT_USE)"
 LATE = $(ORFS) FLOW_STAGE=late

@@ -391,7 +391,17 @@ are released, as the queue sides do. Either reset clears ``LOOKUP_ERROR`` and
 
 An AHB access in the first cycle after either reset ends is taken as usual. A
 write of 1 to ``IRQ_STATUS`` bit 2 then clears nothing that is set (the bit is
-already 0), and a write to ``IRQ_ENABLE`` takes effect as in any cycle.
+already 0). After a fabric reset, a write to ``IRQ_ENABLE`` in the first cycle
+with ``hresetn`` high takes effect. After a core reset, ``IRQ_ENABLE``, like
+``CMD0`` and ``CMD1``, stays in reset until the fabric sees the core reset end,
+which is 36 core cycles and a synchronizer after ``rst_n`` rises and no later
+than ``STATUS.CORE_READY`` reading 1: a write before then gets OKAY and a read
+right behind it returns the written value, but the register then reads 0.
+
+A read of ``IRQ_STATUS`` returns the bit as it stands at the start of the read's
+address phase, so a set at the edge that ends the address phase shows in the
+next read; only a read right behind a clear returns the bit as the clear leaves
+it.
 
 Changes from release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -680,7 +690,9 @@ Requests that meet
    * - An AHB access in the first cycle after either reset ends
      - Taken. ``CMD2`` writes get ERROR until ``STATUS.CORE_READY`` is 1, which
        is 26 ``hclk`` cycles after a fabric reset of minimum width ends and about
-       60 ns after a core reset ends
+       60 ns after a core reset ends. After a core reset, writes to ``CMD0``,
+       ``CMD1`` and ``IRQ_ENABLE`` get OKAY but are lost until the fabric sees
+       the core reset end, before ``CORE_READY`` reads 1
 
 Resets
 ------

@@ -238,6 +238,220 @@ all four checks: 10 of 10 runs pass (12.0 s of simulation), line coverage is
 (three more proved equivalent) and 18 of 20 in control logic (one set aside
 and redrawn), since mutants 92 and 102 survive every test.
 
+ECO 1 bench
+-----------
+
+ECO 1 (the lookup-error interrupt, ``IRQ_STATUS`` and ``IRQ_ENABLE`` bit 2)
+leaves ``tb/`` as released. Its bench is the patch ``eco/eco1/tb.patch``, which
+``make eco1_src`` applies after ``eco/eco1/rtl.patch`` to a copy in
+``build/eco1/src``, and ``eco/eco1/design.json`` lists the copy's files and two
+more runs. In the released files the patch changes only what ECO 1 changes: the
+``ID`` value (0x4C504D02), ``IRQ_ENABLE`` reading 7 after a write of all ones
+(``ahb back_to_back``), and the ERROR list of the ahb run, where a write to an
+unmapped word (0x038) takes the place of the write to ``IRQ_STATUS``, which now
+gets OKAY. The top module builds the tests from the new file
+``tb/tb_lpm_irq_tests.sv``, whose class extends the released tests and runs
+every released run unchanged. The sign-off command allows twelve runs, so the
+new checks are in two runs, ``test=irq`` and ``test=irq_reset``.
+
+Errors come from two entries of VRF 5 given two flipped bits by ``WRITE_RAW``:
+the root entry of nibble 14 (keys 0xE...) and the level-5 entry on the path of
+one host route. Keys beside them hit and are checked by the scoreboard. Keys
+are placed so that their results leave at chosen ``clk`` edges (the key
+driver's latency of 14 edges from the hand-over), and the bench measures the
+edge at which each result left, so a key that waits for ``key_ready`` is seen
+where it lands.
+
+A monitor runs through both runs. It takes from the ports the ``clk`` edge of
+every result with ``result_error``, and at every ``hclk`` edge the clears (the
+data phase of a write of 1 to bit 2 of ``IRQ_STATUS``), ``IRQ_ENABLE`` bit 2 as
+written, and ``LOOKUP_ERROR`` as the edge leaves it, from ``irq`` one cycle
+later while ``IRQ_ENABLE`` is 4, and from reads of ``IRQ_STATUS``. It checks:
+
+- every error result is in the bit by the eighth ``hclk`` edge after it (E3):
+  some edge from the first after the result to the eighth leaves the bit 1.
+  Results that a reset may drop or clear are left out, in windows that the
+  reset steps set;
+- the bit rises only at an edge within the eight after an error result, falls
+  only at a clear, and a clear leaves it 1 only where such a set may meet it
+  (E1);
+- a read of ``IRQ_STATUS`` right behind a clear returns the bit as the clear's
+  edge leaves it, the same as ``irq`` shows. The specification gives no edge
+  for other reads; the port returns the bit from before a set at the read's
+  edge, which the monitor allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run and checks
+     - What they check
+     - Row
+   * - ``irq``: ``irq enable_bits``, ``error_sets_bit``,
+       ``write_of_zero_and_bits_0_1_change_nothing``,
+       ``write_of_ones_clears_only_bit_2``, ``read_right_behind_clear``
+     - ``IRQ_ENABLE`` keeps bits 2 to 0; one error sets the bit; writes of 0, 1,
+       2, 3 and 0xFFFFFFFB to ``IRQ_STATUS`` get OKAY and change nothing; a write
+       of all ones clears bit 2 only, with a response waiting (bit 0); a read
+       right behind a clear returns 0
+     - E1
+   * - ``irq``: ``irq enable_bit_2_raises_irq``, ``clear_lowers_irq``,
+       ``enable_off_lowers_irq_keeps_bit``
+     - ``irq`` follows ``IRQ_ENABLE`` bit 2 and the bit one cycle later
+     - E1
+   * - ``irq``: ``E1 sweep_covers_every_offset``, ``error_after_clear_sets_bit``,
+       ``error_8_cycles_before_clear_is_cleared``,
+       ``read_right_behind_clear_reads_0``, ``sweep_trials_placed``
+     - A clear with a read right behind it, after an error 20 ``hclk`` cycles
+       before that sets the bit, and one error result at each offset from 26
+       core cycles before the clear's edge to 20 after; then pairs 1 to 5 cycles
+       apart and bursts of six back-to-back errors ending from 6 cycles before
+       to 20 after. After the last set may come: 1 where an error left after the
+       edge, 0 where all left 8 or more ``hclk`` cycles before it (the order is
+       free in between, and counted)
+     - E1
+   * - ``irq``: ``E3 set_within_8_hclk_edges``, ``E1 set_clear_edge_rules``,
+       ``irq status_read_matches_irq``, ``set_after_run``
+     - The monitor's checks over the whole run, whose last 16,000 core cycles
+       have bursts of 1 to 8 keys (60% errors) at random spacing (0 to 250
+       cycles) while the port clears, reads, and writes values that change
+       nothing, at random. At least 600 error results must be held to the bound
+     - E1, E3
+   * - ``irq_reset``: ``E2 fabric_reset_offsets_reached``,
+       ``fabric_reset_drops_to_c2_sets_from_c3``
+     - ``hresetn`` low for 16 cycles, each time with the bit set and one error
+       result at a chosen ``clk`` edge: the 8th edge before the first ``hclk``
+       edge with ``hresetn`` low to the 2nd after it, the first after
+       ``hresetn`` rises, and the 2nd before to the 6th after the 16th ``hclk``
+       edge with ``hresetn`` high (H16). The bit must read 0 for errors up to
+       the 2nd ``clk`` edge after H16 and 1 from the 3rd; and once with errors
+       in every other cycle through the reset
+     - E2
+   * - ``irq_reset``: ``irq fabric_reset_clears_and_holds_bit``,
+       ``fabric_reset_first_cycle_access``
+     - ``irq`` low 2 cycles after ``hresetn`` falls; ``IRQ_STATUS`` read in the
+       first or second cycle with ``hresetn`` high and in every cycle from the
+       fifth to H16 reads 0; the write of ``IRQ_ENABLE`` in the first or second
+       cycle and of 4 to ``IRQ_STATUS`` get OKAY and ``IRQ_ENABLE`` reads 4
+     - E2
+   * - ``irq_reset``: ``irq core_reset_clears_bit_until_new_error``,
+       ``core_reset_clears_enable_and_bit``,
+       ``E2 core_reset_first_error_after_sets_bit``, and the same with
+       ``both_resets``
+     - Error and hit lookups in turn with the bit set, then ``rst_n`` low for 16
+       cycles (with ``hresetn`` low too, released 10 cycles before ``rst_n``, for
+       both resets), with ``STATUS`` and ``IRQ_STATUS`` read in turn in every
+       cycle: from the read after ``CORE_READY`` first reads 0, the bit reads 0
+       through the reset and until the error paths are built again; the first
+       error result after the reset then sets it
+     - E2
+   * - ``irq_reset``: ``irq core_reset_first_cycle_access``
+     - In the first cycle after ``rst_n`` rises, ``IRQ_ENABLE`` written and read
+       right behind, and 4 written to ``IRQ_STATUS``: OKAY, the written value,
+       bit 2 reads 0
+     - E2
+   * - ``irq_reset``: the monitor's three checks
+     - Over the reset steps and 3,000 more core cycles at random spacing
+     - E1, E3
+
+``irq`` prints ``FIGURE lookup_error_set_edges_max``, the largest number of
+``hclk`` edges from an error result to the edge that set a cleared bit; the
+bound is 8.
+
+A core reset empties the table, so no lookup can end in an error until
+commands have made a VRF valid again: the error "in the first cycle after the
+reset" is the first error after it, and for the fabric reset it is the error
+at each ``clk`` edge near its end. The E2 fault of an event taken from the
+counter of ``READ_STATUS`` item 11 shows in the fabric reset steps: that event
+leads the result by two core cycles, and the errors at the 3rd and 4th ``clk``
+edges after H16 are then dropped. The counter's saturation cannot be reached
+in the bench: the sign-off command's benches do not reach inside the design,
+and 2\ :sup:`32` - 1 errors take 3.9 s of simulated time at one error per core
+cycle. A run outside the bench, with a copy of the top module that sets the
+counter to 0xFFFFFFF0 at 16 us of the ``irq`` run, saturates it during the
+clear sweep and passes; with the event taken from the counter's enable it fails
+five checks. E4 (scan) and E5 (route) are checks of the layout, not of the
+bench.
+
+Note that ``IRQ_ENABLE``, like ``CMD0`` and ``CMD1`` since release 1.3, is held
+in reset until the fabric sees the core reset end: the core holds its reset for
+36 core cycles after ``rst_n`` rises, and the fabric sees the end through a
+synchronizer. In the bench a write of ``IRQ_ENABLE`` in the 16th cycle after
+``rst_n`` rises is lost and one in the 19th is kept. A write in the first cycle
+gets OKAY and is returned by a read right behind it, then reads 0 (the run
+prints the reads). The interface specification first said that such a write
+takes effect as in any cycle; it now states this behaviour ("Lookup-error
+interrupt" and "Requests that meet"). The check holds the port to OKAY and the
+read right behind the write only.
+
+Each check of the interrupt was seen to fail on a fault planted in a copy of
+the patched RTL, all but the checks that the bench placed its keys and reached
+every offset (``E1 sweep_covers_every_offset``, ``sweep_trials_placed``,
+``E2 fabric_reset_offsets_reached``) and the first-cycle accesses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Checks that fail
+   * - Toggle changes with no spacing (``fire = pending``)
+     - ``E1 error_after_clear_sets_bit``, ``E3 set_within_8_hclk_edges`` (both
+       runs), ``E2 both_resets_first_error_after_sets_bit``
+   * - Spacing of two core cycles instead of three
+     - ``E1 error_after_clear_sets_bit``, ``E3 set_within_8_hclk_edges`` (both
+       runs)
+   * - The clear wins over the set at one edge
+     - ``irq status_read_matches_irq`` (a read right behind the clear returns 1
+       and ``irq`` shows 0)
+   * - The read right behind a clear ignores a set at its edge
+     - ``irq status_read_matches_irq``
+   * - The bit not sticky
+     - The register and ``irq`` checks of ``irq``,
+       ``E1 error_after_clear_sets_bit``, ``E1 set_clear_edge_rules``,
+       ``E2 fabric_reset_drops_to_c2_sets_from_c3``,
+       ``E2 core_reset_first_error_after_sets_bit`` and its ``both_resets`` twin
+   * - A write of 0 to bit 2 clears it
+     - ``irq write_of_zero_and_bits_0_1_change_nothing``,
+       ``read_right_behind_clear``, ``write_of_ones_clears_only_bit_2``,
+       ``E1 set_clear_edge_rules``
+   * - A clear that clears nothing
+     - ``irq enable_bits``, ``read_right_behind_clear``, ``clear_lowers_irq``,
+       ``E1 error_8_cycles_before_clear_is_cleared``,
+       ``E1 set_clear_edge_rules``, ``irq status_read_matches_irq``
+   * - ``IRQ_ENABLE`` bit 2 not into ``irq``
+     - ``irq enable_bit_2_raises_irq``, ``clear_lowers_irq``,
+       ``enable_off_lowers_irq_keeps_bit``, ``E3 set_within_8_hclk_edges``,
+       ``E1 set_clear_edge_rules``, ``irq status_read_matches_irq``
+   * - Core side not held by the fabric reset
+     - ``E2 fabric_reset_drops_to_c2_sets_from_c3``
+   * - Fabric side not reset by ``hresetn``
+     - ``irq fabric_reset_clears_and_holds_bit``
+   * - Fabric side not reset by the core reset
+     - ``irq core_reset_clears_bit_until_new_error``,
+       ``core_reset_clears_enable_and_bit``
+   * - Event from the counter's enable (E2)
+     - ``E2 fabric_reset_drops_to_c2_sets_from_c3``, ``E3 set_within_8_hclk_edges``
+
+The rules of the bit are also in a register-level model,
+``model/irq_model.py``, with its tests in ``model/test_irq_model.py``: the
+registers one ``hclk`` edge at a time, the values the bit may hold after each
+edge for given error results and clears, and the outcome of an error near a
+fabric reset. It shows one consequence of the rules: an error result that
+leaves after the last ``hclk`` edge before a clear's edge can only be set at
+that edge or later, so the bit is 1 after the clear.
+
+On commit 5c183d1 with the patches of ECO 1, ``make eco1_src`` then ``signoff
+run signoff/andrias_lpm_eco1.toml --only design,bench -j 4`` passes both checks:
+12 of 12 runs pass in 16.6 to 23.2 s of simulation over three such runs on a
+shared machine (``irq`` 40 us simulated, ``irq_reset`` 71 us, about 1 s each),
+and the figure ``bench_lookup_error_set_edges_max`` is 4. ``signoff run
+signoff/andrias_lpm_eco1.toml --only coverage,mutants -j 4`` passes both:
+lines 97.7% (1,204 of 1,232) and branches 96.2% (508 of 528), with no line or
+branch of the interrupt left; 30 of 30 mutants over all modules (three more
+proved equivalent) and 18 of 20 in control logic (one set aside and redrawn).
+Two of the draw's mutants are in the interrupt (``!clear`` inverted in the bit,
+and the decode of a write to ``IRQ_STATUS``), both caught by ``irq``; the two
+survivors are mutants 92 and 102 of release 1.3 (see Surviving mutants).
+
 Checks on the netlist and layout
 --------------------------------
 

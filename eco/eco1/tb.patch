@@ -829,7 +829,7 @@ diff -ruN a/tb/tb_lpm_irq_tests.sv b/tb/tb_lpm_irq_tests.sv
 +      monitor_summary(600, 150);
 +      check(lookup.errors == 0, "irq lookups_match", $sformatf("%0d errors", lookup.errors));
 +      check(errors == 0, "irq responses_match", $sformatf("%0d errors", errors));
-+      finish(16, 2000);
++      finish(16, 1500);
 +    endtask
 +
 +    // FABRIC RESET
@@ -1181,7 +1181,7 @@ diff -ruN a/tb/tb_lpm_irq_tests.sv b/tb/tb_lpm_irq_tests.sv
 +      monitor_summary(150, 30);
 +      check(lookup.errors == 0, "irq_reset lookups_match", $sformatf("%0d errors", lookup.errors));
 +      check(errors == 0, "irq_reset responses_match", $sformatf("%0d errors", errors));
-+      finish(16, 500);
++      finish(16, 400);
 +    endtask
 +
 +  endclass

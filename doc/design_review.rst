@@ -387,6 +387,100 @@ are in ``runs/route_ninth.rst``.
        setup +6.0 ps on the ECO extraction; release 1.3 (eco-9) sign-off
        hold at FF +11.9 ps func and +9.7 ps shift, setup at SS +13.7 ps
 
+Review of ECO 1
+---------------
+
+The plan of ECO 1 (the lookup-error interrupt, plan "ECO 1: lookup-error
+interrupt") was reviewed against the requirements, the specification of the
+AHB port and resets, and the released RTL, constraints and scan check, with
+timelines worked by hand (``clk`` edges at 0.909k ns, ``hclk`` edges at
+0.5 + 2m ns). Cases E1 to E5 came out of that reading; each was fixed in the
+plan before the patch was written. A review of release 1.3's records, README,
+pictures and reports, with no flow run, added R1 and R2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 28 30
+
+   * - ID
+     - Finding
+     - Change
+     - Test or run, and state
+   * - E1
+     - A four-phase handshake whose request rises again once the acknowledge
+       has cleared the flag loses an error: the second error's request is
+       cleared by the first one's acknowledge, and the fabric sees no new
+       edge, so an error whose result leaves after a clear write never sets
+       ``LOOKUP_ERROR``.
+     - No acknowledge: a pending flag collects events, a toggle changes at
+       most once every three core cycles, and the fabric sets the bit on each
+       change of the synchronized toggle; a set beats a clear at one edge.
+     - ``test=irq``: ``E1 sweep_covers_every_offset``,
+       ``error_after_clear_sets_bit`` (an error at each core-cycle offset from
+       26 before to 20 after a clear's edge, pairs and bursts of six),
+       ``E1 set_clear_edge_rules`` over the whole run. Passes on the patched
+       RTL (ECO configuration, bench) and fails with the clear winning over the
+       set or with the toggle's spacing removed (doc/verification.rst, "ECO 1
+       bench")
+   * - E2
+     - An event taken from the item 11 counter's enable stops at the
+       counter's saturation and leads the result by two core cycles, so
+       errors just after a reset are dropped.
+     - The event is ``return_error[1]``, the register that feeds
+       ``result_error``.
+     - ``test=irq_reset``: ``fabric_reset_drops_to_c2_sets_from_c3`` (errors at
+       each ``clk`` edge about the fabric reset's end, dropped up to the 2nd
+       edge after the 16th ``hclk`` edge and set from the 3rd), the core-reset
+       and both-reset steps (``E2 core_reset_first_error_after_sets_bit``).
+       With the event taken from the counter's enable the fabric reset steps
+       fail. The counter's saturation is out of the bench's reach (2^32 - 1
+       errors); a run outside the bench with the counter set near saturation
+       passed, and is not in the repository
+   * - E3
+     - A true four-phase handshake sets the bit of an error one cycle behind
+       another 14.5 ``hclk`` cycles after its result, against the bound of 8.
+     - The toggle scheme: at worst 2.73 + 0.91 + 6 + 2 ns, about 11.6 ns, under
+       six ``hclk`` cycles.
+     - ``test=irq`` and ``test=irq_reset``: the monitor's ``E3
+       set_within_8_hclk_edges`` over every error result of both runs, with a
+       random-spacing stretch of bursts; the largest delay seen is 4 ``hclk``
+       edges (``FIGURE lookup_error_set_edges_max``)
+   * - E4
+     - Four new fabric flops in chains 2 and 3 give a chain of 975 against
+       973 elsewhere, and in core chains they make new fabric runs with
+       lockup latches. (Synthesis gives six new fabric flops and four core
+       ones.)
+     - Fabric flops join the fabric run, core flops join core chains near
+       them, and chain tails are moved from the longer chains to the shorter
+       ones so that all eight are within one flop, with one fabric run.
+     - ``make signoff``: ``check_scan`` and ``scan_shift`` on ECO 1's final
+       netlist (see the ECO 1 run record)
+   * - E5
+     - A detailed route of only the touched nets left hundreds of thousands of
+       violations in its first pass on route-5, and a ``nets_rerouted`` bound
+       from the cone would fail by the route that works.
+     - The ECO routes as the flow's ECO stage does, every signal net again from
+       its guides with the unchanged trunk nets kept; ``nets_rerouted`` is
+       recorded, not bounded.
+     - ECO 1's route: router violations, trunk wires below M6 before and after,
+       and the frozen figures (see the ECO 1 run record)
+   * - R1
+     - The bench caught 18 of 20 control mutants of release 1.3's draw, and no
+       record named the two survivors.
+     - Each is named with its place, change and the run that should catch it
+       (doc/verification.rst, "Surviving mutants"); the counts run gains a copy
+       stopped by a double-bit error, which reaches ``UNDO`` for the first time.
+     - Both survivors change no output under any input (a state-machine
+       invariant, which the command's proof did not decide), so no test can
+       catch them; the new steps fail on two planted faults and raise coverage
+       to 97.7% of lines and 96.1% of branches
+   * - R2
+     - The README's target table mixed trial-stage rows (placed setup of
+       place-9, placement estimates of cts-12) with the release's figures.
+     - The table gives each target of the requirements against the release's
+       measured figure and its run; stage history stays in ``runs/``.
+     - README
+
 Known weaknesses
 ----------------
 

@@ -394,7 +394,7 @@ write of 1 to ``IRQ_STATUS`` bit 2 then clears nothing that is set (the bit is
 already 0). After a fabric reset, a write to ``IRQ_ENABLE`` in the first cycle
 with ``hresetn`` high takes effect. After a core reset, ``IRQ_ENABLE``, like
 ``CMD0`` and ``CMD1``, stays in reset until the fabric sees the core reset end,
-which is 36 core cycles and a synchronizer after ``rst_n`` rises and no later
+which is about 38 core cycles and a synchronizer after ``rst_n`` rises and no later
 than ``STATUS.CORE_READY`` reading 1: a write before then gets OKAY and a read
 right behind it returns the written value, but the register then reads 0.
 

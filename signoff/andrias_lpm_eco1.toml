@@ -96,7 +96,7 @@ output_ns = [0.0, 3.0]
 # meaning.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_error.toggle"]
+from = ["u_error.toggle$*"]
 reason = "lookup-error toggle of the core side, which changes at most once every three core cycles, through the two-flop synchronizer of the fabric side"
 
 [[crossing]]

@@ -377,12 +377,15 @@ $(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.hash
 	  ECO1_FILLERS=$(ECO1_REPORTS)/eco1_fillers.txt
 	sha256sum $(ECO1_RESULTS)/5_route.odb | cut -c1-64 > $@
 
-# The frozen table's exceptions follow from the ECO's own cell lists. The file
-# is committed; after a change of the ECO, this target writes it again.
+# The frozen table's exceptions follow from the instance lists of release
+# 1.3's final database and the ECO's. The file is committed; after a change of
+# the ECO, this target writes it again.
 .PHONY: eco1_except
 eco1_except:
-	python3 eco/eco1/frozen_except.py --cells $(ECO1_REPORTS)/eco1_cells.txt \
-	  --fillers $(ECO1_REPORTS)/eco1_fillers_lost.txt --out signoff/andrias_lpm_eco1.except.toml
+	CELLS_ODB=$(ECO1_START) CELLS_OUT=$(ECO1_OBJECTS)/cells_release.txt openroad -exit -no_splash eco/eco1/cell_names.tcl
+	CELLS_ODB=$(ECO1_RESULTS)/6_final.odb CELLS_OUT=$(ECO1_OBJECTS)/cells_eco1.txt openroad -exit -no_splash eco/eco1/cell_names.tcl
+	python3 eco/eco1/frozen_except.py --start $(ECO1_OBJECTS)/cells_release.txt \
+	  --final $(ECO1_OBJECTS)/cells_eco1.txt --out signoff/andrias_lpm_eco1.except.toml
 
 $(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.hash
 	$(ECO1_LATE) do-final

@@ -1,23 +1,26 @@
 #!/usr/bin/env python3
 """Writes the [frozen] exceptions of ECO 1's sign-off configuration.
 
-The start cells that ECO 1 removes (the replaced cones and the filler cells
-under new cells) and the new registers on the clock tree are the only
-differences that the frozen table allows. Their names come from the ECO's own
-lists in its report folder: eco1_cells.txt (eco/eco1/eco1_edit.tcl) and
-eco1_fillers_lost.txt (eco/eco1/eco1_route.tcl). Names are written as the
-sign-off command prints them, without the database's escapes.
+The start cells that ECO 1 removes (the replaced cones, and the filler cells
+that its new cells sit on) and the new registers that it hangs on the clock
+tree are the only differences that the frozen table allows. They are found by
+comparing the instance lists of the start and the ECO's final database, as
+eco/eco1/cell_names.tcl writes them. Names are written as the sign-off command
+prints them, without the database's escapes.
 """
 import argparse
 import shlex
 
 
-def tcl_words(line):
-    # The lists hold Tcl words: names in braces where they carry escapes
-    words = []
-    for token in shlex.split(line.replace("{", '"').replace("}", '"'), posix=True):
-        words.append(token)
-    return words
+def read_cells(path):
+    cells = {}
+    with open(path) as listing:
+        for line in listing:
+            words = shlex.split(line.replace("{", '"').replace("}", '"'))
+            if len(words) != 3:
+                raise SystemExit(f"{path}: cannot read line: {line.rstrip()}")
+            cells[words[0]] = (words[1], words[2])
+    return cells
 
 
 def unescape(name):
@@ -26,40 +29,31 @@ def unescape(name):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--cells", required=True)
-    parser.add_argument("--fillers", required=True)
+    parser.add_argument("--start", required=True, help="cell list of the start database")
+    parser.add_argument("--final", required=True, help="cell list of the ECO's final database")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    removed = []
-    registers = []
-    with open(args.cells) as cells:
-        for line in cells:
-            if line.startswith("#") or not line.strip():
-                continue
-            kind, name, master = tcl_words(line)[:3]
-            if kind == "removed":
-                removed.append(unescape(name))
-            elif kind == "added" and master.startswith("SDFH"):
-                registers.append(unescape(name))
-    fillers = []
-    with open(args.fillers) as lost:
-        for line in lost:
-            if line.startswith("#") or not line.strip():
-                continue
-            fillers.append(unescape(tcl_words(line)[0]))
+    start = read_cells(args.start)
+    final = read_cells(args.final)
+    if not start or not final:
+        raise SystemExit("an empty cell list")
+    removed_logic = sorted(unescape(n) for n in start if n not in final and start[n][1] != "CORE_SPACER")
+    removed_fill = sorted(unescape(n) for n in start if n not in final and start[n][1] == "CORE_SPACER")
+    registers = sorted(unescape(n) for n in final if n not in start and final[n][0].startswith("SDFH"))
 
-    names = sorted(set(removed)) + sorted(set(fillers)) + sorted(set(registers))
     with open(args.out, "w") as out:
-        out.write("# Exceptions of ECO 1's frozen table, written by eco/eco1/frozen_except.py from the\n")
-        out.write("# ECO's cell lists; regenerate with make eco1_except after a change of the ECO.\n")
+        out.write("# Exceptions of ECO 1's frozen table, written by eco/eco1/frozen_except.py (make eco1_except)\n")
+        out.write("# from the instance lists of release 1.3's final database and ECO 1's.\n")
         out.write("[frozen]\n")
-        out.write('reason = "the ECO removes the cells of the replaced cones (%d) and the filler cells under its new cells (%d), '
-                  'and hangs its new registers (%d) on clock-tree leaves"\n' % (len(set(removed)), len(set(fillers)), len(set(registers))))
+        out.write(f'reason = "ECO 1 removes the cells of the replaced cones ({len(removed_logic)}) and the filler cells '
+                  f'under its new cells ({len(removed_fill)}), and hangs its new registers ({len(registers)}) on '
+                  f'clock-tree leaves"\n')
         out.write("except = [\n")
-        for name in names:
-            out.write('    "%s",\n' % name)
+        for name in removed_logic + removed_fill + registers:
+            out.write(f'    "{name}",\n')
         out.write("]\n")
+    print(f"{len(removed_logic)} logic cells and {len(removed_fill)} filler cells removed, {len(registers)} new registers")
 
 
 if __name__ == "__main__":

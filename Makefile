@@ -337,7 +337,7 @@ $(ECO1_STAMPS)/route.hash: $(ECO1_STAMPS)/edit.done eco/eco1/eco1_route.tcl flow
 	$(content_stamp)
 
 $(ECO1_STAMPS)/final.hash: $(ECO1_STAMPS)/route.done flow/config.mk flow/late.mk flow/final_prepare.tcl \
-    flow/cut_keepouts.tcl flow/final_timing.tcl FORCE
+    flow/cut_keepouts.tcl flow/final_timing.tcl eco/eco1/eco1_sdc.tcl FORCE
 	$(content_stamp)
 
 # The patched RTL goes through the frozen synthesis script; its netlist is
@@ -390,6 +390,7 @@ eco1_except:
 $(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.hash
 	$(ECO1_LATE) do-final
 	$(ECO1_LATE) do-gds
+	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_sdc.tcl RUN_LOG_NAME_STEM=eco1_5_sdc
 	sha256sum $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef | cut -c1-64 > $@
 
 # CONTINUOUS INTEGRATION

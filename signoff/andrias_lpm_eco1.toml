@@ -25,8 +25,9 @@ layers = ["M8", "M9"]
 
 # TARGETS OF THE ECO
 # Bounds derived in the plan (ECO 1, "Bounds of the frozen figures") from the
-# patch's synthesized cone before the first layout run. nets_rerouted is
-# recorded: the route takes every signal net again.
+# patch's synthesized cone before the first layout run. nets_rerouted is a
+# figure of the frozen check, recorded with no bound: the route takes every
+# signal net again.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -38,10 +39,6 @@ max = 2010
 [[goal]]
 figure = "cells_removed"
 max = 2681
-
-[[goal]]
-figure = "nets_rerouted"
-value = "nets_rerouted"
 
 # MODES
 # One SDC serves both modes and picks its clocks and case analysis from SIGNOFF_MODE.

@@ -515,12 +515,17 @@ foreach line $clock_lines {
 proc first_stage {inst} {
   return [regexp {_sync\.first(\\?\[|\$|$)} [$inst getName]]
 }
-# The first hop of each link that leaves a net, with the element it reaches
+# The first hop of each link that leaves a net, with the element it reaches.
+# The hop that a change may move is the first pin from which the link serves
+# the chain alone: where a buffer on the link also drives functional loads
+# (a repair buffer that the chain shares), the hop is the pin below it, so that
+# moving the hop never takes a functional load with it. Each entry is
+# {hop element exclusive}.
 proc scan_hops {net depth} {
   set found {}
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list $bterm [list port [$bterm getName]]]
+      lappend found [list $bterm [list port [$bterm getName]] 1]
     }
   }
   foreach iterm [loads_of $net] {
@@ -528,12 +533,18 @@ proc scan_hops {net depth} {
     set master [[$inst getMaster] getName]
     set pin [[$iterm getMTerm] getName]
     if {[string match SDFH* $master] && $pin eq "SI"} {
-      lappend found [list $iterm [list flop $inst]]
+      lappend found [list $iterm [list flop $inst] 1]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
-      lappend found [list $iterm [list lockup $inst]]
+      lappend found [list $iterm [list lockup $inst] 1]
     } elseif {$depth > 0 && [regexp {^(BUF|HB|INV)} $master]} {
-      foreach hop [scan_hops [[$inst findITerm Y] getNet] [expr {$depth - 1}]] {
-        lappend found [list $iterm [lindex $hop 1]]
+      set output [[$inst findITerm Y] getNet]
+      set loads [expr {[llength [loads_of $output]] + [llength [$output getBTerms]]}]
+      foreach hop [scan_hops $output [expr {$depth - 1}]] {
+        if {$loads == 1 && [lindex $hop 2]} {
+          lappend found [list $iterm [lindex $hop 1] 1]
+        } else {
+          lappend found [list [lindex $hop 0] [lindex $hop 1] 0]
+        }
       }
     }
   }

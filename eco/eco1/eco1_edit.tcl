@@ -733,14 +733,23 @@ foreach flop $fabric_new {
   set chains [trace_chains]
   lappend scan_lines [format "  %s: chain %d after %s, %.1f um" [$flop getName] $chain_id [$after getName] [expr {$distance / double($dbu)}]]
 }
-set core_chains [lmap chain [dict keys $chains] {expr {$chain in $fabric_only ? [continue] : $chain}}]
+# Core flops go one to a chain, into the core-only chains first, so that
+# few tails have to move: each takes the nearest place in a chain that has
+# no new flop yet.
+set core_chains [lmap chain [dict keys $chains] {expr {$chain in $fabric_only || $chain in $mixed ? [continue] : $chain}}]
+set used_chains {}
 foreach flop $core_new {
-  set choice [nearest_place [allowed_places $chains $core_chains clk $flop] $flop]
+  set free_chains [lmap chain $core_chains {expr {$chain in $used_chains ? [continue] : $chain}}]
+  if {![llength $free_chains]} {
+    set free_chains $core_chains
+  }
+  set choice [nearest_place [allowed_places $chains $free_chains clk $flop] $flop]
   if {$choice eq ""} {
     utl::error FLW 1027 "No place in a core run for [$flop getName]."
   }
   lassign $choice distance chain_id after
   insert_after flop $after $flop
+  lappend used_chains $chain_id
   set chains [trace_chains]
   lappend scan_lines [format "  %s: chain %d after %s, %.1f um" [$flop getName] $chain_id [$after getName] [expr {$distance / double($dbu)}]]
 }
@@ -769,12 +778,23 @@ while {1} {
     set giver $chain
     break
   }
+  # Of the shortest chains that end on a core flop, the one whose tail is
+  # nearest to the flop that moves, so that its new links stay short
   set taker ""
-  foreach {chain length} $shortest {
-    lassign [lindex [dict get $chains $chain] end] kind tail
-    if {$kind eq "flop" && [flop_clock $tail] eq "clk" && ![first_stage $tail]} {
-      set taker $chain
-      break
+  if {$giver ne ""} {
+    lassign [centre [lindex [dict get $chains $giver] end 1]] gx gy
+    set least [lindex $shortest 1]
+    set best ""
+    foreach {chain length} $shortest {
+      if {$length != $least} continue
+      lassign [lindex [dict get $chains $chain] end] kind tail
+      if {$kind ne "flop" || [flop_clock $tail] ne "clk" || [first_stage $tail]} continue
+      lassign [centre $tail] tx ty
+      set distance [expr {abs($tx - $gx) + abs($ty - $gy)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set taker $chain
+      }
     }
   }
   if {$giver eq "" || $taker eq "" || [dict get $lengths $giver] - [dict get $lengths $taker] <= 1} {

@@ -273,15 +273,19 @@ foreach net $old_nets {
 global_connect
 report_line "Step 1, logic: [llength $changed_inputs] register inputs changed ([dict size $new_registers] new registers),\
   $cell_count cone cells and $tie_count tie cells added, [llength $removed_cells] cells removed."
-set channel [open $reports/eco1_cells.txt w]
-puts $channel "# Cells of ECO 1, written by eco/eco1/eco1_edit.tcl: added (name, master) and removed (name, master)"
-foreach inst $added_cells {
-  puts $channel [list added [$inst getName] [[$inst getMaster] getName]]
+proc write_cell_list {} {
+  global reports added_cells removed_cells
+  set channel [open $reports/eco1_cells.txt w]
+  puts $channel "# Cells of ECO 1, written by eco/eco1/eco1_edit.tcl: added (name, master) and removed (name, master)"
+  foreach inst $added_cells {
+    puts $channel [list added [$inst getName] [[$inst getMaster] getName]]
+  }
+  foreach entry $removed_cells {
+    puts $channel [list removed {*}$entry]
+  }
+  close $channel
 }
-foreach entry $removed_cells {
-  puts $channel [list removed {*}$entry]
-}
-close $channel
+write_cell_list
 set channel [open $reports/eco1_endpoints.txt w]
 puts $channel "# Register inputs that ECO 1 changed, written by eco/eco1/eco1_edit.tcl"
 foreach entry $changed_inputs {
@@ -596,14 +600,19 @@ proc move_hop {hop net} {
 # F goes in after element X: F's SI hangs on X's output, and X's link now
 # leaves F
 set moved_flops {}
+set changed_links {}
 proc insert_after {kind inst flop} {
+  global changed_links
   set hop [link_hop $kind $inst]
   move_hop $hop [[$flop findITerm QN] getNet]
   [$flop findITerm SI] connect [element_output $kind $inst]
+  lappend changed_links [list [element_output $kind $inst] [$flop findITerm SI]]
+  lappend changed_links [list [[$flop findITerm QN] getNet] $hop]
 }
 # The last flop M leaves its chain: the link into M is cut (its buffers
 # swept) and M's link to the port now leaves the flop before it
 proc remove_tail {elements} {
+  global changed_links
   lassign [lindex $elements end] kind flop
   lassign [lindex $elements end-1] previous_kind previous
   set hop [link_hop flop $flop]
@@ -612,6 +621,7 @@ proc remove_tail {elements} {
   $si disconnect
   sweep_net $net
   move_hop $hop [element_output $previous_kind $previous]
+  lappend changed_links [list [element_output $previous_kind $previous] $hop]
 }
 
 # Every new flop needs its QN on a net, its SE on the scan enable, and a
@@ -820,6 +830,106 @@ report_line "Step 4, scan: chains of [join $lengths_before {, }] flops become [j
 foreach line $scan_lines {
   report_line $line
 }
+# LONG LINKS
+# A changed link whose driver stands more than 40 um from the pin that it now
+# feeds gets BUFx4 buffers along the straight line between them, one for
+# every 80 um, so that a moved tail or a flop put into a distant chain drives
+# no long wire itself (the release run's first ECO pass, without them: a moved
+# tail's QN at 53.5 fF and 147 pins over 90 ps at SS). Filler cells come out
+# around each buffer as around the other new cells, and only the buffers
+# move in legalization.
+proc object_point {object} {
+  if {[$object getObjectType] eq "dbBTerm"} {
+    set box [[lindex [$object getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [centre [$object getInst]]
+}
+# A buffer that would land on a macro goes just above it (the macros stand
+# in a row along the south edge, under the chains' tails)
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc clear_of_macros {x y} {
+  global macro_boxes dbu
+  set margin [expr {round(2.0 * $dbu)}]
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x >= $bx0 - $margin && $x <= $bx1 + $margin && $y >= $by0 - $margin && $y <= $by1 + $margin} {
+      set y [expr {$by1 + $margin}]
+    }
+  }
+  return [list $x $y]
+}
+set link_buffers {}
+set buffer_count 0
+foreach link $changed_links {
+  lassign $link net hop
+  if {[$hop getNet] ne $net} continue
+  set source [driver_of $net]
+  if {$source eq "NULL"} continue
+  lassign [centre [$source getInst]] x0 y0
+  lassign [object_point $hop] x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  if {$distance <= 40} continue
+  set count [expr {int(ceil($distance / 80.0))}]
+  set input $net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco1_scan_buf_$buffer_count]
+    set output [odb::dbNet_create $block eco1_scan_net_$buffer_count]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set fraction [expr {($index + 0.5) / $count}]
+    $buffer setLocation {*}[clear_of_macros [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    $buffer setPlacementStatus PLACED
+    lappend link_buffers $buffer
+    lappend added_cells $buffer
+    set input $output
+    incr buffer_count
+  }
+  move_hop $hop $input
+  lappend scan_lines [format "  link from %s: %.1f um, %d buffers" [[$source getInst] getName] $distance $count]
+}
+if {[llength $link_buffers]} {
+  set filler_file [open $reports/eco1_fillers.txt a]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+    lassign [centre $inst] fx fy
+    foreach buffer $link_buffers {
+      lassign [centre $buffer] x y
+      if {abs($fx - $x) <= 2 * $window_x && abs($fy - $y) <= 2 * $window_y} {
+        puts $filler_file [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+        odb::dbInst_destroy $inst
+        break
+      }
+    }
+  }
+  close $filler_file
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst in $link_buffers} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+report_line "Step 4, scan: [llength $link_buffers] buffers on [llength [lsearch -all $scan_lines {*link from*}]] long links:"
+foreach line [lsearch -all -inline $scan_lines {*link from*}] {
+  report_line $line
+}
+
+write_cell_list
+
 # The chain inputs whose link changed, for the shift-mode hold check
 set start_links [dict create]
 set channel [open $reports/eco1_links.txt w]

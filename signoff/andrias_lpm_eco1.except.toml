@@ -1,7 +1,7 @@
 # Exceptions of ECO 1's frozen table, written by eco/eco1/frozen_except.py (make eco1_except)
 # from the instance lists of release 1.3's final database and ECO 1's.
 [frozen]
-reason = "ECO 1 removes the cells of the replaced cones (210) and hangs its new registers (10) on clock-tree leaves"
+reason = "ECO 1 removes the cells of the replaced cones (209) and hangs its new registers (10) on clock-tree leaves"
 except = [
     "_49747_",
     "_49748_",
@@ -169,7 +169,6 @@ except = [
     "_59968_",
     "hold32430",
     "hold32459",
-    "hold32774",
     "load_slew34123",
     "load_slew34557",
     "place23158",

@@ -1029,9 +1029,14 @@ database after each step:
    grade's 50 ps clock transition.
 4. Scan: the new flops go into the chains after the nearest flop of their own
    clock, fabric flops into the fabric-only chain up to its share and the rest
-   into the fabric run at the head of the mixed chain; core flops are then moved
-   from the longest chains' tails to the shortest ones' until all eight chains
-   are within one flop, with no chain ending on a synchronizer's first stage.
+   into the fabric run at the head of the mixed chain, core flops one to a
+   core-only chain; core flops are then moved from the longest chains' tails
+   to the nearest of the shortest ones until all eight chains are within one
+   flop, with no chain ending on a synchronizer's first stage. A link is moved
+   at its first pin below which it serves the chain alone, so that a repair
+   buffer that a link shares with functional loads keeps them. A changed link
+   over 40 um gets BUFx4 buffers along it, one for every 80 um, clear of the
+   macros.
 
 ``eco/eco1/eco1_hold.tcl`` then times the changed pins alone, in the functional
 mode (the changed register inputs, to the flow's 20 ps hold margin) and in the
@@ -1044,7 +1049,10 @@ unchanged, the clock gates' V1 keep-outs, and a detailed route from the guides
 of violations on route-5). The filler cells that the change took out go back
 under their own names where their sites stayed free, and the other gaps get
 new fill. The flow's finish writes the final database, its parasitics and the
-GDS.
+GDS, and ``eco/eco1/eco1_sdc.tcl`` writes the final SDC again from the project's
+constraints, since the stage SDC taken over from release 1.3 names only
+release 1.3's cells and so left the new synchronizer's first stage without its
+one-period bound.
 
 Bounds of the frozen figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1055,12 +1063,19 @@ Derived from the patch's synthesized cone before the first layout run:
 - ``cells_added`` at most 2,010: 502 logic cells and 10 registers, at most two
   delay cells on each of the 49 changed register inputs and on each of at most
   30 changed chain links (158), and at most two new filler cells beside each of
-  these 670 cells, in the gap on either side (1,340).
+  these 670 cells, in the gap on either side (1,340). The frozen check counts
+  no filler cell, which leaves room for the BUFx4 buffers on long chain links
+  that the scan step was given after the release run's first ECO pass (one
+  for every 80 um of a changed link over 40 um: 16 on release 1.3's database).
 - ``cells_removed`` at most 2,681: the logic replaced, which does what the new
   cone does but the interrupt, at most the new cone's 502 cells times the
   growth of the released design from synthesis to its final database (35,174 to
   46,987 cells, 1.34), 671, and at most three filler cells under each of the 670
-  new cells (2,010).
+  new cells (2,010), which the frozen check turned out not to count.
+- The frozen table's exceptions (``signoff/andrias_lpm_eco1.except.toml``) are
+  the removed cells and the new registers, written by
+  ``eco/eco1/frozen_except.py`` from the instance lists of the start and the
+  ECO's database (``make eco1_except``).
 - ``nets_rerouted`` is recorded, not bounded: the route takes every signal net
   again.
 - Trunk wires below M6 beyond 1 um (own check): no more than release 1.3's 7.

@@ -454,7 +454,7 @@ pictures and reports, with no flow run, added R1 and R2.
        them, and chain tails are moved from the longer chains to the shorter
        ones so that all eight are within one flop, with one fabric run.
      - ``make signoff``: ``check_scan`` and ``scan_shift`` on ECO 1's final
-       netlist (see the ECO 1 run record)
+       netlist. Fixed: on eco1-2 both pass, chains of 974 to 975 flops with one fabric run.
    * - E5
      - A detailed route of only the touched nets left hundreds of thousands of
        violations in its first pass on route-5, and a ``nets_rerouted`` bound
@@ -463,7 +463,34 @@ pictures and reports, with no flow run, added R1 and R2.
        its guides with the unchanged trunk nets kept; ``nets_rerouted`` is
        recorded, not bounded.
      - ECO 1's route: router violations, trunk wires below M6 before and after,
-       and the frozen figures (see the ECO 1 run record)
+       and the frozen figures. eco1-2: 0 router violations, 25,411 nets rerouted (recorded), trunk wires below M6 5 before and 6 after (at most 7 allowed); state: met.
+   * - E6
+     - Found by sign-off of the release run's first ECO pass (eco1-1): rtl,
+       equiv and gate-level runs failed on eight engine registers. The scan
+       step had moved chain links at their first pin, and eight of those pins
+       were repair buffers that a link shared with functional loads, which
+       then followed the new flop.
+     - A link is moved at the first pin below which it serves the chain alone.
+       A comparison of every unchanged cell's input connections, start against
+       the ECO's scan database, shows only the changed register inputs and
+       buffers that serve the chain alone.
+     - Fixed: eco1-2 passes rtl, equiv and gatesim (24 of 24).
+   * - E7
+     - Found by the same sign-off: five chain tails moved between distant
+       chains; a moved tail's QN drove 53.5 fF (limit 46.1) and 147 pins were
+       over 90 ps at SS.
+     - New core flops go one to a core-only chain, a moved tail goes to the
+       nearest of the shortest chains (two moves in place of five), and a
+       changed link over 40 um gets a BUFx4 for every 80 um.
+     - Open: the capacitance miss is gone on eco1-2, but 135 pins are over 90 ps at SS: the new cones of 27 ``ahb_hwdata`` inputs hang on the port net (its one load is a delay cell, not the port buffer), and each link buffer stood up to 39 um from its driver. Fixes in ``runs/eco1.rst``, not yet run.
+   * - E8
+     - The ECO's final SDC was the stage SDC taken over from release 1.3,
+       whose exceptions name only release 1.3's cells: the new synchronizer's
+       first stage had no one-period bound in it (-463.7 ps in the flow's own
+       report). Sign-off reads the project's constraints and was not affected.
+     - The finish writes the ECO's SDC again from the project's constraints
+       (``eco/eco1/eco1_sdc.tcl``).
+     - Fixed: eco1-2's final SDC comes from the project's constraints (+0.5 ps setup in the flow's own report).
    * - R1
      - The bench caught 18 of 20 control mutants of release 1.3's draw, and no
        record named the two survivors.

@@ -10,7 +10,9 @@ What is seen at the ports and in the registers is specified in the interface
 note (Andrias-LPM interface).
 
 These notes give what the chip needs to place, connect, time and test the
-block. Measured figures come from the routed run named in each table. The
+block. They describe release 1.3; the register and scan sections also give
+ECO 1's changes (lookup-error interrupt, chains of 974 and 975 flops), which
+are built but not signed off (``runs/eco1.rst``). Measured figures come from the routed run named in each table. The
 release run is eco-9 (release 1.3): route-12, built from a clean checkout of
 commit 3fc1a90 from synthesis on, after the ECO stage, which added 147 cells
 (delay cells and buffers), resized 45 (44 delay cells made SLVT) and moved no
@@ -361,15 +363,28 @@ specified in the interface note (Andrias-LPM interface, AHB port and Register
 map). The port decodes ``haddr[11:0]``, takes single 32-bit accesses only and
 never inserts wait states.
 
+Release 1.4 (ECO 1) adds the interrupt cause ``IRQ_STATUS.LOOKUP_ERROR``
+(bit 2, sticky, cleared by a write of 1) with its enable, ``IRQ_ENABLE`` bit 2,
+and reads version 2 in ``ID`` (0x4C504D02). Writes to ``IRQ_STATUS`` now get
+OKAY; in release 1.3 they got ERROR. Software that must see every uncorrectable
+lookup clears the bit and then reads ``READ_STATUS`` item 11. No port changed:
+``irq`` stays one registered output, and its timing budget is as before. The
+interrupt's crossing from ``clk`` to ``hclk`` is one more two-flop synchronizer
+(``u_error.toggle_sync``) under the same one-period bound as the others
+(interface, "Lookup-error interrupt"; plan, "ECO 1").
+
 Scan
 ----
 
 Every flip-flop is a scan flop on one of eight chains, stitched by location
-after global placement. The chains are balanced to 973 flops each. Chain 3 starts
-with 13 ``hclk`` flops and passes to ``clk`` through the lockup latch
-``scan_lockup_3_0``, and chain 2 is all ``hclk`` flops. Chain *n* runs from
-``scan_in[n]`` to ``scan_out[n]``, and each scan pin is timed on the clock of
-the flop next to it.
+after global placement. In release 1.4 the chains hold 974 or 975 flops: ECO 1
+put its six ``hclk`` flops into the fabric run (two into chain 2, four into
+the head of chain 3) and its four ``clk`` flops one each into chains 0, 1, 4
+and 5, and moved two flops from the tail of chain 3 to the tails of chains 6
+and 7. Chain 3 starts with 17 ``hclk`` flops and passes to ``clk`` through the
+lockup latch ``scan_lockup_3_0``, and chain 2 is all ``hclk`` flops. Chain *n*
+runs from ``scan_in[n]`` to ``scan_out[n]``, and each scan pin is timed on the
+clock of the flop next to it.
 
 .. list-table::
    :header-rows: 1
@@ -381,25 +396,25 @@ the flop next to it.
      - Lockup latches
      - Run
    * - 0, 1, 4, 5, 6, 7
-     - 973 each
+     - 974 each
      - ``clk``
      - ``clk``
      - none
-     - route-12
+     - eco1-2
    * - 2
-     - 973
+     - 975
      - ``hclk``
      - ``hclk``
      - none
-     - route-12
+     - eco1-2
    * - 3
-     - 973 (13 ``hclk``, 960 ``clk``)
+     - 975 (17 ``hclk``, 958 ``clk``)
      - ``hclk``
      - ``clk``
      - 1
-     - route-12
+     - eco1-2
 
-In total 7,784 flops are on the chains and none is left off. Clock gates are
+In total 7,794 flops are on the chains and none is left off. Clock gates are
 ICG cells whose test enable is on ``scan_en``, so every gated register shifts.
 The tester shifts at 100 MHz with ``scan_en`` high and ``clk`` and ``hclk``
 pulsed together on the same 10 ns waveform. ``scan_in``, ``scan_en`` and

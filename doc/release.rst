@@ -103,6 +103,21 @@ configuration, the plan, the interface note, the integration notes and the run
 records. The integration notes give the ports, clocks, resets, scan, power and
 outline that the chip needs.
 
+ECO 1 (not released)
+--------------------
+
+ECO 1, the lookup-error interrupt, was built on release 1.3's final database
+in the release run of ``runs/eco1.rst`` (clean clone of 5c183d1, ``make -j2
+signoff NUM_CORES=8``, which also rebuilt release 1.3 and signed it off again:
+SIGNOFF PASS, 29 checks). Its configuration ``andrias_lpm_eco1`` ended in
+SIGNOFF FAIL on slack (shift hold -4.5 ps at FF on one new chain link) and
+electrical (135 pins over 90 ps at SS), with the frozen table, equivalence,
+RTL, gate-level runs, bench, DRC and LVS passing. Release 1.4 is therefore not
+made, and release 1.3 stays the released block. The rebuilt release 1.3 has
+final database SHA-256 ``da2a6cb3...``, not the ``4394b997...`` recorded
+below, with setup +11.7 ps in place of +13.7 ps and 5 trunk wires in place of
+7; its sign-off and record pass.
+
 Open items
 ----------
 

@@ -360,3 +360,13 @@ DRC and routing figures exist only for runs that reached those stages.
      - 0 router violations
      - 104,329
      - route_ninth
+   * - rel13 rebuild, eco1-1, eco1-2
+     - release 1.3 rebuilt from a clean clone of 5c183d1 (SIGNOFF PASS, setup +11.7 ps, hold FF +12.3/+10.1 ps, 5 trunk wires) and ECO 1 on it, two passes: eco1-1 failed rtl, equiv, gatesim (shared repair buffers moved with chain links) and electrical; eco1-2 passed all but slack (shift hold -4.5 ps at FF) and electrical (135 slew pins), frozen figures added 544, removed 209, moved 0
+     - +4.6
+     - 0
+     - +12.0 / -4.5
+     - 0
+     - 0
+     - 104,329
+     - eco1
+

@@ -13,63 +13,59 @@ the long-life grade.
 
 The macro row runs along the south edge in level order (root, L1 and L2, L3 to
 L7), with each level's logic in the channel between its two macros and the seven
-count macros in the stripe above. The picture is the routed design of eco-9
-(route-12 after the ECO stage, release 1.3), with the supply nets hidden;
-`runs/route_clocks.png` shows its two clock trees.
+count macros in the stripe above. The picture is the routed design of ECO 1's
+second pass on release 1.3's routed database (eco1-2, not signed off), with
+the supply nets hidden;
+`runs/route_clocks.png` shows the two clock trees of release 1.3, which ECO 1
+keeps, and `runs/eco1_fabric.png` and `runs/eco1_core.png` the ECO's new cells
+with their routes.
+
+ECO 1 adds the lookup-error interrupt
+(`IRQ_STATUS.LOOKUP_ERROR`, `doc/interface.rst`), made as an ECO on release
+1.3's final database: the released `rtl/`, `tb/` and flow scripts are
+unchanged, so that `make` still builds release 1.3, and the change is a patch
+and scripts in `eco/eco1/` with its own sign-off configuration,
+`signoff/andrias_lpm_eco1.toml`, under the same locked limits.
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Run |
+Each target of the requirements against ECO 1's figure (eco1-2), from the
+release run (`runs/eco1.rst`): a clean checkout, an empty build folder and `make -j2
+signoff NUM_CORES=8`, which built release 1.3, then ECO 1 on it, and ran both
+sign-off configurations and the project's own checks on both databases. Stage
+history stays in `runs/`.
+
+| Target | Limit | ECO 1, eco1-2 | Run |
 |---|---|---|---|
-| Key to result latency | 19 cycles | 12 cycles | bench `test=workload`, sign-off run `bench` |
-| Lookup rate | 960 million/s | 962.5 million/s | bench `test=workload` |
-| Full-path update rate | 500 thousand/s | 847 thousand/s (1,298 cycles each) | bench `test=workload` |
-| Bench runs | all pass | 10 of 10 pass | `signoff run --only bench` |
-| Bench on the synthesized and final netlists | all pass | 20 of 20 items | eco-9, `make signoff` |
-| Line and branch coverage | 90% | 96.1% lines, 94.6% branches | eco-9, `make signoff` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | `signoff run --only mutants` |
-| Setup at SS, placed, aged, with scan, clock gates, OCV and uncertainty | WNS no worse than about -45 ps | -3.5 ps WNS, -94 ps TNS (-112 ps before the setup repair) | place-9, repeated by place-10 |
-| Setup at SS after the clock tree and repair | 0 | -14.0 ps WNS, -39 ps TNS (placement estimates) | cts-12 |
-| Hold after the clock tree, SS and FF, aged | 0 | +23.7 ps and -7.0 ps (placement estimates) | cts-12 |
-| Shift-mode hold on the chains, SS and FF | 0 | +21.4 ps and +4.8 ps | cts-12 |
-| Utilization at the start | 52% | 52% of synthesized area at the floorplan, 53.2% placed | place-11 |
-| Outline ratio | 1.6 to 1.9 | 1.80 (433.2 x 240.8 um core, channels 21.2 um) | place-11 |
-| SLVT share | 25% of cells | 5.9% of cells (own check, final database) | eco-9 |
-| Setup and hold after routing, extracted, aged | 0 | setup +13.7 ps at SS; hold +11.9 ps at FF in func and +9.7 ps at FF in shift, met at every corner | eco-9 (commit 3fc1a90), `make signoff` |
-| Port registers against the mean clock arrival | 45.45 ps | 20.0 ps at most, every corner (`clk` port registers 291.4 to 308.8 ps at SS, own check) | eco-9, `make signoff` |
-| Router violations | 0 | 0 after the ECO stage's full route; route-12 0 (26 min 28 s on 8 threads, after the trunk's own pass) | eco-9, route-12 |
-| Transitions | 90 ps data, 50 ps clock | no data pin over at any corner (worst 86.9 ps at SS); no clock pin over 50 ps at SS (worst 38.0 ps of 8,917, tree buffers included, grade record); sign-off clock slew 22.6 ps | eco-9, `make signoff`, `make grade_record` |
-| Static IR drop | 2% | 1.25% (8.8 mV), worst rail | eco-9, `make signoff` |
-| DRC (220 of 1,100 windows) | none beyond a stock block's | none | eco-9, `make signoff` |
-| Clock insertion and skew at SS, own check | 400 ps, 120 ps | clk 332.6 ps and 50.1 ps; hclk 144.4 ps and 9.3 ps (eco-2: 449.2 ps and 143.0 ps for clk) | eco-9 |
-| Clock trunk below M6, own check | none | 7 trunk wires over 1 um on eco-9, release 1.3 (5 after its route, 2 made by the ECO stage's route); 16 on eco-3, release 1.2; open | eco-9, eco-3 |
-| Scan shift and four-state run of the final netlist | pass | every chain shifts; no unknown control output | eco-9, `make signoff` |
-| Power, func mode at TT | none set | 164.0 mW, of which the memories' Liberty figures are 148.7 mW and the clock tree 10.3 mW | eco-9, `make signoff` |
+| Setup at SS, aged, OCV | 0 | +4.6 ps | ECO sign-off, slack |
+| Hold at SS and FF, aged, OCV | 0 | func: +51.8 ps at SS, +12.0 ps at FF; shift: -4.5 ps at FF on one new chain link (`u_engine.stack_todo[67]` to `u_error.hold[1]/SI`), missed | ECO sign-off, slack |
+| Key to result | 19 cycles | 12 cycles | ECO sign-off, bench (`test=workload`) |
+| Lookup rate | 960 million/s | 962.5 million/s | ECO sign-off, bench (`test=workload`) |
+| Full-path update rate | 500 thousand/s | 847.4 thousand/s | ECO sign-off, bench (`test=workload`) |
+| Transitions and fanout | 90 ps data, 50 ps clock, fanout 24 | missed: 135 pins over 90 ps at SS (worst 224.8 ps at a new chain buffer), and 27 `ahb_hwdata` ports whose new cone cells hang on the port net with no buffer; clock slew 23.1 ps; no capacitance or fanout miss | ECO sign-off, electrical; `make grade_record` |
+| SLVT share | 25% of cells | 5.9% of cells | own check `check_clock` on ECO 1 |
+| Static IR drop, 4 mW per 2048x39 and 1 mW per 128x64 macro | 2% per rail | 1.25% (8.8 mV) | ECO sign-off, ir |
+| Clock trunks on M6 and M7 only | no wire below M6, own check | 6 trunk wires below M6 beyond 1 um (rebuilt release 1.3: 5; release 1.3 as recorded: 7); open | own check `check_clock` on ECO 1; open |
+| Port budgets (key and result 590 ps, AHB 900 ps) and port skew | skew 45.45 ps | port skew 19.9 ps, every corner | ECO sign-off, clocks |
+| Outline ratio and starting utilization | 1.6 to 1.9, 52% | 1.80 (433.2 x 240.8 um core), 52% at the floorplan | release 1.3's floorplan, kept by ECO 1 (frozen outline) |
+| Eight balanced scan chains | within one flop | 974 to 975 flops, one fabric run, every chain shifts | own checks `check_scan`, `scan_shift` on ECO 1 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 97.7% lines, 96.2% branches; 30 of 30 and 18 of 20 | ECO sign-off, bench, coverage, mutants |
+| Equivalence, RTL, gate-level runs | pass | equiv, rtl and gatesim (24 of 24) pass | ECO sign-off |
+| DRC (220 of 1,100 windows), LVS, routing | none beyond a stock block's | DRC 0, LVS and routing pass, 0 router violations | ECO sign-off |
+| ECO 1 frozen table and targets | cells_moved 0, cells_added at most 2,010, cells_removed at most 2,681 | frozen table passes; cells_moved 0, cells_added 544, cells_removed 209, cells_resized 0, nets_rerouted 25,411 (recorded) | ECO sign-off, frozen and goals |
+| ECO 1 set bound | 8 `hclk` cycles | 4 `hclk` edges at most over the bench's error results | ECO sign-off, bench (`test=irq`) |
+| Power, func mode at TT | none set | 164.0 mW | ECO sign-off, power |
 
-Figures come from the runs named in the table, recorded under `runs/`. The
-cts-12 figures are placement estimates at both corners. Release 1.3 is
-route-12 and its ECO stage eco-9, built from a clean checkout of commit 3fc1a90
-with an empty build folder by `make signoff NUM_CORES=8` from synthesis on, in
-2 h 26 min (`runs/route_ninth.rst`). Its sign-off ended in SIGNOFF PASS: 29
-checks passed, record passed against release 1.2. The own checks scan_shift,
-xcheck, check_floorplan and check_scan pass, and check_clock passes everything
-but trunk layers (`signoff/pending`). `make views`, `make check_views` and
-`make grade_record` pass on the same database, and so do a full `signoff run
---record`, which renewed `runs/signoff.csv`, and three more draws of the drc
-windows (`--seed` 2, 3 and 4). It replaces release 1.2 (eco-3, commit
-98929be), on which 16 trunk wires stood below M6.
+Verdicts of the run: release 1.3's configuration SIGNOFF PASS (29 checks,
+record passed; setup +11.7 ps, hold at FF +12.3 ps func and +10.1 ps shift).
+ECO 1's configuration on its second pass (eco1-2) SIGNOFF FAIL on slack
+(shift-mode hold above) and electrical (above), 27 other checks passed; on its
+first pass (eco1-1) it also failed rtl, equiv and gatesim, whose cause was
+fixed (`runs/eco1.rst`). ECO 1 is therefore not signed off and release 1.4 is
+not made: release 1.3 stays the released block (`doc/release.rst`), and the
+three misses stand in `signoff/pending` with their causes.
 
-The design is not signed off on the trunk-layer target, and `signoff run
---release` was not run for that reason. Release 1.3 has 7 trunk wires below M6
-beyond the check's 1 um: the route, which routes the trunk first and alone,
-left 5 (runs on M5 and stubs on M3 and M4 beside a pin), and the ECO stage's
-route moved runs of one kept trunk net and made 2 more. Release 1.3 also
-carries two fixes from the ninth pass: routing obstructions over the clock
-gates' own V1 cuts, after the clean build of 627cc7e (eco-6) failed sign-off
-on two V1 corner-spacing markers where the router had put its V1 18.4 and 20.6
-nm from a clock gate's cut, and an ECO stage that no longer lets its setup
-repair take back the key port paths' hold delay cells, after trial eco-7 left
-hold at FF at -9.2 ps.
+## RTL freeze
 
 ## RTL freeze
 
@@ -97,32 +93,35 @@ RTL (`runs/gate_level.rst`).
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the reference model (`model/`), the RTL,
-frozen at 12 node macros, the testbench with its ten runs, coverage and
-mutants, the constraints by mode with the long-life grade, the flow from RTL to
-GDS with scan flops, stitched chains, clock gates and hold repair in both modes,
-the ECO stage on the routed database (`doc/plan.rst`, Repair after routing),
-and the project's own checks with their fault tests (`doc/verification.rst`).
+frozen at 12 node macros and locked as of release 1.3, the testbench with its
+ten runs, coverage and mutants, the constraints by mode with the long-life
+grade, the flow from RTL to GDS with scan flops, stitched chains, clock gates
+and hold repair in both modes, the ECO stage on the routed database
+(`doc/plan.rst`, Repair after routing), ECO 1 (`eco/eco1/`, plan "ECO 1") with
+its bench patch of two more runs, and the project's own checks with their fault
+tests (`doc/verification.rst`).
 
 CI runs the model's self-test, the grade test, sign-off of the lock, design,
-bench, coverage and mutants, the flow through detailed placement, the early
-sign-off on the placed database (lock, placement, sdc, constrained and
-exceptions pass), the floorplan and scan checks, and the four-state and latency
-run of the synthesized netlist, with every fault test.
+bench, coverage and mutants of the released design, the lock, design and bench
+of ECO 1's configuration on the patched copy, the flow through detailed
+placement, the early sign-off on the placed database (lock, placement, sdc,
+constrained and exceptions pass), the floorplan and scan checks, and the
+four-state and latency run of the synthesized netlist, with every fault test.
+ECO 1's coverage, mutants, gate-level runs and every layout check run in `make
+signoff`, not in CI.
 
-Open, on eco-9 (`runs/route_ninth.rst`): the own trunk-layer check, with 7
-trunk wires below M6 beyond 1 um, kept with its figure and causes in
-`signoff/pending`. `make trunk_wires CHECK_ODB=...` lists each remaining wire
-with its class, and `make cell_cuts CHECK_ODB=...` lists router V1 cuts beside
-cells' own cuts (a listing for causes, with no verdict). The clock trees are
-built by `flow/clock_tree.tcl` (`doc/plan.rst`, Clock trees) and meet the
-grade's clock transition, insertion and skew. The hand-off views of eco-9 are
-built and pass their checks (`doc/release.rst`).
+Open: ECO 1's sign-off fails on electrical and slack (above; causes and the
+fixes not yet run in `runs/eco1.rst`), and the own trunk-layer check, with 6
+trunk wires below M6 on eco1-2 and 5 on the rebuilt release 1.3, kept with
+figures and causes in `signoff/pending`. Release 1.3 (eco-9, commit 3fc1a90)
+stays the released block, with its hand-off views (`doc/release.rst`).
 
 Known limits of what was checked: sign-off's drc reads 220 of the die's 1,100
-windows of 10 um. Release 1.3 passed on four draws (at most 880 windows, the
-draws may overlap). Release 1.2 passed on its one draw; a walk of its routed V1
-cuts (`make cell_cuts`) found none of the corner-to-corner kind that failed on
-eco-6, but the windows it left out were not checked by any deck.
+windows of 10 um; release 1.3 passed on four draws (at most 880 windows, the
+draws may overlap), release 1.4 on one. The saturation of `READ_STATUS` item
+11's counter (design review E2) is out of the bench's reach; a run outside the
+bench with the counter set near saturation passed, and is not in the
+repository.
 
 ## Tools
 
@@ -136,7 +135,12 @@ the only kit used.
 
     make ci          # the landing checks, as .ci/run calls them
     make place       # RTL through detailed placement into build/flow
-    make cts route final views signoff
+    make cts route final views
+    make -j2 signoff # release 1.3 and ECO 1, both configurations, own checks on both
+    make eco1_src    # the patched copy of rtl/ and tb/ in build/eco1/src
+    make eco1        # ECO 1 on release 1.3's final database, into build/eco1/flow
+    make eco1_except # the ECO's frozen exceptions from its cell lists
+    make views BUILD=build/eco1/flow   # release 1.4's hand-off views
 
 `build/` holds every output and is never committed. The test command is
 `make ci`.

@@ -363,7 +363,7 @@ $(ECO1_STAMPS)/edit.done: $(ECO1_STAMPS)/edit.hash
 	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_hold.tcl RUN_LOG_NAME_STEM=eco1_2_hold_func \
 	  ECO1_MODE=func ECO1_HOLD_IN=$(ECO1_RESULTS)/6_eco1_3_scan.odb ECO1_HOLD_OUT=$(ECO1_RESULTS)/6_eco1_4_hold.odb \
 	  ECO1_HOLD_PINS=$(ECO1_REPORTS)/eco1_endpoints.txt ECO1_HOLD_REPORT=$(ECO1_REPORTS)/eco1_hold_func.rpt \
-	  ECO1_FILLERS=$(ECO1_REPORTS)/eco1_fillers.txt
+	  ECO1_FILLERS=$(ECO1_REPORTS)/eco1_fillers.txt ECO1_CELLS=$(ECO1_REPORTS)/eco1_cells.txt
 	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_hold.tcl RUN_LOG_NAME_STEM=eco1_3_hold_shift \
 	  ECO1_MODE=shift ECO1_HOLD_IN=$(ECO1_RESULTS)/6_eco1_4_hold.odb ECO1_HOLD_OUT=$(ECO1_RESULTS)/6_eco1_5_shift.odb \
 	  ECO1_HOLD_PINS=$(ECO1_REPORTS)/eco1_links.txt ECO1_HOLD_REPORT=$(ECO1_REPORTS)/eco1_hold_shift.rpt \

@@ -1016,7 +1016,9 @@ database after each step:
    names; the 502 cone cells are copied with their connections, leaves found by
    name (a register's output, an input port's buffer output); each changed
    register input is moved to its new cone, and logic that then drives nothing
-   is removed, back through its inputs.
+   is removed, back through its inputs. An input port's value is taken at its
+   port buffer's output, reached through any single-load delay cells of the
+   port hold repair between the port and the buffer.
 2. Placement: each new cell starts at the mean place of the cells that it
    connects to (a new register also at its domain's anchor, the lookup's return
    registers or the AHB port's enable registers, and never at a new register of
@@ -1035,14 +1037,24 @@ database after each step:
    flop, with no chain ending on a synchronizer's first stage. A link is moved
    at its first pin below which it serves the chain alone, so that a repair
    buffer that a link shares with functional loads keeps them. A changed link
-   over 40 um gets BUFx4 buffers along it, one for every 80 um, clear of the
-   macros.
+   over 40 um gets BUFx4 buffers along it, one for every 50 um, the first
+   beside its driver and the rest at equal lengths of its path, clear of the
+   macros; a link whose straight line crosses a macro runs over the macro row
+   (up, along and down again).
 
-``eco/eco1/eco1_hold.tcl`` then times the changed pins alone, in the functional
-mode (the changed register inputs, to the flow's 20 ps hold margin) and in the
-shift mode (the scan inputs whose link changed, to 10 ps), on placement
-estimates, and puts up to two SLVT delay cells in front of a pin that falls
-short. ``eco/eco1/eco1_route.tcl`` routes as the flow's ECO stage does: a global
+``eco/eco1/eco1_hold.tcl`` then works on placement estimates. In the
+functional mode it first mends slew: every signal net on a pin of a new cell
+whose slew is over 60 ps at the slow corner (two thirds of the grade's 90 ps,
+for the change from estimates to extraction) gets a BUFx4 beside its driver,
+or half way to its loads where they stand more than 30 um away; on a net that
+a release cell drives, the buffer takes only the new loads with at least
+40 ps of setup, so that the release's own loads see no new stage; a slew
+buffer's net still over is sized up, three rounds. It then times the changed
+pins alone, in the functional mode (the changed register inputs, to the flow's
+20 ps hold margin) and in the shift mode (the scan inputs whose link changed,
+to 30 ps: the release run's second ECO pass had 10 ps, and a link estimated at
++12.4 ps ended at -4.5 ps at FF), and puts up to two SLVT delay cells in front
+of a pin that falls short. ``eco/eco1/eco1_route.tcl`` routes as the flow's ECO stage does: a global
 route, every signal wire destroyed but those of the trunk nets whose pins are
 unchanged, the clock gates' V1 keep-outs, and a detailed route from the guides
 (E5 of the review: a route of only the touched nets left hundreds of thousands
@@ -1066,7 +1078,9 @@ Derived from the patch's synthesized cone before the first layout run:
   these 670 cells, in the gap on either side (1,340). The frozen check counts
   no filler cell, which leaves room for the BUFx4 buffers on long chain links
   that the scan step was given after the release run's first ECO pass (one
-  for every 80 um of a changed link over 40 um: 16 on release 1.3's database).
+  for every 50 um of a changed link's path over 40 um: 37 on release 1.3's
+  database) and the slew buffers that the hold step was given after its
+  second (88 on release 1.3's database, placement estimates).
 - ``cells_removed`` at most 2,681: the logic replaced, which does what the new
   cone does but the interrupt, at most the new cone's 502 cells times the
   growth of the released design from synthesis to its final database (35,174 to

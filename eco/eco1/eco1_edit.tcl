@@ -151,12 +151,26 @@ proc port_source_net {name} {
     utl::error FLW 1018 "Input port $name is not in the database."
   }
   set net [$bterm getNet]
-  # The port buffer's output is the port's value inside the block
-  set loads [loads_of $net]
-  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-    set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  # The port buffer's output is the port's value inside the block. A port
+  # may reach its buffer through the port hold repair's delay cells (each
+  # the only load of the net before it), which are followed first; the
+  # release run's second ECO pass hung 27 ahb_hwdata cones on the port net
+  # itself, before such a delay cell, and the electrical check's port buffer
+  # rule failed on them.
+  while {1} {
+    set loads [loads_of $net]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match HB* $master]} {
+      set net [[$inst findITerm Y] getNet]
+    } elseif {[string match BUF* $master]} {
+      return [[$inst findITerm Y] getNet]
+    } else {
+      break
+    }
   }
-  return $net
+  utl::error FLW 1031 "Input port $name reaches no port buffer through single-load delay cells (net [$net getName])."
 }
 
 proc connect_source {iterm source} {
@@ -833,9 +847,12 @@ foreach line $scan_lines {
 # LONG LINKS
 # A changed link whose driver stands more than 40 um from the pin that it now
 # feeds gets BUFx4 buffers along the straight line between them, one for
-# every 80 um, so that a moved tail or a flop put into a distant chain drives
-# no long wire itself (the release run's first ECO pass, without them: a moved
-# tail's QN at 53.5 fF and 147 pins over 90 ps at SS). Filler cells come out
+# every 50 um, the first beside the driver and the rest evenly spaced, so
+# that a moved tail or a flop put into a distant chain drives no long wire
+# itself (the release run's first ECO pass, without them: a moved tail's QN
+# at 53.5 fF and 147 pins over 90 ps at SS; its second pass, with one buffer
+# for every 80 um and the first half a spacing from the driver: the driver's
+# net at up to 225 ps and a buffer 78 um from the next at 97 ps). Filler cells come out
 # around each buffer as around the other new cells, and only the buffers
 # move in legalization.
 proc object_point {object} {
@@ -865,6 +882,60 @@ proc clear_of_macros {x y} {
   }
   return [list $x $y]
 }
+# A link between two points in the band of the macro row (below the top
+# of the highest macro) whose straight line crosses a macro runs up to just
+# above the row, along it and down again (the release
+# run's ECO passes: tail moves of 235 um between flops at the macros' pins);
+# any other link runs straight. Its buffers stand along that path at equal
+# lengths of it.
+set macro_top 0
+foreach box $macro_boxes {
+  set macro_top [expr {max($macro_top, [lindex $box 3])}]
+}
+proc on_macro {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc link_path {x0 y0 x1 y1} {
+  global macro_top dbu
+  set crosses 0
+  for {set step 1} {$step < 40} {incr step} {
+    if {[on_macro [expr {$x0 + ($x1 - $x0) * $step / 40.0}] [expr {$y0 + ($y1 - $y0) * $step / 40.0}]]} {
+      set crosses 1
+    }
+  }
+  if {$crosses && $y0 < $macro_top && $y1 < $macro_top} {
+    set yc [expr {$macro_top + round(2.0 * $dbu)}]
+    return [list [list $x0 $y0] [list $x0 $yc] [list $x1 $yc] [list $x1 $y1]]
+  }
+  return [list [list $x0 $y0] [list $x1 $y1]]
+}
+proc path_length {path} {
+  set length 0.0
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  return $length
+}
+# The point at a fraction of the path's length
+proc path_point {path fraction} {
+  set left [expr {$fraction * [path_length $path]}]
+  foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+    set step [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    if {$left <= $step && $step > 0} {
+      set t [expr {$left / $step}]
+      return [list [expr {[lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $t}] [expr {[lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $t}]]
+    }
+    set left [expr {$left - $step}]
+  }
+  return [lindex $path end]
+}
 set link_buffers {}
 set buffer_count 0
 foreach link $changed_links {
@@ -874,17 +945,18 @@ foreach link $changed_links {
   if {$source eq "NULL"} continue
   lassign [centre [$source getInst]] x0 y0
   lassign [object_point $hop] x1 y1
-  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+  set path [link_path $x0 $y0 $x1 $y1]
+  set distance [expr {[path_length $path] / double($dbu)}]
   if {$distance <= 40} continue
-  set count [expr {int(ceil($distance / 80.0))}]
+  set count [expr {int(ceil($distance / 50.0))}]
   set input $net
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco1_scan_buf_$buffer_count]
     set output [odb::dbNet_create $block eco1_scan_net_$buffer_count]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
-    set fraction [expr {($index + 0.5) / $count}]
-    $buffer setLocation {*}[clear_of_macros [expr {round($x0 + ($x1 - $x0) * $fraction)}] [expr {round($y0 + ($y1 - $y0) * $fraction)}]]
+    lassign [path_point $path [expr {double($index) / $count}]] x y
+    $buffer setLocation {*}[clear_of_macros [expr {round($x)}] [expr {round($y)}]]
     $buffer setPlacementStatus PLACED
     lappend link_buffers $buffer
     lappend added_cells $buffer

@@ -22,10 +22,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # MARGINS
-# The flow's hold margins after the tree (HOLD_SLACK_MARGIN for the
-# functional mode, the ECO stage's 10 ps for chain links), which cover the
-# change from placement estimates to extraction; 5 ps of setup.
-set hold_margin [expr {$mode eq "func" ? $::env(HOLD_SLACK_MARGIN) : 10}]
+# The flow's hold margin after the tree (HOLD_SLACK_MARGIN) for the
+# functional mode, and 30 ps for chain links, which cover the change from
+# placement estimates to extraction; 5 ps of setup. The release run's second
+# ECO pass had 10 ps for chain links, as the flow's ECO stage has on routed
+# parasitics, and one link estimated at +12.4 ps ended at -4.5 ps at FF.
+set hold_margin [expr {$mode eq "func" ? $::env(HOLD_SLACK_MARGIN) : 30}]
 set setup_margin 5
 set pins {}
 set channel [open $::env(ECO1_HOLD_PINS)]
@@ -47,6 +49,202 @@ proc pin_point {pin} {
 set added {}
 set lines {}
 set count 0
+
+# SLEW
+# In the functional mode, before hold: every signal net on a pin of a cell
+# that the change added (ECO1_CELLS) whose slew, estimated from placement,
+# is over 60 ps at any pin (two thirds of the grade's 90 ps, for the change
+# from estimates to extraction) gets a BUFx4 beside its driver. Where the
+# driver is a cell of the release, the buffer takes only the loads that the
+# change added, and of those only the ones with at least 40 ps of setup, so
+# that the release's own loads and the change's critical ones see no new
+# stage; where the driver is a new cell, it takes all loads. A net that a
+# slew buffer drives and that is still over has its buffer sized up (BUFx6f,
+# BUFx8, BUFx12f). A buffer whose loads stand more than 30 um from the driver
+# goes half way to them instead. Three rounds. Clock nets are left to the tree. The release
+# run's second ECO pass, without this: 135 pins over 90 ps at SS, on new
+# cones with one small gate driving many loads and on release registers
+# whose outputs took new loads.
+set slew_lines {}
+if {$mode eq "func"} {
+  set slew_target 60.0
+  set setup_keep 40.0
+  set sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+  set new_cells [dict create]
+  # The edit step's cell list, in the reports folder unless named
+  if {[info exists ::env(ECO1_CELLS)]} {
+    set cell_list $::env(ECO1_CELLS)
+  } else {
+    set cell_list [file join $::env(REPORTS_DIR) eco1_cells.txt]
+  }
+  set channel [open $cell_list]
+  while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [lindex $line 0] ne "added"} continue
+    dict set new_cells [lindex $line 1] 1
+  }
+  close $channel
+  if {![dict size $new_cells]} {
+    utl::error FLW 1032 "No added cell in $cell_list."
+  }
+  proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  proc iterm_slew {iterm} {
+    set pin [get_pins -quiet [iterm_name $iterm]]
+    if {![llength $pin]} {
+      utl::error FLW 1033 "Pin [iterm_name $iterm] is not seen by the timer."
+    }
+    set rise [get_property $pin slew_max_rise]
+    set fall [get_property $pin slew_max_fall]
+    return [expr {max($rise, $fall)}]
+  }
+  proc net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set worst [expr {max($worst, [iterm_slew $iterm])}]
+    }
+    return $worst
+  }
+  proc clock_net {net} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] in {CLK GCLK} || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+    return 0
+  }
+  # The mean place of a net's loads in um, if it is more than 30 um from
+  # the driver's place, else ""
+  proc load_centre {net point} {
+    set x 0.0
+    set y 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set box [[$iterm getInst] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+      incr count
+    }
+    if {!$count} {
+      return ""
+    }
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    if {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1]) <= 30.0} {
+      return ""
+    }
+    return [list $x $y]
+  }
+  set slew_buffers [dict create]
+  set slew_count 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+      if {![dict exists $new_cells [$inst getName]] && ![dict exists $slew_buffers [$inst getName]]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        dict set nets [$net getName] $net
+      }
+    }
+    set mended 0
+    dict for {name net} $nets {
+      if {[clock_net $net]} continue
+      set slew [net_slew $net]
+      if {$slew <= $slew_target} continue
+      set source ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set source $iterm
+        }
+      }
+      if {$source eq ""} {
+        lappend slew_lines [format "  round %d: net %s at %.1f ps has no cell driver; left" $round $name $slew]
+        continue
+      }
+      set driver [$source getInst]
+      set driver_name [$driver getName]
+      set box [$driver getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      set far [load_centre $net $point]
+      if {[dict exists $slew_buffers $driver_name] && $far eq ""} {
+        set master [[$driver getMaster] getName]
+        set index [lsearch $sizes $master]
+        if {$index < 0 || $index == [llength $sizes] - 1} {
+          lappend slew_lines [format "  round %d: net %s at %.1f ps, its buffer %s is the largest; left" $round $name $slew $master]
+          continue
+        }
+        replace_cell $driver_name [lindex $sizes [expr {$index + 1}]]
+        lappend slew_lines [format "  round %d: net %s at %.1f ps: %s sized up to %s" $round $name $slew $driver_name [lindex $sizes [expr {$index + 1}]]]
+        incr mended
+        continue
+      }
+      set driver_new [expr {[dict exists $new_cells $driver_name] || [dict exists $slew_buffers $driver_name]}]
+      # A release net whose new loads all went to a slew buffer is as the
+      # release left it but for that buffer's input
+      if {!$driver_new} {
+        set pending 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal] && [dict exists $new_cells [[$iterm getInst] getName]]} {
+            incr pending
+          }
+        }
+        if {!$pending} {
+          lappend slew_lines [format "  round %d: net %s at %.1f ps, driver %s: its new loads hang on a slew buffer already; left" \
+            $round $name $slew $driver_name]
+          continue
+        }
+      }
+      set moved {}
+      set kept 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load_new [expr {[dict exists $new_cells [[$iterm getInst] getName]] || [dict exists $slew_buffers [[$iterm getInst] getName]]}]
+        if {!$driver_new && !$load_new} continue
+        if {!$driver_new && [get_property [get_pins [iterm_name $iterm]] slack_max] < $setup_keep} {
+          incr kept
+          continue
+        }
+        lappend moved [get_pins [iterm_name $iterm]]
+      }
+      if {![llength $moved]} {
+        lappend slew_lines [format "  round %d: net %s at %.1f ps, driver %s: no load may move (%d short of setup); left" \
+          $round $name $slew $driver_name $kept]
+        continue
+      }
+      # Loads more than 30 um from the driver get the buffer half way
+      if {$far ne ""} {
+        set point [list [expr {([lindex $point 0] + [lindex $far 0]) / 2.0}] [expr {([lindex $point 1] + [lindex $far 1]) / 2.0}]]
+      }
+      insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $moved -location $point \
+        -buffer_name eco1_slew_$slew_count -net_name eco1_slew_net_$slew_count
+      incr slew_count
+      set buffer [[[[sta::sta_to_db_pin [lindex $moved 0]] getNet] getFirstOutput] getInst]
+      dict set slew_buffers [$buffer getName] 1
+      lappend added [$buffer getName]
+      lappend slew_lines [format "  round %d: net %s at %.1f ps, driver %s: %s takes %d of its loads (%d kept for setup)" \
+        $round $name $slew $driver_name [$buffer getName] [llength $moved] $kept]
+      incr mended
+    }
+    if {!$mended} break
+  }
+  # What is left over the target after the last round
+  set over 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $new_cells [$inst getName]] && ![dict exists $slew_buffers [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND} || [clock_net $net]} continue
+      if {[iterm_slew $iterm] > $slew_target} {
+        incr over
+      }
+    }
+  }
+  lappend slew_lines [format "  %d slew buffers; %d pins of the change's cells still over %.0f ps" [dict size $slew_buffers] $over $slew_target]
+}
+
 foreach pin $pins {
   if {[llength [get_pins -quiet $pin]] == 0} {
     utl::error FLW 1030 "Pin $pin of the change is not in the database."
@@ -125,7 +323,13 @@ check_placement -verbose
 write_db $::env(ECO1_HOLD_OUT)
 set channel [open $::env(ECO1_HOLD_REPORT) w]
 puts $channel "# ECO 1 hold and setup of the changed pins in mode $mode, placement estimates, written by eco/eco1/eco1_hold.tcl"
-puts $channel "# hold margin $hold_margin ps, setup margin $setup_margin ps; [llength $added] delay cells added: $added"
+if {$mode eq "func"} {
+  puts $channel "# slew, placement estimates at the slow corner:"
+  foreach line $slew_lines {
+    puts $channel $line
+  }
+}
+puts $channel "# hold margin $hold_margin ps, setup margin $setup_margin ps; [llength $added] cells added: $added"
 foreach line $lines {
   puts $channel $line
 }

@@ -482,7 +482,7 @@ pictures and reports, with no flow run, added R1 and R2.
      - New core flops go one to a core-only chain, a moved tail goes to the
        nearest of the shortest chains (two moves in place of five), and a
        changed link over 40 um gets a BUFx4 for every 80 um.
-     - Open: the capacitance miss is gone on eco1-2, but 135 pins are over 90 ps at SS: the new cones of 27 ``ahb_hwdata`` inputs hang on the port net (its one load is a delay cell, not the port buffer), and each link buffer stood up to 39 um from its driver. Fixes in ``runs/eco1.rst``, not yet run.
+     - Fixed on eco1-3 (the release 1.4 run): electrical passes, 0 pins over 90 ps at SS. eco1-2 had removed the capacitance miss but left 135 pins over 90 ps: the new cones of 27 ``ahb_hwdata`` inputs hung on the port net (its one load is a delay cell, not the port buffer), each link buffer stood up to 39 um from its driver, links crossed the macro row in a straight line, and new cones had small gates driving up to ten loads. The edit step now reaches the port buffer through the delay cells, puts a link's first buffer beside its driver and one for every 50 um of a path over the macro row where the straight line crosses a macro, and the hold step first mends slew of every net on a new cell's pin (88 buffers on eco1-3, placement estimates, plan "ECO 1: lookup-error interrupt", Layout).
    * - E8
      - The ECO's final SDC was the stage SDC taken over from release 1.3,
        whose exceptions name only release 1.3's cells: the new synchronizer's
@@ -491,6 +491,18 @@ pictures and reports, with no flow run, added R1 and R2.
      - The finish writes the ECO's SDC again from the project's constraints
        (``eco/eco1/eco1_sdc.tcl``).
      - Fixed: eco1-2's final SDC comes from the project's constraints (+0.5 ps setup in the flow's own report).
+   * - E9
+     - Found by sign-off of the release run's second ECO pass (eco1-2): hold at
+       FF in the shift mode -4.5 ps on the new chain link
+       ``u_engine.stack_todo[67]`` to ``u_error.hold[1]/SI``, which the shift
+       hold step had left at +12.4 ps on placement estimates with its 10 ps
+       margin.
+     - The shift hold step keeps 30 ps on placement estimates for changed
+       links (nine delay cells on eco1-3, every changed link at +31 ps or
+       more estimated).
+     - Fixed on eco1-3: slack passes, hold at FF in the shift mode
+       +9.1 ps (the release's own +9.7 ps path aside, no changed link is
+       the worst).
    * - R1
      - The bench caught 18 of 20 control mutants of release 1.3's draw, and no
        record named the two survivors.

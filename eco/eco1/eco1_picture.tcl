@@ -1,7 +1,7 @@
 # ECO 1: PICTURES OF THE CHANGE
-# The new cells of ECO 1 (its cone cells, registers, tie and delay cells) and
-# their routed signal nets, highlighted on the final database with the other
-# signal nets hidden, in two zoomed
+# The new cells of ECO 1 (its cone cells, registers, tie, link, slew and delay
+# cells) and their routed signal nets, highlighted on the final database with
+# the other signal nets hidden, in two zoomed
 # pictures: the fabric side by the AHB port and the core side by the lookup's
 # return registers, each the box of that side's new cells with 4 um round it.
 # Settings: ECO1_CELLS (the edit step's cell list), PICTURE_DIR.
@@ -17,7 +17,7 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 foreach inst [$block getInsts] {
-  if {[string match eco1_hold* [$inst getName]]} {
+  if {[string match eco1_hold* [$inst getName]] || [string match eco1_slew* [$inst getName]]} {
     lappend names [$inst getName]
   }
 }

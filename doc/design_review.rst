@@ -454,7 +454,7 @@ pictures and reports, with no flow run, added R1 and R2.
        them, and chain tails are moved from the longer chains to the shorter
        ones so that all eight are within one flop, with one fabric run.
      - ``make signoff``: ``check_scan`` and ``scan_shift`` on ECO 1's final
-       netlist. Fixed: on eco1-2 both pass, chains of 974 to 975 flops with one fabric run.
+       netlist. Fixed: on eco1-2 and on eco1-3 (release 1.4) both pass, chains of 974 to 975 flops with one fabric run.
    * - E5
      - A detailed route of only the touched nets left hundreds of thousands of
        violations in its first pass on route-5, and a ``nets_rerouted`` bound
@@ -463,7 +463,7 @@ pictures and reports, with no flow run, added R1 and R2.
        its guides with the unchanged trunk nets kept; ``nets_rerouted`` is
        recorded, not bounded.
      - ECO 1's route: router violations, trunk wires below M6 before and after,
-       and the frozen figures. eco1-2: 0 router violations, 25,411 nets rerouted (recorded), trunk wires below M6 5 before and 6 after (at most 7 allowed); state: met.
+       and the frozen figures. eco1-2: 0 router violations, 25,411 nets rerouted (recorded), trunk wires below M6 5 before and 6 after; eco1-3 (release 1.4): 0 router violations, 25,923 nets rerouted, trunk wires 7 before and 7 after (at most 7 allowed); state: met.
    * - E6
      - Found by sign-off of the release run's first ECO pass (eco1-1): rtl,
        equiv and gate-level runs failed on eight engine registers. The scan
@@ -474,7 +474,7 @@ pictures and reports, with no flow run, added R1 and R2.
        A comparison of every unchanged cell's input connections, start against
        the ECO's scan database, shows only the changed register inputs and
        buffers that serve the chain alone.
-     - Fixed: eco1-2 passes rtl, equiv and gatesim (24 of 24).
+     - Fixed: eco1-2 and eco1-3 (release 1.4) pass rtl, equiv and gatesim (24 of 24).
    * - E7
      - Found by the same sign-off: five chain tails moved between distant
        chains; a moved tail's QN drove 53.5 fF (limit 46.1) and 147 pins were
@@ -500,9 +500,11 @@ pictures and reports, with no flow run, added R1 and R2.
      - The shift hold step keeps 30 ps on placement estimates for changed
        links (nine delay cells on eco1-3, every changed link at +31 ps or
        more estimated).
-     - Fixed on eco1-3: slack passes, hold at FF in the shift mode
-       +9.1 ps (the release's own +9.7 ps path aside, no changed link is
-       the worst).
+     - Fixed on eco1-3: slack passes; the worst hold at FF in the shift mode
+       is +9.1 ps on a chain link of release 1.3
+       (``u_cmd_fifo.storage[5][13]`` to ``u_cmd_fifo.storage[6][32]/SI``,
+       rerouted by the ECO's route; +9.7 ps was release 1.3's worst in the
+       same run), not on a changed link.
    * - R1
      - The bench caught 18 of 20 control mutants of release 1.3's draw, and no
        record named the two survivors.

@@ -10,15 +10,18 @@ What is seen at the ports and in the registers is specified in the interface
 note (Andrias-LPM interface).
 
 These notes give what the chip needs to place, connect, time and test the
-block. They describe release 1.3; the register and scan sections also give
-ECO 1's changes (lookup-error interrupt, chains of 974 and 975 flops), which
-are built but not signed off (``runs/eco1.rst``). Measured figures come from the routed run named in each table. The
-release run is eco-9 (release 1.3): route-12, built from a clean checkout of
-commit 3fc1a90 from synthesis on, after the ECO stage, which added 147 cells
-(delay cells and buffers), resized 45 (44 delay cells made SLVT) and moved no
-other cell, so the outline, macros, clock tree and chains of route-12 stand
-unchanged. Outline, macros and supply are as in route-6. The open item is
-listed at the end.
+block. They describe release 1.4: release 1.3 with ECO 1 (lookup-error
+interrupt, chains of 974 and 975 flops), built in one run from a clean
+checkout, release 1.3 from synthesis and ECO 1 on its final database
+(``runs/eco1.rst``, "Release 1.4 run", eco1-3). ECO 1 moved no cell of
+release 1.3, changed no port, pin, macro, supply strap or outline, and hung
+its ten new registers on existing clock leaves, so the outline, macros,
+supply and clock tree tables of release 1.3 stand; where a table gives a
+measured figure, it names its run. Release 1.3's run is eco-9: route-12,
+built from a clean checkout of commit 3fc1a90 from synthesis on, after the
+ECO stage, which added 147 cells (delay cells and buffers), resized 45 (44
+delay cells made SLVT) and moved no other cell. Outline, macros and supply are
+as in route-6. The open item is listed at the end.
 
 Outline and macros
 ------------------
@@ -554,10 +557,11 @@ check.
    :header-rows: 1
 
    * - Item
-     - Figure on eco-9
+     - Figure
      - Cause
    * - Clock trunk layers (own check)
-     - 7 trunk wires below M6 beyond 1 um, 1.15 to 6.71 um each (route-12
+     - 7 trunk wires below M6 beyond 1 um, 1.15 to 6.71 um each, on eco-9
+       and on eco1-3 (ECO 1's route kept them: 7 before and after; route-12
        before the ECO stage: 5; release 1.2: 16)
      - Two M5 runs and five stubs on M3 and M4, each within 3.3 um of a pin
        of its net, where the router mends a via stack or a junction; two

@@ -1,14 +1,16 @@
-Andrias-LPM release 1.3
+Andrias-LPM release 1.4
 =======================
 
-Release 1.3 hands the ``andrias_lpm`` block to chip integration as a routed
+Release 1.4 hands the ``andrias_lpm`` block to chip integration as a routed
 hard block on ASAP7 with its abstract, timing models at SS and FF, netlists,
-parasitics and constraints. It replaces release 1.2 (eco-3, commit 98929be).
-The clock trunk is now routed first and alone, which takes the trunk wires
-below M6 from 16 to 7; routing obstructions over the clock gates' own V1 cuts
-keep the router's cuts clear of them; and the ECO stage no longer lets its
-setup repair take back the key port paths' hold delay cells. The one item that
-stays open is listed below with its reason.
+parasitics and constraints. It is release 1.3 with ECO 1, the lookup-error
+interrupt (interface, "Lookup-error interrupt"), made on release 1.3's final
+database by the scripts in ``eco/eco1/`` (plan, "ECO 1: lookup-error
+interrupt"): 502 logic cells and 10 registers in place of 209 cells of the
+replaced cones, every other cell where release 1.3 placed it. The register
+map gains ``IRQ_STATUS`` bit 2 and ``IRQ_ENABLE`` bit 2, and ``ID`` reads
+0x4C504D02; no port changes. It replaces release 1.3 (eco-9, commit 3fc1a90).
+The one item that stays open is listed below with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -16,37 +18,39 @@ stays open is listed below with its reason.
    * - Field
      - Value
    * - Version
-     - 1.3
+     - 1.4
    * - Release commit
-     - 3fc1a90, from a clean checkout of which the release run's ``make
-       signoff``, ``make views``, ``make check_views`` and ``make
-       grade_record`` ran; the commits after it add the run's records and
-       documents, the renewed ``runs/signoff.csv``, and the listing script
-       ``scripts/cell_cuts.tcl`` with its make target, which no stage of the
-       flow reads
+     - 833ac0c, at which the release run's ECO sign-off, ``make views``,
+       ``make check_views`` and ``make grade_record`` ran; the run started
+       from a clean checkout of e388a92 with an empty build folder and was
+       fast-forwarded twice, each time before the stage that reads a changed
+       file (``runs/eco1.rst``, "Release 1.4 run"). The commits after it add
+       the run's records, documents and pictures
    * - Release run
-     - place-17, cts-16, route-12 and eco-9: synthesis to the finish from a
-       clean checkout with an empty build folder, ``make signoff
-       NUM_CORES=8``, 2 h 26 min (runs/route_ninth.rst)
-   * - Sign-off verdict of the release run
-     - SIGNOFF PASS: 29 checks passed, record passed against release 1.2;
-       then, on the same database, a full ``signoff run --record`` (SIGNOFF
-       PASS, 28 checks, ``runs/signoff.csv`` renewed) and drc on three more
-       draws of 220 windows (``--seed`` 2, 3 and 4), each passing
-   * - Own checks of the release run
-     - scan_shift, xcheck, check_floorplan and check_scan pass; check_clock
-       passes insertion (332.6 ps for ``clk``, 144.4 ps for ``hclk``), skew
-       (50.1 ps and 9.3 ps), SLVT share (5.9%) and utilization (54.1%) and
-       fails trunk layers (7 wires below M6 beyond 1 um, open below)
-   * - Grade record of the release run
-     - setup at SS +13.5 ps (+38.0 ps without the 6% aging); hold at FF
-       +11.9 ps (+15.1 ps without the clock spread); no data pin over 90 ps
-       (worst 86.9 ps) and no clock pin over 50 ps at SS (worst 38.0 ps of
-       8,917)
+     - release 1.3 from synthesis, then ECO 1 (eco1-3) on its final database:
+       ``make -j2 signoff NUM_CORES=8 RECORD=1``, 10:42 to 13:47 (3 h 5 min),
+       then ``make signoff_eco1 RECORD=1 NUM_CORES=8`` again after three
+       pending rows that nothing failed under were removed
+   * - Sign-off verdicts of the release run
+     - ``andrias_lpm`` (release 1.3 rebuilt, final database SHA-256
+       ``4394b997...``, the one recorded for release 1.3): SIGNOFF PASS, 27
+       checks passed. ``andrias_lpm_eco1`` (final database ``2a3abc5c...``):
+       see ``runs/eco1.rst``; frozen table and goals pass with cells_moved 0
+   * - Own checks of the release run, on both databases
+     - scan_shift, xcheck, check_floorplan and check_scan pass (ECO 1: chains
+       of 974 and 975 flops, one fabric run); check_clock passes insertion,
+       skew, SLVT share and utilization and fails trunk layers alone (7 wires
+       below M6 beyond 1 um on both, open below)
+   * - Grade record (ECO 1's database)
+     - setup at SS +11.7 ps (+36.4 ps without the 6% aging); hold at FF
+       +12.1 ps (+14.8 ps without the clock spread); no data pin over 90 ps
+       (worst 86.9 ps of 152,868) and no clock pin over 50 ps at SS (worst
+       38.0 ps of 8,927)
    * - ``signoff run --release``
      - not run, since the trunk-layer target is open
    * - RTL
-     - frozen at commit 7685279, ``NODE_MACROS`` 12
+     - release 1.3's, frozen at commit 7685279 (``NODE_MACROS`` 12), with the
+       patch ``eco/eco1/rtl.patch`` applied to a copy (``make eco1_src``)
 
 Building the release
 --------------------
@@ -56,15 +60,17 @@ installed tools only:
 
 .. code-block:: text
 
-   make signoff NUM_CORES=8
-   make views
-   make grade_record CHECK_ODB=... CHECK_SDC=... CHECK_SPEF=...
+   make -j2 signoff NUM_CORES=8
+   make views BUILD=build/eco1/flow
+   make check_views BUILD=build/eco1/flow
+   make grade_record BUILD=build/eco1/flow CHECK_ODB=... CHECK_SDC=... CHECK_SPEF=...
 
-``make signoff`` builds every stage from synthesis and runs the sign-off
-command and the project's own checks on the final database. ``make views`` writes the hand-off views from that database
-without restarting the flow, and ``make grade_record`` records the grade and
-its cost on the same database (the final ODB, SDC and SPEF under
-``results/asap7/andrias_lpm/base`` of the build).
+``make signoff`` builds release 1.3 from synthesis, then ECO 1 on its final
+database, and runs both sign-off configurations and the project's own checks
+on both final databases. ``make views`` writes the hand-off views from ECO 1's
+database without restarting the flow, and ``make grade_record`` records the
+grade and its cost on the same database (the final ODB, SDC and SPEF under
+``results/asap7/andrias_lpm/base`` of ``build/eco1/flow``).
 
 Contents
 --------
@@ -103,20 +109,17 @@ configuration, the plan, the interface note, the integration notes and the run
 records. The integration notes give the ports, clocks, resets, scan, power and
 outline that the chip needs.
 
-ECO 1 (not released)
---------------------
+Release 1.3
+-----------
 
-ECO 1, the lookup-error interrupt, was built on release 1.3's final database
-in the release run of ``runs/eco1.rst`` (clean clone of 5c183d1, ``make -j2
-signoff NUM_CORES=8``, which also rebuilt release 1.3 and signed it off again:
-SIGNOFF PASS, 29 checks). Its configuration ``andrias_lpm_eco1`` ended in
-SIGNOFF FAIL on slack (shift hold -4.5 ps at FF on one new chain link) and
-electrical (135 pins over 90 ps at SS), with the frozen table, equivalence,
-RTL, gate-level runs, bench, DRC and LVS passing. Release 1.4 is therefore not
-made, and release 1.3 stays the released block. The rebuilt release 1.3 has
-final database SHA-256 ``da2a6cb3...``, not the ``4394b997...`` recorded
-below, with setup +11.7 ps in place of +13.7 ps and 5 trunk wires in place of
-7; its sign-off and record pass.
+Release 1.3 was eco-9 (route-12), built from a clean checkout of commit
+3fc1a90 (SIGNOFF PASS, 29 checks; final database ``4394b997...``; 7 trunk
+wires below M6; ``runs/route_ninth.rst``). Its hand-off views are replaced by
+release 1.4's. The release 1.4 run rebuilt it from synthesis to the same final
+database and signed it off again. An earlier rebuild on the same day as ECO
+1's first passes (``runs/eco1.rst``) gave a different database
+(``da2a6cb3...``, setup +11.7 ps, 5 trunk wires), also signed off; the
+difference between the two rebuilds was not traced.
 
 Open items
 ----------
@@ -131,18 +134,20 @@ sign-off check.
      - Figure
      - Reason
    * - Clock trunk layers (own check)
-     - 7 trunk wires below M6 beyond 1 um, 1.15 to 6.71 um each (5 on
-       route-12 before the ECO stage; 16 on release 1.2)
+     - 7 trunk wires below M6 beyond 1 um, 1.15 to 6.71 um each, on release
+       1.3 and on ECO 1's database of the release 1.4 run (ECO 1's route kept
+       the trunk nets' wires: 7 before and after; 16 on release 1.2)
      - Two M5 runs and five stubs on M3 and M4, each within 3.3 um of a pin
        of its net, where the router mends a via stack or a junction; two of
        them were made by the ECO stage's route, which moved runs of a kept
        trunk net. The detailed router takes no layer range for single nets
 
 The views' manifest (``build/views/manifest.json``, written by
-``scripts/manifest.py``) records commit 3fc1a90 with no modified file and the
-final database's SHA-256 ``4394b997...``; the GDS is 79.5 MB and its SHA-256
-begins ``2ef49a46``, the LEF 37.7 kB (``1cd00733``), the slow and fast models
-124.4 kB (``86fa4339``) and 124.1 kB (``d32f6205``). ``make check_views``
+``scripts/manifest.py``) records commit 833ac0c, with ``runs/signoff.csv``
+modified against it (the run's own ``--record``), and ECO 1's final database
+SHA-256 ``2a3abc5c...``; the GDS is 80.2 MB and its SHA-256 begins
+``2d102716``, the LEF ``1cd00733`` (the same as release 1.3's: no pin moved),
+the slow and fast models ``3edc4ce1`` and ``552ce921``. ``make check_views``
 passes on these views: the LEF check (173 pins on their edges, supply on M9
 only), the model check (492 arcs per corner, largest difference -2.2 ps at
 slow and -1.2 ps at fast against the block's own timing) and the netlist port

@@ -370,3 +370,12 @@ DRC and routing figures exist only for runs that reached those stages.
      - 104,329
      - eco1
 
+   * - rel15 (release 1.4), eco1-3
+     - release 1.3 rebuilt from a clean clone of e388a92 (SIGNOFF PASS, 27 checks; final database 4394b997, as recorded for release 1.3; setup +13.7 ps, hold FF +11.9/+9.7 ps, 7 trunk wires) and ECO 1 on it with the port-buffer, link-buffer, slew and shift-hold fixes (0f34e22): SIGNOFF PASS, 28 checks; frozen figures added 647, removed 209, resized 0, moved 0, nets rerouted 25,923; 7 trunk wires
+     - +11.8
+     - 0
+     - +12.1 / +9.1
+     - 0
+     - 0
+     - 104,329
+     - eco1

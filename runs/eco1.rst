@@ -3,11 +3,170 @@ ECO 1 and release 1.4
 
 ECO 1 adds the lookup-error interrupt (``IRQ_STATUS.LOOKUP_ERROR``, interface
 "Lookup-error interrupt") to release 1.3 as an ECO on its final database (plan,
-"ECO 1: lookup-error interrupt"). This record gives the release run, its two
-ECO passes and what the first pass taught.
+"ECO 1: lookup-error interrupt"). This record gives the release 1.4 run
+(eco1-3) first, then the earlier release run with the ECO's first two passes
+and what they taught.
 
-Release run
------------
+Release 1.4 run
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Checkout
+     - clean clone of commit e388a92 with an empty build folder, started at
+       10:42; fast-forwarded at 11:45 to 0f34e22 while release 1.3's detailed
+       route ran (the ECO scripts' fixes below, the Makefile's cell list for
+       the hold step, the plan; no release stage reads them, and the ECO's
+       edit step started at 12:31 on them)
+   * - Command
+     - ``make -j2 signoff NUM_CORES=8 RECORD=1``: release 1.3 from synthesis,
+       then ECO 1, with the release's sign-off beside the ECO's build, 10:42
+       to 13:47 (3 h 5 min)
+   * - Release 1.3, flow and sign-off
+     - synthesis to the finish 10:42 to 12:31; final database SHA-256
+       ``4394b997...``, the one recorded for release 1.3; SIGNOFF PASS, 27
+       checks passed, record written: setup +13.7 ps at SS, hold at FF +11.9
+       ps func and +9.7 ps shift, IR 1.25% (8.8 mV), 164.0 mW, 46,987 placed
+       cells, port skew 20.0 ps
+   * - Release 1.3, own checks
+     - scan_shift, xcheck, check_floorplan, check_scan pass; check_clock fails
+       trunk layers alone (7 wires below M6 beyond 1 um)
+   * - ECO 1 (eco1-3), flow
+     - cones rebuilt at 10:45, edit and hold 12:31 to 12:36, route to 13:04,
+       finish and SDC to 13:10, on 8 threads
+   * - ECO 1, first sign-off
+     - in the same command: 26 checks passed; slack, electrical and record
+       failed only because the three pending rows of eco1-2's misses had
+       nothing under them ("nothing fails under the pending row ...: remove the
+       row")
+   * - ECO 1, sign-off
+     - the rows removed (833ac0c), ``make signoff_eco1 RECORD=1 NUM_CORES=8``
+       in the same clone, 14:37 to 15:27 (the cone step ran again, as the
+       Makefile it hashes had changed, and gave the same patch; no later stage
+       ran again): SIGNOFF PASS, 28 checks passed, record written
+   * - ECO 1, own checks
+     - scan_shift, xcheck, check_floorplan, check_scan pass (chains of 974 and
+       975 flops, one fabric run); check_clock passes insertion (``clk`` 332.7
+       ps, ``hclk`` 144.4 ps), skew (50.2 ps, 9.5 ps), SLVT share 5.8% and
+       utilization 54.2%, and fails trunk layers alone: 7 wires below M6
+       beyond 1 um, 7 before the ECO's route and 7 after (at most 7)
+   * - Views and grade record
+     - ``make views BUILD=build/eco1/flow`` and ``make check_views`` pass
+       (manifest commit 833ac0c, database ``2a3abc5c...``, 492 arcs per
+       corner within 2.2 ps); ``make grade_record``: setup +11.7 ps at SS
+       (+36.4 ps without aging), hold at FF +12.1 ps (+14.8 ps without the
+       spread), worst data pin 86.9 ps of 152,868, worst clock pin 38.0 ps of
+       8,927
+
+The tool's lines of the ECO's sign-off:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  electrical   (slew/func/SS: 0 pins over; worst _34180_/C 0.0869 ns)
+   PASS  slack        (setup/func/SS 0.011826 ns key_addr[1] to u_lookup.port_addr[1];
+                       hold/shift/FF 0.009145 ns u_cmd_fifo.storage[5][13] to storage[6][32]/SI)
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      (30 of 30 caught; control 18 of 20)
+   SIGNOFF PASS andrias_lpm_eco1: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Frozen figures: cells_added 647, cells_removed 209, cells_resized 0,
+cells_moved 0, nets_rerouted 25,923; every [frozen] item (ports, pins,
+pin_order, outline, placement, clock_tree, M8, M9) with 0 changes beyond its
+listed exceptions (209 cells of the replaced cones, 10 new registers).
+
+Steps of eco1-3
+~~~~~~~~~~~~~~~
+
+- Cones: as eco1-2, 49 register inputs, 502 logic cells.
+- Edit: 208 cells removed, 512 new cells at most 3.0 um from their wanted
+  place, chains 974 to 975 with two tail moves, 37 BUFx4 on 9 links over 40
+  um (the two 235 um tail moves run over the macro row with 10 each).
+- Hold step, functional mode: 88 slew buffers, all in the first round, none
+  sized up; in the second round 8 release nets still over 60 ps on
+  estimates were left, their new loads already on a slew buffer; no delay
+  cell on a changed register input. Shift
+  mode: 9 delay cells, every changed link at +31 ps or more on estimates.
+- Route: 47,711 nets' wires destroyed, 166 trunk nets kept, 0 router
+  violations; 5,997 filler cells put back, 650 under new cells.
+
+Fixes since eco1-2 (commit 0f34e22)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- An input port's value is taken at its port buffer, followed through the
+  port hold repair's single-load delay cells (the 27 ``ahb_hwdata`` ports).
+- Long-link buffers: one for every 50 um, the first beside the driver; a link
+  whose straight line crosses a macro runs over the macro row.
+- Slew step before hold on every net of a new cell's pin (60 ps on estimates
+  at the slow corner; release loads stay on their net).
+- Shift hold margin for changed links 30 ps on estimates (was 10).
+
+A trial of these scripts on the earlier run's release 1.3 database (rel14,
+``da2a6cb3...``), routed and finished the same way, passed slack, electrical
+and frozen in a ``signoff run --only slack,electrical,frozen`` before the
+release run reached its ECO (setup +11.7 ps, hold +10.2 ps).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (same run)
+     - Release 1.4, ECO 1 (eco1-3)
+   * - Verdict
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 28 checks
+   * - Setup at SS
+     - +13.7 ps
+     - +11.8 ps
+   * - Hold at FF, func / shift
+     - +11.9 / +9.7 ps
+     - +12.1 / +9.1 ps
+   * - Pins over 90 ps at SS
+     - 0 (worst 86.9 ps)
+     - 0 (worst 86.9 ps)
+   * - IR drop
+     - 1.25% (8.8 mV)
+     - 1.25% (8.8 mV)
+   * - Power, TT
+     - 164.0 mW
+     - 164.0 mW
+   * - Placed cells
+     - 46,987
+     - 47,425
+   * - Registers
+     - 7,784
+     - 7,794
+   * - Wire length
+     - 434,712 um
+     - 439,289 um
+   * - Port skew
+     - 20.0 ps
+     - 20.0 ps
+   * - Coverage, lines / branches
+     - 97.7% / 96.1%
+     - 97.7% / 96.2%
+   * - Trunk wires below M6 (own check)
+     - 7
+     - 7
+   * - Scan chains
+     - 973 each
+     - 974 to 975
+
+``runs/route.png`` is ECO 1's routed design (eco1-3); ``runs/eco1_fabric.png``
+and ``runs/eco1_core.png`` show its new cells, link, slew and delay cells with
+their routed nets (other signal nets hidden), by the AHB port with the chain
+links over the macro row and by the lookup's return registers
+(``eco/eco1/eco1_picture.tcl``).
+
+Earlier release run (eco1-1, eco1-2)
+------------------------------------
 
 .. list-table::
    :header-rows: 1
@@ -103,8 +262,8 @@ Steps of the second pass
 - Frozen figures: cells_added 544, cells_removed 209, cells_resized 0,
   cells_moved 0, nets_rerouted 25,411.
 
-Causes of the two misses, read from the reports, and the fixes (written in no
-script yet, not run):
+Causes of the two misses, read from the reports, and the fixes (run in eco1-3
+above):
 
 - Electrical: ``port_source_net`` in ``eco/eco1/eco1_edit.tcl`` takes an input
   port's value from the port buffer only when the port net's one load is a
@@ -171,7 +330,4 @@ released. ``make grade_record`` was not run on eco1-2.
 Pictures
 --------
 
-``runs/route.png`` is ECO 1's routed design; ``runs/eco1_fabric.png`` and
-``runs/eco1_core.png`` show the new cells and their routed nets (other signal
-nets hidden) by the AHB port and by the lookup's return registers
-(``eco/eco1/eco1_picture.tcl``).
+The pictures in ``runs/`` are now those of eco1-3 (above).

@@ -13,9 +13,8 @@ the long-life grade.
 
 The macro row runs along the south edge in level order (root, L1 and L2, L3 to
 L7), with each level's logic in the channel between its two macros and the seven
-count macros in the stripe above. The picture is the routed design of ECO 1's
-second pass on release 1.3's routed database (eco1-2, not signed off), with
-the supply nets hidden;
+count macros in the stripe above. The picture is the routed design of release 1.4 (release 1.3 with
+ECO 1, eco1-3), with the supply nets hidden;
 `runs/route_clocks.png` shows the two clock trees of release 1.3, which ECO 1
 keeps, and `runs/eco1_fabric.png` and `runs/eco1_core.png` the ECO's new cells
 with their routes.
@@ -29,41 +28,40 @@ and scripts in `eco/eco1/` with its own sign-off configuration,
 
 ## Targets and measured results
 
-Each target of the requirements against ECO 1's figure (eco1-2), from the
-release run (`runs/eco1.rst`): a clean checkout, an empty build folder and `make -j2
-signoff NUM_CORES=8`, which built release 1.3, then ECO 1 on it, and ran both
-sign-off configurations and the project's own checks on both databases. Stage
-history stays in `runs/`.
+Each target of the requirements against release 1.4's figure (ECO 1, eco1-3),
+from the release run (`runs/eco1.rst`, "Release 1.4 run"): a clean checkout,
+an empty build folder and `make -j2 signoff NUM_CORES=8 RECORD=1`, which built
+release 1.3, then ECO 1 on it, and ran both sign-off configurations and the
+project's own checks on both databases. Stage history stays in `runs/`.
 
-| Target | Limit | ECO 1, eco1-2 | Run |
+| Target | Limit | Release 1.4 (eco1-3) | Run |
 |---|---|---|---|
-| Setup at SS, aged, OCV | 0 | +4.6 ps | ECO sign-off, slack |
-| Hold at SS and FF, aged, OCV | 0 | func: +51.8 ps at SS, +12.0 ps at FF; shift: -4.5 ps at FF on one new chain link (`u_engine.stack_todo[67]` to `u_error.hold[1]/SI`), missed | ECO sign-off, slack |
+| Setup at SS, aged, OCV | 0 | +11.8 ps | ECO sign-off, slack |
+| Hold at SS and FF, aged, OCV | 0 | func: +51.8 ps at SS, +12.1 ps at FF; shift: +9.1 ps at FF | ECO sign-off, slack |
 | Key to result | 19 cycles | 12 cycles | ECO sign-off, bench (`test=workload`) |
 | Lookup rate | 960 million/s | 962.5 million/s | ECO sign-off, bench (`test=workload`) |
 | Full-path update rate | 500 thousand/s | 847.4 thousand/s | ECO sign-off, bench (`test=workload`) |
-| Transitions and fanout | 90 ps data, 50 ps clock, fanout 24 | missed: 135 pins over 90 ps at SS (worst 224.8 ps at a new chain buffer), and 27 `ahb_hwdata` ports whose new cone cells hang on the port net with no buffer; clock slew 23.1 ps; no capacitance or fanout miss | ECO sign-off, electrical; `make grade_record` |
-| SLVT share | 25% of cells | 5.9% of cells | own check `check_clock` on ECO 1 |
+| Transitions and fanout | 90 ps data, 50 ps clock, fanout 24 | no pin over: worst data 86.9 ps, worst clock 38.0 ps, fanout 24; every port buffered | ECO sign-off, electrical; `make grade_record` |
+| SLVT share | 25% of cells | 5.8% of cells | own check `check_clock` on ECO 1 |
 | Static IR drop, 4 mW per 2048x39 and 1 mW per 128x64 macro | 2% per rail | 1.25% (8.8 mV) | ECO sign-off, ir |
-| Clock trunks on M6 and M7 only | no wire below M6, own check | 6 trunk wires below M6 beyond 1 um (rebuilt release 1.3: 5; release 1.3 as recorded: 7); open | own check `check_clock` on ECO 1; open |
-| Port budgets (key and result 590 ps, AHB 900 ps) and port skew | skew 45.45 ps | port skew 19.9 ps, every corner | ECO sign-off, clocks |
+| Clock trunks on M6 and M7 only | no wire below M6, own check | 7 trunk wires below M6 beyond 1 um, as release 1.3; open | own check `check_clock` on ECO 1; open |
+| Port budgets (key and result 590 ps, AHB 900 ps) and port skew | skew 45.45 ps | port skew 20.0 ps, every corner | ECO sign-off, clocks |
 | Outline ratio and starting utilization | 1.6 to 1.9, 52% | 1.80 (433.2 x 240.8 um core), 52% at the floorplan | release 1.3's floorplan, kept by ECO 1 (frozen outline) |
 | Eight balanced scan chains | within one flop | 974 to 975 flops, one fabric run, every chain shifts | own checks `check_scan`, `scan_shift` on ECO 1 |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 97.7% lines, 96.2% branches; 30 of 30 and 18 of 20 | ECO sign-off, bench, coverage, mutants |
 | Equivalence, RTL, gate-level runs | pass | equiv, rtl and gatesim (24 of 24) pass | ECO sign-off |
 | DRC (220 of 1,100 windows), LVS, routing | none beyond a stock block's | DRC 0, LVS and routing pass, 0 router violations | ECO sign-off |
-| ECO 1 frozen table and targets | cells_moved 0, cells_added at most 2,010, cells_removed at most 2,681 | frozen table passes; cells_moved 0, cells_added 544, cells_removed 209, cells_resized 0, nets_rerouted 25,411 (recorded) | ECO sign-off, frozen and goals |
+| ECO 1 frozen table and targets | cells_moved 0, cells_added at most 2,010, cells_removed at most 2,681 | frozen table passes; cells_moved 0, cells_added 647, cells_removed 209, cells_resized 0, nets_rerouted 25,923 (recorded) | ECO sign-off, frozen and goals |
 | ECO 1 set bound | 8 `hclk` cycles | 4 `hclk` edges at most over the bench's error results | ECO sign-off, bench (`test=irq`) |
 | Power, func mode at TT | none set | 164.0 mW | ECO sign-off, power |
 
-Verdicts of the run: release 1.3's configuration SIGNOFF PASS (29 checks,
-record passed; setup +11.7 ps, hold at FF +12.3 ps func and +10.1 ps shift).
-ECO 1's configuration on its second pass (eco1-2) SIGNOFF FAIL on slack
-(shift-mode hold above) and electrical (above), 27 other checks passed; on its
-first pass (eco1-1) it also failed rtl, equiv and gatesim, whose cause was
-fixed (`runs/eco1.rst`). ECO 1 is therefore not signed off and release 1.4 is
-not made: release 1.3 stays the released block (`doc/release.rst`), and the
-three misses stand in `signoff/pending` with their causes.
+Verdicts of the run: release 1.3's configuration SIGNOFF PASS (27 checks;
+final database as recorded for release 1.3; setup +13.7 ps, hold at FF
++11.9 ps func and +9.7 ps shift) and ECO 1's configuration SIGNOFF PASS (28
+checks, after three pending rows of the earlier pass's misses were removed,
+which the tool failed for having nothing under them). Release 1.4 is the
+released block (`doc/release.rst`); the trunk-layer target stays open in
+`signoff/pending`.
 
 ## RTL freeze
 
@@ -110,11 +108,10 @@ four-state and latency run of the synthesized netlist, with every fault test.
 ECO 1's coverage, mutants, gate-level runs and every layout check run in `make
 signoff`, not in CI.
 
-Open: ECO 1's sign-off fails on electrical and slack (above; causes and the
-fixes not yet run in `runs/eco1.rst`), and the own trunk-layer check, with 6
-trunk wires below M6 on eco1-2 and 5 on the rebuilt release 1.3, kept with
-figures and causes in `signoff/pending`. Release 1.3 (eco-9, commit 3fc1a90)
-stays the released block, with its hand-off views (`doc/release.rst`).
+Open: the own trunk-layer check, with 7 trunk wires below M6 on release 1.4
+and on release 1.3, kept with figures and causes in `signoff/pending`.
+Release 1.4 (eco1-3, commit 833ac0c) is the released block, with its hand-off
+views (`doc/release.rst`).
 
 Known limits of what was checked: sign-off's drc reads 220 of the die's 1,100
 windows of 10 um; release 1.3 passed on four draws (at most 880 windows, the

@@ -207,11 +207,11 @@ OWN_CHECKS := scan_shift xcheck check_clock check_floorplan check_scan
 # ECO 1's on the ECO's, each to the end. Each part writes its failures to a
 # file and the target fails if either lists one. With make -j2 the release's
 # sign-off runs while the ECO is built.
-.PHONY: signoff_release signoff_eco1
-signoff: signoff_release signoff_eco1
-	@failed="$$(cat $(BUILD)/signoff_failed.txt $(ECO1_BUILD)/signoff_failed.txt)"; \
+.PHONY: signoff_release signoff_eco1 signoff_n14
+signoff: signoff_release signoff_eco1 signoff_n14
+	@failed="$$(cat $(BUILD)/signoff_failed.txt $(ECO1_BUILD)/signoff_failed.txt $(N14_BUILD)/signoff_failed.txt)"; \
 	if [ -n "$$(echo $$failed)" ]; then echo "failed: $$failed"; exit 1; fi; \
-	echo "make signoff: both configurations and every own check passed"
+	echo "make signoff: the three configurations and every own check passed"
 
 signoff_release: $(GRADE) $(STAMPS)/final.done
 	@failed=""; \
@@ -392,6 +392,143 @@ $(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.hash
 	$(ECO1_LATE) do-gds
 	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_sdc.tcl RUN_LOG_NAME_STEM=eco1_5_sdc
 	sha256sum $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef | cut -c1-64 > $@
+
+# DERIVATIVE N14: 1,792 NODES
+# Release 1.4's function with NODE_MACROS 14, laid out anew into its own
+# build folder. Its sources are rtl/ and tb/ with ECO 1's patches and the
+# derivative's own (derivatives/n14/), applied to a copy under build/n14/src;
+# its flow settings are derivatives/n14/config.mk, which includes the
+# released flow/config.mk and overrides the sizing alone. The released
+# stages above are not touched by these targets.
+N14_SRC := build/n14/src
+N14_PATCHES := $(ECO1_PATCHES) $(wildcard derivatives/n14/rtl.patch derivatives/n14/tb.patch)
+N14_RTL_PATCHES := eco/eco1/rtl.patch derivatives/n14/rtl.patch
+N14_CONFIG := $(CURDIR)/derivatives/n14/config.mk
+N14_BUILD ?= build/n14/flow
+N14_RESULTS := $(CURDIR)/$(N14_BUILD)/results/asap7/andrias_lpm/base
+N14_STAMPS := $(N14_BUILD)/stamps
+N14_RTL := $(wildcard rtl/*.sv)
+N14_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(N14_CONFIG) WORK_HOME=$(CURDIR)/$(N14_BUILD) \
+  NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC) DONT_USE_CELLS="$(DONT_USE)"
+N14_LATE = $(N14_ORFS) FLOW_STAGE=late
+# Settings and hooks of the derivative's routing stage, which the stages
+# after it also read
+N14_ROUTE_INPUTS := $(wildcard derivatives/n14/route.mk derivatives/n14/trunk_draw.tcl)
+
+.PHONY: n14_src n14_synth n14_floorplan n14_place n14_cts n14_route n14_eco n14_final
+n14_src:
+	rm -rf $(N14_SRC)
+	mkdir -p $(N14_SRC)
+	cp -r rtl tb $(N14_SRC)/
+	for patch_file in $(N14_PATCHES); do \
+	  patch -d $(N14_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch_file || exit 1; \
+	done
+
+n14_synth: $(N14_STAMPS)/synth.done
+n14_floorplan: $(N14_STAMPS)/floorplan.done
+n14_place: $(N14_STAMPS)/place.done
+n14_cts: $(N14_STAMPS)/cts.done
+n14_route: $(N14_STAMPS)/route.done
+n14_eco: $(N14_STAMPS)/eco.done
+n14_final: $(N14_STAMPS)/final.done
+
+$(N14_STAMPS)/synth.hash: $(N14_RTL) $(N14_RTL_PATCHES) $(SDC) $(GRADE) flow/config.mk $(N14_CONFIG) flow/synth.tcl FORCE
+	$(content_stamp)
+
+$(N14_STAMPS)/floorplan.hash: $(N14_STAMPS)/synth.done flow/config.mk $(N14_CONFIG) flow/macro_row.tcl \
+    flow/outline.tcl flow/floorplan.tcl flow/pdn.tcl flow/scan_replace.tcl FORCE
+	$(content_stamp)
+
+$(N14_STAMPS)/place.hash: $(N14_STAMPS)/floorplan.done flow/config.mk $(N14_CONFIG) flow/place_report.tcl \
+    flow/scan_stitch.tcl flow/stage_anchors.tcl flow/global_place_post.tcl flow/place_repair.tcl FORCE
+	$(content_stamp)
+
+$(N14_STAMPS)/cts.hash: $(N14_STAMPS)/place.done $(SDC) flow/config.mk $(N14_CONFIG) flow/late.mk flow/cts_prepare.tcl \
+    flow/clock_gate_clone.tcl flow/clock_tree.tcl flow/clock_report.tcl flow/cts_repair.tcl flow/scan_reorder.tcl \
+    flow/scan_stitch.tcl flow/shift_hold.tcl FORCE
+	$(content_stamp)
+
+$(N14_STAMPS)/route.hash: $(N14_STAMPS)/cts.done flow/config.mk $(N14_CONFIG) flow/late.mk flow/global_route_prepare.tcl \
+    flow/port_hold.tcl flow/scan_enable_tree.tcl flow/clock_report.tcl flow/global_route_report.tcl \
+    flow/detail_route_trunk.tcl flow/cut_keepouts.tcl $(N14_ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(N14_STAMPS)/eco.hash: $(N14_STAMPS)/route.done flow/config.mk $(N14_CONFIG) flow/late.mk flow/eco_shift.tcl \
+    flow/eco.tcl flow/clock_report.tcl $(N14_ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(N14_STAMPS)/final.hash: $(N14_STAMPS)/eco.done flow/config.mk $(N14_CONFIG) flow/late.mk flow/final_prepare.tcl \
+    flow/cut_keepouts.tcl flow/final_timing.tcl $(N14_ROUTE_INPUTS) FORCE
+	$(content_stamp)
+
+$(N14_STAMPS)/synth.done: $(N14_STAMPS)/synth.hash
+	$(MAKE) --no-print-directory n14_src
+	$(N14_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	sha256sum $(N14_RESULTS)/1_2_yosys.v $(N14_RESULTS)/1_synth.sdc | cut -c1-64 > $@
+
+$(N14_STAMPS)/floorplan.done: $(N14_STAMPS)/floorplan.hash
+	$(N14_ORFS) do-floorplan
+	sha256sum $(N14_RESULTS)/2_floorplan.odb $(N14_RESULTS)/2_floorplan.sdc | cut -c1-64 > $@
+
+$(N14_STAMPS)/place.done: $(N14_STAMPS)/place.hash
+	$(N14_ORFS) do-place
+	$(N14_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_report.tcl RUN_LOG_NAME_STEM=3_6_place_report
+	sha256sum $(N14_RESULTS)/3_place.odb $(N14_RESULTS)/3_place.sdc | cut -c1-64 > $@
+
+$(N14_STAMPS)/cts.done: $(N14_STAMPS)/cts.hash
+	$(N14_LATE) do-4_1_cts
+	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	sha256sum $(N14_RESULTS)/4_cts.odb $(N14_RESULTS)/4_cts.sdc | cut -c1-64 > $@
+
+$(N14_STAMPS)/route.done: $(N14_STAMPS)/route.hash
+	$(N14_LATE) do-route
+	sha256sum $(N14_RESULTS)/5_route.odb $(N14_RESULTS)/5_route.sdc | cut -c1-64 > $@
+
+$(N14_STAMPS)/eco.done: $(N14_STAMPS)/eco.hash
+	if [ "$$(sha256sum < $(N14_RESULTS)/5_route.odb | cut -c1-64)" = "$$(head -1 $(N14_STAMPS)/route.done)" ]; then \
+	  cp $(N14_RESULTS)/5_route.odb $(N14_RESULTS)/5_4_route_pre_eco.odb; fi
+	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
+	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	sha256sum $(N14_RESULTS)/5_route.odb $(N14_RESULTS)/5_route.sdc | cut -c1-64 > $@
+
+$(N14_STAMPS)/final.done: $(N14_STAMPS)/final.hash
+	$(N14_LATE) do-final
+	$(N14_LATE) do-gds
+	sha256sum $(N14_RESULTS)/6_final.odb $(N14_RESULTS)/6_final.gds $(N14_RESULTS)/6_final.v $(N14_RESULTS)/6_final.spef | cut -c1-64 > $@
+
+# The derivative's configuration and own checks on its final database. The
+# feed points are written for its own die first (derivatives/n14/feed_points.tcl).
+N14_SIGNOFF_OUT ?= build/signoff/andrias_lpm_n14
+N14_CHECKS = BUILD=$(N14_BUILD) DESIGN_CONFIG=$(N14_CONFIG) CHECK_ODB=$(N14_RESULTS)/6_final.odb \
+  CHECK_SDC=$(N14_RESULTS)/6_final.sdc CHECK_SPEF=$(N14_RESULTS)/6_final.spef
+signoff_n14: $(GRADE) $(N14_STAMPS)/final.done
+	@failed=""; \
+	$(MAKE) --no-print-directory n14_src > /dev/null || failed="n14_src"; \
+	$(MAKE) --no-print-directory n14_feed_check || failed="$$failed n14_feed_points"; \
+	signoff run signoff/andrias_lpm_n14.toml -D build=$(N14_BUILD) --out $(N14_SIGNOFF_OUT) \
+	  -j $(NUM_CORES) $(if $(RECORD),--record) || failed="$$failed signoff_n14"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(N14_CHECKS) > $(N14_BUILD)/$$check.log 2>&1 || failed="$$failed $${check}_n14"; \
+	  echo "$$check (n14): $$(grep -cE '^FAIL|FAIL:' $(N14_BUILD)/$$check.log) failures, log in $(N14_BUILD)/$$check.log"; \
+	done; \
+	echo "$$failed" > $(N14_BUILD)/signoff_failed.txt
+
+# Feed points of the derivative's die by the released rule. The committed
+# file is written from the floorplan's grid; the check writes it again from
+# the database being signed off and fails where the two differ.
+.PHONY: n14_feed_points n14_feed_check
+n14_feed_points: $(N14_STAMPS)/floorplan.done
+	FEED_ODB=$(N14_RESULTS)/2_floorplan.odb FEED_TOML=signoff/andrias_lpm_n14.power.toml \
+	  openroad -exit -no_splash derivatives/n14/feed_points.tcl
+
+n14_feed_check:
+	mkdir -p $(N14_BUILD)/feed
+	FEED_ODB=$(N14_RESULTS)/6_final.odb FEED_TOML=$(N14_BUILD)/feed/power.toml \
+	  openroad -exit -no_splash derivatives/n14/feed_points.tcl
+	tail -n +2 $(N14_BUILD)/feed/power.toml > $(N14_BUILD)/feed/points.txt
+	tail -n +2 signoff/andrias_lpm_n14.power.toml | diff - $(N14_BUILD)/feed/points.txt \
+	  || { echo "FAIL: the feed points differ from the final database's grid"; exit 1; }
 
 # CONTINUOUS INTEGRATION
 # The landing checks: the model's self-test, the tests of the project's own

@@ -531,21 +531,52 @@ n14_feed_check:
 	  || { echo "FAIL: the feed points differ from the final database's grid"; exit 1; }
 
 # CONTINUOUS INTEGRATION
-# The landing checks: the model's self-test, the tests of the project's own
-# scripts, sign-off of the lock, design, bench and mutants, the lock, design
-# and bench of ECO 1's configuration on the patched copy, the flow through
-# detailed placement, the early sign-off on the placed database, and the
-# floorplan and scan checks, and the four-state and latency simulation of the
-# synthesized netlist, each with its bad-input tests.
+# The landing checks, in four independent parts that run side by side:
+#   ci_function  the model's self-test, the grade test, the released stages'
+#                content stamps with their fault test, and sign-off of the
+#                lock, design, bench, coverage and mutants of release 1.3
+#   ci_eco1      lock, design and bench of ECO 1's configuration on its copy
+#   ci_flow      release 1.3's flow through detailed placement, the early
+#                sign-off on the placed database, the floorplan and scan
+#                checks, and the four-state and latency runs of the
+#                synthesized netlist, each with its bad-input tests
+#   ci_n14       the derivative's flow through detailed placement, its early
+#                sign-off and its floorplan and scan checks, and beside the
+#                placement the lock, design and bench of its configuration
+# Each part keeps its own log in CI_OUT; the target fails if any part does.
 CI_OUT ?= build/ci
+CI_PARTS := ci_function ci_eco1 ci_flow ci_n14
+CI_FLOW_CORES ?= 4
+.PHONY: $(CI_PARTS) ci_n14_bench ci_n14_placed
 ci: grade
 	mkdir -p $(CI_OUT)
+	@failed=""; \
+	for part in $(CI_PARTS); do \
+	  ( $(MAKE) --no-print-directory $$part > $(CI_OUT)/$$part.log 2>&1; echo $$? > $(CI_OUT)/$$part.status ) & \
+	done; \
+	wait; \
+	for part in $(CI_PARTS); do \
+	  status=$$(cat $(CI_OUT)/$$part.status); \
+	  echo "===== $$part: exit $$status"; \
+	  grep -E 'SIGNOFF|^PASS|^FAIL|FAIL:|Error|error:' $(CI_OUT)/$$part.log | tail -30; \
+	  [ "$$status" = 0 ] || { failed="$$failed $$part"; tail -40 $(CI_OUT)/$$part.log; }; \
+	done; \
+	if [ -n "$$failed" ]; then echo "CI failed:$$failed"; exit 1; fi; \
+	echo "CI passed: $(CI_PARTS)"
+
+ci_function: grade
 	cd model && python3 -m unittest -q
 	tests/grade_refuses_looser.sh
-	signoff run signoff/andrias_lpm.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out $(CI_OUT)/function
+	python3 scripts/release_stamps.py --check tests/cases/release_stamps.txt
+	tests/release_stamps_faults.sh
+	signoff run signoff/andrias_lpm.toml --only lock,design,bench,coverage,mutants -j 6 --out $(CI_OUT)/function
+
+ci_eco1: grade
 	$(MAKE) --no-print-directory eco1_src
-	signoff run signoff/andrias_lpm_eco1.toml --only lock,design,bench -j $(NUM_CORES) --out $(CI_OUT)/eco1_function
-	$(MAKE) --no-print-directory place
+	signoff run signoff/andrias_lpm_eco1.toml --only lock,design,bench -j 2 --out $(CI_OUT)/eco1_function
+
+ci_flow: grade
+	$(MAKE) --no-print-directory place NUM_CORES=$(CI_FLOW_CORES)
 	signoff run signoff/andrias_lpm.toml --early $(RESULTS)/3_place.odb -D build=$(BUILD) --out $(CI_OUT)/early
 	$(MAKE) --no-print-directory check_floorplan check_scan
 	tests/check_floorplan_faults.sh
@@ -553,3 +584,17 @@ ci: grade
 	BUILD=$(BUILD) NETLIST=$(RESULTS)/1_2_yosys.v WORK=build/tests/xcheck_synth tests/xcheck.sh
 	BUILD=$(BUILD) tests/xcheck_faults.sh
 	BUILD=$(BUILD) tests/latency_faults.sh
+
+# The derivative's synthesis writes the patched copy that its bench reads,
+# so the bench starts once synthesis is done, beside the placement.
+ci_n14: grade
+	$(MAKE) --no-print-directory n14_synth NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) --no-print-directory -j2 ci_n14_bench ci_n14_placed
+
+ci_n14_bench:
+	signoff run signoff/andrias_lpm_n14.toml --only lock,design,bench -j 2 --out $(CI_OUT)/n14_function
+
+ci_n14_placed:
+	$(MAKE) --no-print-directory n14_place NUM_CORES=$(CI_FLOW_CORES)
+	signoff run signoff/andrias_lpm_n14.toml --early $(N14_RESULTS)/3_place.odb -D build=$(N14_BUILD) --out $(CI_OUT)/n14_early
+	$(MAKE) --no-print-directory check_floorplan check_scan BUILD=$(N14_BUILD) DESIGN_CONFIG=$(N14_CONFIG)

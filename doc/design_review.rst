@@ -522,6 +522,82 @@ pictures and reports, with no flow run, added R1 and R2.
        measured figure and its run; stage history stays in ``runs/``.
      - README
 
+Review of the derivative n14
+----------------------------
+
+The plan of the derivative of 1,792 nodes (plan, "Derivative n14") was reviewed
+against the requirements, the released plan, interface, floorplan scripts, RTL,
+bench, model and sign-off configuration. Cases D1 to D4 came out of that
+reading, and each was fixed in the plan. None of their runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and state
+   * - D1
+     - The released bench assumes one bank on L1 and L2. At 14, the counts
+       run's SHARE of VRF 1 into VRF 2 and then INSERT of 16.1.0.0/16 in VRF 2
+       copy L1 node 0 into the empty bank 1 (node 128), and L2's copy also goes
+       to node 128, so the checks of L1 node 1 and L2 node 16 fail. The
+       generated cases, written at 12, expect ``BAD_COMMAND`` for bank 1 of L1
+       and L2 and ``NO_NODE`` after 128 L1 nodes, and get ``OK``. Filling and
+       emptying 1,792 nodes takes about 3,600 commands, about 790 us, beyond
+       the 400 us watchdog.
+     - medium
+     - The derivative's bench patch takes the expected copy targets from the
+       level's banks. The case generator and the model's tests take the node
+       count, with a case set at 14 for the derivative, and the capacity runs
+       get a longer watchdog.
+     - Bench at 14, signoff andrias_lpm_n14 (bench, mutants): every run passes
+       (counts, exhaust, cases and review included), and a mutant that sends
+       copies into the same bank fails the counts run. Open, not run yet
+   * - D2
+     - The sign-off feed points were a literal list for release 1.3's 437.51 x
+       245.16 um die. On the derivative's die of 464.40 x 260.01 um the last
+       VDD column would stay at x = 396.96 um, so the east 67 um (80 um at a
+       ratio of 1.90), with L7's two 4 mW macros and its count macro, would
+       have VDD bumps on one side only, 37 um from the count macro against
+       7 um in release 1.3.
+     - medium
+     - Feed points generated for the derivative's die by the released rule
+       (``derivatives/n14/feed_points.tcl``, which gives release 1.3's list
+       exactly on release 1.3's database), adding VDD at x = 440.16 um and VSS
+       at x = 459.76 um. The integration notes restate the rule.
+     - Sign-off ir on the derivative with the feed points generated for its
+       die, the drop at L7's count macro read on both rails. Open, not run yet
+   * - D3
+     - Release unchanged, shown by a database hash. Two clean rebuilds of
+       release 1.3 have given two different final databases with no script
+       changed, and ECO 1's database is built on release 1.3's, so a mismatch
+       in the release run proves nothing, and it comes hours after a shared
+       script has landed.
+     - medium
+     - Every input of release 1.3's and ECO 1's stages stays byte-identical.
+       The derivative's settings and hooks go into files of its own, CI checks
+       the released stages' content stamps, and both released configurations
+       are rebuilt to SIGNOFF PASS.
+     - CI's content-stamp check of the released stages, and both released
+       verdicts in the release run. Open, the stamp check is not yet in CI and
+       the release run has not been made
+   * - D4
+     - The plan claimed that the trunk target holds for the derivative with
+       the trunk scripts that leave 7 wires below M6 on release 1.4 (router
+       repairs at pins and junctions, the ECO route moving a kept trunk net),
+       with eight channel drops in place of seven.
+     - medium
+     - The derivative's pending list carries the row from the start with
+       release 1.4's figure. One new measure, different from the three earlier
+       attempts, is tried at the trunk pass before the first detailed route:
+       the trunk fixed by script (``derivatives/n14/trunk_draw.tcl``).
+     - Own trunk-wire check on the derivative's routed and final databases,
+       with the figure before and after the trunk measure. Open, the pending
+       list carries release 1.4's 7 and no routed database has been built
+
 Known weaknesses
 ----------------
 

@@ -722,3 +722,80 @@ are released. A side in flush takes no push or pop and shows its queue empty and
 full at once, and clears its pointers only after the other side is in flush too.
 No command is therefore executed twice or from a stale entry, however the two
 resets fall against the clocks.
+
+Derivative n14
+--------------
+
+The derivative ``andrias_lpm_n14`` is release 1.4 built with 14 node macros in
+place of 12. Every level from L1 to L7 then has two banks of 128 nodes, 256 nodes
+a level and 1,792 in all, where release 1.4 has one bank on L1 and L2 and 1,536
+nodes. The root is unchanged (4,096 entries in two banks). Everything else in this
+note holds for the derivative as written: the ports, the register map and its
+reset values, ``ID`` (0x4C504D02), the command and response formats, the 12-cycle
+latency, seven keys in every eight cycles (962.5 million lookups a second) and one
+update slot in eight on each bank.
+
+The items whose range follows the node count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (12 node macros)
+     - Derivative (14 node macros)
+   * - Banks of L1 and L2
+     - 1
+     - 2
+   * - Banks of the root and of L3 to L7
+     - 2
+     - 2
+   * - Nodes of L1 and L2
+     - 128 each, nodes 0 to 127
+     - 256 each, nodes 0 to 255
+   * - Nodes of L3 to L7
+     - 256 each
+     - 256 each
+   * - Nodes in all
+     - 1,536
+     - 1,792
+   * - Bit 7 of a pointer entry to L1 or L2 (entry bit 7)
+     - ignored, so node 128 + *n* reads as node *n*
+     - selects bank 1
+   * - ``READ_STATUS`` items 1 and 2 (nodes in use at L1 and L2)
+     - 0 to 128
+     - 0 to 256
+   * - ``READ_STATUS`` items 3 to 7
+     - 0 to 256
+     - 0 to 256
+   * - ``READ_ENTRY`` and ``WRITE_RAW`` with bank 1 at level 1 or 2
+     - ``BAD_COMMAND``
+     - taken
+   * - ``READ_ENTRY`` and ``WRITE_RAW`` with bank 1 at the root or L3 to L7
+     - taken
+     - taken
+   * - ``READ_COUNT`` of node 128 to 255 at level 1 or 2
+     - ``BAD_COMMAND``
+     - taken
+   * - ``NO_NODE`` with ``LEVEL`` 1 or 2
+     - when the level's 128 nodes are in use
+     - when the level's 256 nodes are in use
+   * - New node for leaf pushing at L1 or L2
+     - bank 0, the only bank
+     - bank 0 while it has a free node, else bank 1
+   * - Copy of a shared node at L1 or L2
+     - the same bank
+     - the other bank while it has a free node, else the same bank
+
+The rule for a bank that does not exist is the same in both. At 14 every level
+has bank 1, so ``READ_ENTRY`` and ``WRITE_RAW`` are never refused for their
+level or bank, and ``READ_COUNT`` is refused for its level or node only at the
+root (level 0). The word address of a table word stays ``{node[6:0], entry}`` in 11 bits,
+with the bank in command word 2 bit 27. The nodes-in-use value of items 1 to 7
+stays in bits [8:0] of response word 1, and node indices stay 8 bits wide in
+pointer entries and in ``READ_COUNT``. Counts stay 16 bits, since at most
+16 x 256 entries point into one level, as before. A core reset frees all 1,792
+nodes.
+
+No register or status item reports the capacity. ``ID`` reads 0x4C504D02 on
+both parts, so software takes the node count from the part's identification, and
+the integration notes give it per level.

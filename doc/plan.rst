@@ -1094,3 +1094,313 @@ Derived from the patch's synthesized cone before the first layout run:
   again.
 - Trunk wires below M6 beyond 1 um (own check): no more than release 1.3's 7.
 
+Derivative n14
+--------------
+
+The derivative ``andrias_lpm_n14`` is release 1.4's engine with ``NODE_MACROS``
+at 14, the top of the accepted range, for a router line with larger tables.
+Every level from L1 to L7 has two banks of 128 nodes, 256 a level and 1,792 in
+all, and the block has 16 macros of 2048x39 and seven of 128x64. Its function is
+release 1.4's apart from the capacity (interface, "Derivative n14"): ports,
+registers, ``ID``, the 12-cycle latency, 962.5 million lookups a second and one
+update slot in eight on each bank are unchanged. It is a new layout from
+synthesis to GDS, not an ECO, signed off as its own level under the released
+limits with a die ceiling of 124,000 um\ :sup:`2`.
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+- RTL: ``rtl/`` with ECO 1's patch and then ``derivatives/n14/rtl.patch``, which
+  sets ``NODE_MACROS`` to 14 in ``lpm_pkg.sv``. ``make n14_src`` writes the
+  patched copy of ``rtl/`` and ``tb/`` to ``build/n14/src``, the bench with ECO
+  1's bench patch and ``derivatives/n14/tb.patch``.
+- Flow settings: ``derivatives/n14/config.mk``, which includes the released
+  ``flow/config.mk`` and overrides ``NODE_MACROS``, ``MACRO_CHANNEL`` and
+  ``CORE_ROWS``. Settings of the routing and finishing stages go in
+  ``derivatives/n14/route.mk``, which those stages read when it is present.
+- Build folder: ``build/n14/flow``, through ``make n14_synth`` to ``make
+  n14_final``.
+- Sign-off: ``signoff/andrias_lpm_n14.toml`` (name ``andrias_lpm_n14``), which
+  includes the locked ``signoff/andrias_lpm_n14.limits.toml`` and the feed points
+  written for the derivative's die.
+
+Every script, setting and source that release 1.3's and ECO 1's stages read
+stays byte-identical, and the derivative's own settings and hooks live in
+``derivatives/n14/``. A database hash cannot show that a shared script left the
+release alone, because two clean rebuilds of release 1.3 have already given two
+different final databases. CI therefore checks that the content stamps of the
+released stages, which hash their inputs, are unchanged, and ``make signoff``
+builds release 1.3, ECO 1 and the derivative and runs all three configurations.
+
+Size at the first synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's RTL was synthesized with the released synthesis script
+(n14-synth-1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - n14-synth-1
+   * - Cells in the synthesized database
+     - 35,153
+     - 36,971
+   * - Flip-flops
+     - 7,784 (7,794 with ECO 1)
+     - 8,082
+   * - Cell area
+     - 4,820.2 um\ :sup:`2`
+     - 5,059.4 um\ :sup:`2`
+   * - 2048x39 macros
+     - 14
+     - 16
+   * - 128x64 macros
+     - 7
+     - 7
+   * - Macro area
+     - 49,384.0 um\ :sup:`2`
+     - 56,157.9 um\ :sup:`2` (16 x 20.33 x 166.6 + 7 x 8.36 x 33.6)
+
+The derivative adds 1,818 cells and 239 um\ :sup:`2`, close to the 1,750 cells and
+300 um\ :sup:`2` estimated for the second free maps, encoders and bank muxes of L1
+and L2. Of its 288 flip-flops beyond release 1.4, 256 are the free-node flags of
+the second banks of L1 and L2, and 32 are the per-bank update request registers
+and the bank selects of the L1 and L2 stages.
+
+Outline
+~~~~~~~
+
+The outline follows the released rule: 52% starting utilization of synthesized
+cells and macros, a ratio of 1.6 to 1.9, and a core that the macro row fills
+from edge to edge with equal channels, as ``flow/outline.tcl`` computes it from
+the derivative's settings.
+
+- Core area: (5,059.4 + 56,157.9) / 0.52 = 117,726 um\ :sup:`2`.
+- Width: 16 macros at a pitch of 20.358 um (377 sites) and eight channels of
+  311 sites (16.794 um, ``MACRO_CHANNEL``), 16 x 20.358 + 8 x 16.794 = 460.08 um.
+- Height: 947 rows of 0.27 um (``CORE_ROWS``), 255.69 um.
+- Core 460.08 x 255.69 um, ratio 1.799, 117,638 um\ :sup:`2` and 52.0% at the
+  floorplan. Die 464.40 x 260.01 um with the 2.16 um margin, 120,749
+  um\ :sup:`2` against the ceiling of 124,000 um\ :sup:`2`.
+- Rows of 16.794 - 2 x 1.08 = 14.634 um remain in each channel between the
+  halos, above the 14 um that taps need. That rule holds down to channels of
+  16.16 um, a ratio of about 1.76.
+- The stripe above the row is 255.69 - 166.6 = 89.1 um high (74.2 um in release
+  1.3).
+
+The channels are narrower than release 1.3's 21.2 um, so we placed the same
+synthesis at both ends of the range left open, ratios of 1.80 (n14-place-1) and
+1.90 (n14-place-2, ``MACRO_CHANNEL`` 18.36 and ``CORE_ROWS`` 922), with the
+released scripts through detailed placement. Each trial has the place report
+and a listing of the placement density in each channel and in the stripe
+(``derivatives/n14/channel_density.tcl``). Release 1.3's densities are the
+same listing on its placed database, and its setup figure is from its
+placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - n14-place-1 (1.80)
+     - n14-place-2 (1.90)
+     - Release 1.3 (1.80)
+   * - Channel width
+     - 16.794 um
+     - 18.36 um
+     - 21.168 um
+   * - Core
+     - 460.08 x 255.69 um
+     - 472.61 x 248.94 um
+     - 433.19 x 240.84 um
+   * - Placed cells
+     - 44,015
+     - 44,088
+     - 41,748
+   * - Cell area, utilization
+     - 6,466.1 um\ :sup:`2`, 53.2%
+     - 6,491.7 um\ :sup:`2`, 53.3%
+     - 6,152.1 um\ :sup:`2`, 53.2%
+   * - Setup at SS, ``clk`` group
+     - -5.3 ps (``result_nexthop[19]``)
+     - -8.1 ps (``result_nexthop[7]``)
+     - -4.8 ps
+   * - Global route estimate
+     - 0 overflow, 6.07% of resources
+     - 0 overflow, 6.20% of resources
+     -
+   * - Wire estimate
+     - 494,291 um
+     - 504,591 um
+     -
+   * - Channel density, root to L7
+     - 5.2, 7.6, 6.8, 8.9, 7.8, 6.6, 6.8, 5.5%
+     - 4.7, 6.8, 6.4, 7.4, 6.7, 6.0, 6.1, 5.0%
+     - 3.9, 9.0, 6.5, 7.6, 5.1, 5.4, 4.2% (seven channels)
+   * - Stripe density
+     - 13.5%
+     - 14.4%
+     - 16.6%
+
+The three worst ``clk`` paths of each trial start at the core reset register
+(the result register and ``u_engine.request_level`` at 1.80), and none is a
+trie step or a return-path data path.
+
+We chose 1.80. The channels hold little logic at either ratio, at most 9%, so
+the narrower channel costs nothing. At 1.90 the row is 12.5 um longer, which
+lengthens the return path from L7 to the west result ports and the wires along
+the stripe, the stripe is 6.8 um lower and denser, the wire estimate is 2%
+longer and placed setup is 2.8 ps worse.
+
+Floorplan at 14
+~~~~~~~~~~~~~~~
+
+Every level is now one channel group. Its two banks face each other across its
+own channel, bank 0 on the west, so the row holds eight channels, one for each
+level from the root to L7. Orientations follow the level's parity as released:
+even levels keep the address and clock pins north and odd levels turn them south,
+so each level's read data ends next to the next level's address pins, and L7's
+read data ends at the top of the row by the stripe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Level
+     - Bank 0 (west)
+     - Bank 1 (east)
+   * - 0
+     - root
+     - MY
+     - R0
+   * - 1
+     - L1
+     - R180
+     - MX
+   * - 2
+     - L2
+     - MY
+     - R0
+   * - 3
+     - L3
+     - R180
+     - MX
+   * - 4
+     - L4
+     - MY
+     - R0
+   * - 5
+     - L5
+     - R180
+     - MX
+   * - 6
+     - L6
+     - MY
+     - R0
+   * - 7
+     - L7
+     - R180
+     - MX
+
+A channel group is 2 x 20.358 + 16.794 = 57.51 um wide, so the centre of
+channel *k* lies (*k* + 0.5) x 57.51 um from the core's west edge and L7's at
+431.3 um. Each count macro stands in the stripe over its own level's channel,
+where in release 1.3 those of L1 and L2 stood side by side over their shared
+channel. The key and result registers stay at the west end of the stripe and
+the update engine, free maps, VRF bits and AHB port in its middle. The 65 key
+and result pins at 1.008 um take 65.5 um of the west edge above the macro row,
+within the 89.1 um stripe.
+
+Power, clock and scan at 14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid, the clock trees and the scan stitching are the released scripts, which
+find the row and the channels by query. The trunk runs on M6 along the stripe
+and on M7 down each of the eight channels.
+
+The sign-off feed points follow the released rule on the derivative's own die:
+a bump on every second M9 strap of each rail, every 50 um along it from y = 22
+um, each bump feeding three points 6 um apart. ``derivatives/n14/feed_points.tcl``
+writes them from the derivative's database into
+``signoff/andrias_lpm_n14.power.toml``, and it gives release 1.3's list exactly
+on release 1.3's database. On the derivative's die the rule adds a VDD column at
+x = 440.16 um and a VSS column at x = 459.76 um, so the east end over L7 gets
+bumps of both rails.
+
+The trunk target applies to the derivative too, and the released scripts leave 7
+trunk wires below M6 on release 1.4, so the derivative's pending list carries
+that figure from the start. The derivative tries one new measure at its trunk
+pass, different from the three attempts of releases 1.2 to 1.4.
+``derivatives/n14/trunk_draw.tcl`` routes the trunk first and alone with the
+released trunk pass and then holds its wires fixed through every later detailed
+route, so that the router neither moves nor repairs them and routes the other
+nets around them. The trunk nets are ordinary routed nets again after each
+route, for extraction and the own check.
+
+Budgets at 14
+~~~~~~~~~~~~~
+
+These are the derivative's expected figures, from the released plan's numbers
+and the layout above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Item
+     - Expected at 14
+     - Derivation
+   * - Trie steps of L1 and L2
+     - within the 568 ps step budget, with a 2:1 bank mux and a step wire of
+       57.5 um (59.1 um at 1.90) against 61.9 um
+     - Every step now runs from one channel to the next, one group pitch. The
+       L1 and L2 steps gain the bank mux and take the shape of release 1.3's
+       two-bank steps, which met setup at sign-off, with 4.4 um less wire. L1's
+       step, which ran across the channel that L1 and L2 shared, grows to a
+       full pitch.
+   * - Return path, L7 to the west result ports
+     - three cycles as released, 29.1 um longer (40.9 um at 1.90)
+     - L7's channel at 7.5 x 57.51 = 431.3 um from the west edge against 6.5 x
+       61.88 = 402.2 um. Over edges 10 to 12 that is about 144 um a cycle
+       against 134 um.
+   * - Clock
+     - insertion about 343 ps against 400 ps (release 1.3: 332.6 ps), skew near
+       50 ps against 120 ps, port registers within 30 ps of the mean
+     - The clock pin stays at the middle of the north edge. The farthest sink
+       is 13.4 um (half the added width) plus 14.9 um (the added height), about
+       28 um, farther from it. The top trunk level is unbounded in span, so no
+       level is added, and we expect about 10 ps more insertion. The 288 added
+       registers make about 18 more leaf clusters of 16.
+   * - Static IR drop
+     - within 2% per rail, near release 1.3's 1.25% (VSS) and 1.15% (VDD)
+     - 16 x 4 + 7 x 1 = 71 mW over 120,749 um\ :sup:`2` against 63 mW over
+       107,259 um\ :sup:`2`, the same 0.59 mW per 1,000 um\ :sup:`2`. VDD bumps
+       at x = 8.16 + 43.2 *k* um and VSS at x = 27.76 + 43.2 *k* um (*k* = 0 to
+       10), at y = 22, 72, 122, 172 and 222 um, which gives 55 bumps and 165
+       points a rail (150 in release 1.3). L7's count macro (near x = 433 um) is about 7 um
+       from the VDD column at 440.16 um, as release 1.3's L7 count macro was
+       from its nearest.
+   * - Scan
+     - eight chains, six of 1,010 flops and two of 1,011, one fabric run
+     - 8,082 = 8 x 1,010 + 2
+   * - Full-path update
+     - about 1,050 cycles with copies across banks, 1,890 with every copy in
+       its own bank, against 2,200
+     - 7 x 136 + 100 for the walk, and 7 x 256 + 100 (release 1.3: 2 x 256 +
+       5 x 136 + 100, about 1,300)
+   * - Lookups and latency
+     - 962.5 million a second, 12 cycles
+     - the pipeline and the update slot as released
+   * - Counts and nodes in use
+     - counts within 16 bits, 256 of the 512 counts of each count macro used,
+       nodes in use 0 to 256 in the 9-bit counter
+     - at most 16 x 256 = 4,096 entries point into one level, as released
+   * - Cells
+     - 44,015 placed before the tree (n14-place-1), near 49,500 in the final
+       database
+     - release 1.3's final 46,987 x 44,015 / 41,711 (n14-place-1 against
+       place-12)
+   * - Trunk wires below M6 beyond 1 um
+     - release 1.4's 7 until the derivative's routed database is measured
+     - own check, before and after the trunk measure

@@ -2,7 +2,7 @@
 # its own layout from synthesis, and its own locked limits, which are the
 # released block's with a larger die ceiling. The feed points follow the
 # released rule on the derivative's die, written by
-# derivatives/n14/feed_points.py into an included file.
+# derivatives/n14/feed_points.tcl into an included file.
 include = ["signoff/andrias_lpm_n14.limits.toml", "signoff/andrias_lpm_n14.power.toml"]
 name = "andrias_lpm_n14"
 design = "derivatives/n14/design.json"

@@ -1,7 +1,7 @@
-# Placement density of each macro channel and of the stripe, with the
-# placement-density and congestion pictures, on a placed database. Written
-# for the choice of the derivative's outline ratio (plan, Derivative n14,
-# Outline); a listing, not a check.
+# Placement density of each macro channel and of the stripe on a placed
+# database, and a grid of it for the density picture. Written for the choice
+# of the derivative's outline ratio (plan, Derivative n14, Outline); a
+# listing, not a check.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(CHECK_ODB)] [file rootname [file tail $::env(CHECK_ODB)]].sdc
 set block [ord::get_db_block]
@@ -59,17 +59,39 @@ foreach region $regions {
 close $report
 utl::report [exec cat $::env(DENSITY_REPORT)]
 
-# PICTURES
-if {[info exists ::env(DENSITY_PICTURE)] && $::env(DENSITY_PICTURE) ne ""} {
-  gui::set_display_controls "Nets/*" visible false
-  gui::set_display_controls "Layers/*" visible false
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
-  gui::set_heatmap Placement ShowLegend 1
-  save_image -width 2000 $::env(DENSITY_PICTURE)
-  gui::set_display_controls "Heat Maps/Placement Density" visible false
-  source $::env(FASTROUTE_TCL)
-  global_route -congestion_iterations 30 -allow_congestion
-  gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-  gui::set_heatmap Routing ShowLegend 1
-  save_image -width 2000 [file rootname $::env(DENSITY_PICTURE)]_congestion.png
+# DENSITY GRID
+# Cell area over bin area in bins of 8 x 8 rows, macros marked -1, for the
+# density picture (derivatives/n14/density_picture.py)
+if {[info exists ::env(DENSITY_GRID)] && $::env(DENSITY_GRID) ne ""} {
+  set bin [expr {8 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set die [$block getDieArea]
+  set columns [expr {([$die dx] + $bin - 1) / $bin}]
+  set rows [expr {([$die dy] + $bin - 1) / $bin}]
+  set grid [lrepeat [expr {$columns * $rows}] 0.0]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set macro [$master isBlock]
+    if {!$macro && [$master getType] ne "CORE"} continue
+    for {set column [expr {[$box xMin] / $bin}]} {$column <= ([$box xMax] - 1) / $bin} {incr column} {
+      for {set row [expr {[$box yMin] / $bin}]} {$row <= ([$box yMax] - 1) / $bin} {incr row} {
+        set index [expr {$row * $columns + $column}]
+        if {$macro} {
+          lset grid $index -1.0
+          continue
+        }
+        set part [expr {double([overlap [$box xMin] [$box xMax] [expr {$column * $bin}] [expr {($column + 1) * $bin}]]) \
+          * [overlap [$box yMin] [$box yMax] [expr {$row * $bin}] [expr {($row + 1) * $bin}]] / $bin / $bin}]
+        if {[lindex $grid $index] >= 0} {
+          lset grid $index [expr {[lindex $grid $index] + $part}]
+        }
+      }
+    }
+  }
+  set out [open $::env(DENSITY_GRID) w]
+  puts $out "$columns $rows [expr {double($bin) / $dbu}]"
+  for {set row 0} {$row < $rows} {incr row} {
+    puts $out [join [lmap value [lrange $grid [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]] {format %.3f $value}]]
+  }
+  close $out
 }

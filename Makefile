@@ -170,7 +170,9 @@ VIEW_LIB_DIR ?= $(abspath $(VIEWS))
 VIEW_NETLISTS ?= $(VIEWS)/andrias_lpm.v $(VIEWS)/andrias_lpm_physical.v
 VIEW_CORNERS ?= slow fast
 VIEW_TOLERANCE_PS := 10
-# Views of the cells that the RTL instantiates, for reading the RTL top
+# The RTL whose ports the views must have, and views of the cells that it
+# instantiates, for reading the RTL top
+VIEW_RTL ?= rtl
 RTL_CELL_VIEWS := $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   fakeram7_2048x39.lib fakeregfile_128x64.lib)
 .PHONY: check_views check_lef check_liberty check_netlist_ports
@@ -183,7 +185,7 @@ check_views:
 
 check_lef:
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/scripts/check_lef.tcl RUN_LOG_NAME_STEM=check_lef \
-	  CHECK_LEF=$(VIEW_LEF) CHECK_ODB=$(RESULTS)/6_final.odb CHECK_RTL=$(CURDIR)/rtl CHECK_LIBERTY="$(RTL_CELL_VIEWS)"
+	  CHECK_LEF=$(VIEW_LEF) CHECK_ODB=$(RESULTS)/6_final.odb CHECK_RTL=$(CURDIR)/$(VIEW_RTL) CHECK_LIBERTY="$(RTL_CELL_VIEWS)"
 
 check_liberty:
 	@failed=""; \
@@ -195,7 +197,7 @@ check_liberty:
 	if [ -n "$$failed" ]; then echo "check_liberty failed at:$$failed"; exit 1; fi
 
 check_netlist_ports:
-	python3 scripts/check_netlist_ports.py --rtl rtl $(addprefix --liberty ,$(RTL_CELL_VIEWS)) $(VIEW_NETLISTS)
+	python3 scripts/check_netlist_ports.py --rtl $(VIEW_RTL) $(addprefix --liberty ,$(RTL_CELL_VIEWS)) $(VIEW_NETLISTS)
 
 # SIGN-OFF
 # The command and every check of our own run to the end, and the target fails
@@ -412,9 +414,10 @@ N14_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(N14_CONFIG) WORK_HOME=$(CURDIR)/$(N14_BUILD) \
   NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC) DONT_USE_CELLS="$(DONT_USE)"
 N14_LATE = $(N14_ORFS) FLOW_STAGE=late
-# Settings and hooks of the derivative's routing stage, which the stages
-# after it also read
-N14_ROUTE_INPUTS := $(wildcard derivatives/n14/route.mk derivatives/n14/trunk_draw.tcl)
+# Settings of the derivative's routing stage, which the stages after it also
+# read, and the hooks that they name
+N14_ROUTE_MK := $(wildcard derivatives/n14/route.mk)
+N14_ROUTE_INPUTS := $(N14_ROUTE_MK) $(if $(N14_ROUTE_MK),$(wildcard $(shell grep -o 'derivatives/n14/[a-z_]*\.tcl' $(N14_ROUTE_MK))))
 
 .PHONY: n14_src n14_synth n14_floorplan n14_place n14_cts n14_route n14_eco n14_final
 n14_src:

@@ -3,8 +3,9 @@
 
 A stage's stamp hashes what its rule reads and runs: the contents of every
 prerequisite of its .hash rule that lies in the checkout, the names of those
-in build/, the recipes of its .hash and .done rules, and the definitions of
-every make variable that those recipes use. Run from the project's root.
+in build/ and of the Makefile, the recipes of its .hash and .done rules, and
+the definitions of every make variable that those recipes use. Run from the
+project's root.
 """
 import argparse
 import hashlib
@@ -93,7 +94,10 @@ def stage_stamp(target, variables, rules, root):
         if name == "FORCE" or name.endswith(".done"):
             continue
         digest.update(name.encode() + b"\n")
-        if name.startswith("build/"):
+        # What a stage takes from the Makefile is its recipes and the
+        # variables that they use, hashed below, so the file itself goes in
+        # by name: the derivative's targets may be added to it.
+        if name.startswith("build/") or name == "Makefile":
             continue
         path = os.path.join(root, name)
         if not os.path.isfile(path):

@@ -606,3 +606,116 @@ On route-2 the largest differences were -3.8 ps at SS and -4.4 ps at FF, both
 on output arcs, where the model's table is read between its points.
 ``tests/check_views_faults.sh`` makes the faulty views from good ones with
 ``tests/cases/views_faults.py`` and expects each fault to be reported.
+
+Derivative n14
+--------------
+
+The derivative ``andrias_lpm_n14`` sets ``NODE_MACROS`` to 14, so every level
+from L1 to L7 has two banks of 128 nodes (1,792 nodes). Its bench is ECO 1's
+with the patch ``derivatives/n14/tb.patch``, which ``make n14_src`` applies
+after ECO 1's patches and ``derivatives/n14/rtl.patch`` to the copy in
+``build/n14/src``. ``derivatives/n14/design.json`` lists the copy's files and
+the same twelve runs under their released names. The patch changes only
+``tb/tb_lpm_tests.sv``, and the bench takes every bank count and capacity from
+``lpm_pkg::level_banks`` at the package's ``NODE_MACROS`` (``banks_of`` and
+``capacity_of``), so nothing in it names 14.
+
+The expectations that assumed one bank on L1 and L2 now follow the level's
+banks:
+
+- counts: the copies of L1 node 0 and L2 node 0 go to the other bank, node 128
+  of each (node 1 and node 16 where the level has one bank). The new check
+  ``counts copy_targets`` reads the copied path with READ_ENTRY, and the
+  counts are read at the copies.
+- ecc: the copies of VRF 134's path must lie in the other bank at every
+  two-bank level, L1 and L2 included.
+- random and ecc: accesses to bank 1 are expected to be refused only where a
+  level has one bank, so none are at 14, and the random reads use both banks
+  of every level.
+- cases: the traces are read from ``tests/cases/n14/``, which
+  ``model/gen_cases.py --node-macros 14`` writes. There L1 is full after 256
+  nodes (16 VRFs of 16 routes of length 8) and L2 after 256 (behind 16 L1
+  nodes), and no access to bank 1 is refused.
+
+The capacity cases are in the exhaust run, which now runs for 959 us of
+simulated time. Its watchdog is 200 us plus 1 us per node of the block, which
+gives 1,992 us at 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the exhaust run
+     - What it does at 14
+   * - Every level full
+     - After DR5, 256 host routes, one under each root entry of VRFs 64 to 79,
+       take one node of every level each, so host *i* holds node *i* of L1 to
+       L7 and the free maps of all seven levels fill, bank 0 first. The 256
+       counts of L1 and the last node of every bank of L2 to L7 read 1
+       (``DR1 every_node_written_to_one``, ``exhaust level_full``)
+   * - ``NO_NODE`` at every level
+     - An insert under a new root entry gets ``NO_NODE`` at L1, and inserts
+       that part from host 0's path in the nibble above each of L2 to L7 get
+       ``NO_NODE`` at that level. Nothing is lost, and one path freed is taken
+       again
+   * - DR6 on every level, L1 and L2 included
+     - With bank 0 full and two paths of bank 1 freed, a private host route in
+       a VRF sharing VRF 64 copies host 0's path from bank 0 into bank 1, and
+       one in a VRF sharing VRF 72 copies host 128's path within bank 1. Every
+       level is then full again
+   * - Every node folded
+     - Every host route is deleted, which folds all 1,792 nodes
+       (``DR1 every_node_folded_and_free``). Then, as released, L1 is filled
+       again with its 256 counts read, bank 0 of L3 is filled with copies kept
+       in bank 1 or moved to it, and all 256 L4 nodes are filled with a node
+       of every group of 32 freed and taken again
+   * - DR4 on a full L4
+     - VRFs 31 to 37 share VRF 30, whose routes hold all 256 L4 nodes, and form
+       a group with it. Each of the eight changes two common routes with the
+       shared flag. Every node stays in use and every member's lookups see the
+       changes. The same change without the flag copies L1 to L3 and ends with
+       ``NO_NODE`` at L4
+
+The counts run must fail when copies go into their own bank. We planted that
+fault in a copy of the patched RTL (``alloc_first_bank`` set to the source's
+bank, then to 0, in ``S_ALLOC`` of ``lpm_update_engine.sv``). With either, the
+counts run fails ``counts copy_targets`` (L1 node 1, L2 node 128) and
+``counts copy_written_to_one``, and the ecc run finds the copy of VRF 134's
+path at L1 in bank 0.
+
+The reference model took the node count already. The case generator takes
+``--node-macros`` (default 12, which writes ``tests/cases/`` byte for byte as
+released), and the model's tests of commands, the engine, sharing and random
+sequences run again at 14 as subclasses, with a DR6 test on L1 and L2 that
+only the size of 14 runs.
+
+``make n14_src`` then ``signoff run signoff/andrias_lpm_n14.toml --only
+lock,design,bench,coverage,mutants -j 4`` passes all five checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result at 14
+   * - bench
+     - 12 of 12 runs pass in 31.0 s and 37.2 s of simulation in two such
+       runs on a shared machine (exhaust 959 us simulated, 12.7 to 14.6 s;
+       cases 720 us, 9.2 to 13.5 s). The workload gives latency 12 cycles, 962.5
+       million lookups/s and 1,039.5 thousand full-path updates/s. The updates
+       are faster than at 12 (847 thousand) because the copies on L1 and L2
+       now go to the other bank, where one request reads a source entry and
+       writes the copy's entry before it, against one request for each read
+       and each write within a bank
+   * - coverage
+     - lines 98.0% (1,205 of 1,230), branches 96.6% (509 of 527)
+   * - mutants
+     - 30 of 30 over all modules (three more proved equivalent), 17 of 20 in
+       control logic (two set aside and redrawn)
+
+Mutants 92 and 101 are release 1.3's mutants 92 and 102 at the same places
+(see Surviving mutants). Mutant 111 holds core reset at 0 in the write of
+``stack_same_entry`` in ``lpm_update_engine.sv``, so the frame stack of a
+command cut by a core reset may take one more push in the reset's first
+cycle. Every command pushes a level's frame before it pops it, so that word
+is written again before it is read, and no output changes. The behaviour
+around it, a core reset during queued full-path updates and the updates
+after it, is checked by the core_reset run.

@@ -12,6 +12,18 @@ from lpm_model import (
 )
 
 
+class SizedTest(unittest.TestCase):
+    """Runs its tests at NODE_MACROS, and a subclass at another size repeats them."""
+
+    NODE_MACROS = 12
+
+    def harness(self, seed=1, count_fill="random"):
+        return Harness(self, seed, self.NODE_MACROS, count_fill)
+
+    def capacity(self, level):
+        return 128 * level_banks(self.NODE_MACROS)[level]
+
+
 class SecdedTest(unittest.TestCase):
     def test_zero_word_is_empty_entry(self):
         self.assertEqual(secded.decode(0), (0, secded.OK))
@@ -27,9 +39,9 @@ class SecdedTest(unittest.TestCase):
                 self.assertEqual(secded.decode(word ^ 1 << first ^ 1 << second)[1], secded.UNCORRECTABLE)
 
 
-class CommandTest(unittest.TestCase):
+class CommandTest(SizedTest):
     def test_response_encoding(self):
-        model = LpmModel()
+        model = LpmModel(self.NODE_MACROS)
         value = model.execute(insert_command(3, 0x0A000000, 8, 0x12345, tag=0x5A))
         self.assertEqual(value, 0x0000_0000_8100_005A)
         value = model.execute(read_entry_command(1, 0, 0x00A, tag=7))
@@ -39,7 +51,7 @@ class CommandTest(unittest.TestCase):
         self.assertEqual(value, response(READ_ENTRY, OK, 7, data=word))
 
     def test_bad_commands_change_nothing(self):
-        harness = Harness(self)
+        harness = self.harness()
         harness.insert(1, 0x0A000000, 8, 5)
         bad = [
             command(0),
@@ -51,14 +63,16 @@ class CommandTest(unittest.TestCase):
             delete_command(1, 0x0A000000, 8, cover=(8, 3)),
             delete_command(1, 0x0A000000, 8, cover=(9, 3)),
             delete_command(1, 0, 0, cover=(0, 3)),
-            read_entry_command(1, 1, 0),
-            write_raw_command(2, 1, 0, 0),
             read_count_command(0, 0),
-            read_count_command(1, 0x80),
             read_status_command(0),
             read_status_command(13),
             read_status_command(0x81),
         ]
+        banks = harness.model.banks
+        if banks[1] == 1:
+            bad += [read_entry_command(1, 1, 0), read_count_command(1, 0x80)]
+        if banks[2] == 1:
+            bad.append(write_raw_command(2, 1, 0, 0))
         before = [list(bank) for level in harness.model.memory for bank in level]
         for value in bad:
             fields = harness.run(value, BAD_COMMAND)
@@ -84,7 +98,7 @@ class CommandTest(unittest.TestCase):
             self.assertRaises(ValueError, level_banks, macros)
 
     def test_status_items(self):
-        harness = Harness(self)
+        harness = self.harness()
         harness.insert(7, 0xC0A80100, 24, 9)
         harness.insert(130, 0, 0, 1)
         self.assertEqual(harness.run(read_status_command(12), OK)["word1"], 2)
@@ -97,15 +111,15 @@ class CommandTest(unittest.TestCase):
         self.assertEqual(values, [3, 2, 0, 0])
 
     def test_group_mask_words(self):
-        harness = Harness(self)
+        harness = self.harness()
         harness.run(set_group_command(7, 0x80000001), OK)
         harness.run(set_group_command(0x0A, 0x4), OK)  # only ARG[2:0] selects the word
         self.assertEqual(harness.model.group, 1 << 255 | 1 << 224 | 1 << 66)
 
 
-class EngineTest(unittest.TestCase):
+class EngineTest(SizedTest):
     def test_leaf_pushing_and_fold(self):
-        harness = Harness(self)
+        harness = self.harness()
         harness.insert(0, 0x0A000000, 8, 1)
         harness.insert(0, 0x0A010203, 32, 2)
         self.assertEqual(harness.in_use(), [1, 1, 1, 1, 1, 1, 1])
@@ -115,7 +129,7 @@ class EngineTest(unittest.TestCase):
         harness.check()
 
     def test_lifted_leaf_is_split_by_delete(self):
-        harness = Harness(self)
+        harness = self.harness()
         harness.insert(0, 0x10000000, 5, 7)
         harness.insert(0, 0x18000000, 5, 7)
         self.assertEqual(harness.in_use()[0], 0)
@@ -127,7 +141,7 @@ class EngineTest(unittest.TestCase):
 
     def test_delete_of_everything_frees_every_node(self):
         """DR5: host routes in many /28s without a default route leave no nodes behind."""
-        harness = Harness(self, seed=5)
+        harness = self.harness(seed=5)
         routes = [(0x0A000000 | harness.rng.getrandbits(24) & ~0xF | harness.rng.getrandbits(4), 32)
                   for _ in range(60)]
         for prefix, length in routes:
@@ -141,7 +155,7 @@ class EngineTest(unittest.TestCase):
 
     def test_share_from_invalid_source_is_empty(self):
         """DR7: after a core reset the source's stale root words are not used."""
-        harness = Harness(self, seed=7)
+        harness = self.harness(seed=7)
         harness.insert(5, 0x0A010000, 16, 11)
         harness.insert(6, 0x0A010000, 24, 12)
         harness.model.reset()
@@ -160,35 +174,37 @@ class EngineTest(unittest.TestCase):
     def test_counts_written_at_allocation(self):
         """DR1: insert, fold and reuse every node of L1 from all-ones and random count memories."""
         for fill in ("ones", "random"):
-            harness = Harness(self, seed=11, count_fill=fill)
+            harness = self.harness(seed=11, count_fill=fill)
+            vrfs = self.capacity(1) // 16
             for round_number in range(2):
-                for vrf, top in itertools.product(range(8), range(16)):
+                for vrf, top in itertools.product(range(vrfs), range(16)):
                     harness.insert(vrf, top << 28 | 0x01000000, 8, round_number + 1)
-                self.assertEqual(harness.in_use()[0], 128)
+                self.assertEqual(harness.in_use()[0], self.capacity(1))
                 harness.check(lookups=20)
-                for vrf, top in itertools.product(range(8), range(16)):
+                for vrf, top in itertools.product(range(vrfs), range(16)):
                     harness.delete(vrf, top << 28 | 0x01000000, 8)
                 self.assertEqual(harness.in_use(), [0] * 7)
                 harness.check(lookups=20)
 
     def test_no_node_then_recover(self):
-        harness = Harness(self, seed=13)
-        for vrf, top in itertools.product(range(8), range(16)):
+        harness = self.harness(seed=13)
+        full = self.capacity(1) // 16
+        for vrf, top in itertools.product(range(full), range(16)):
             harness.insert(vrf, top << 28 | 0x05000000, 8, vrf)
-        fields = harness.insert(8, 0x05000000, 8, 1, expect=NO_NODE)
+        fields = harness.insert(full, 0x05000000, 8, 1, expect=NO_NODE)
         self.assertEqual(fields["level"], 1)
         harness.check()
-        harness.share(9, 0)
-        fields = harness.insert(9, 0x0A000000, 8, 1, expect=NO_NODE)
+        harness.share(full + 1, 0)
+        fields = harness.insert(full + 1, 0x0A000000, 8, 1, expect=NO_NODE)
         self.assertEqual(fields["level"], 1)
         harness.check()
         harness.delete(3, 0x75000000, 8)
-        harness.insert(8, 0x05000000, 8, 1)
+        harness.insert(full, 0x05000000, 8, 1)
         harness.check()
 
     def test_bank_fallback(self):
         """DR6: a copy goes to the other bank when it has a free node, else to its own bank."""
-        harness = Harness(self, seed=17)
+        harness = self.harness(seed=17)
         for second, third in itertools.product(range(8), range(16)):
             harness.insert(0, second << 24 | third << 20, 16, 1)
         self.assertEqual(harness.model.allocated(3), list(range(128)))
@@ -209,8 +225,42 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(harness.model.node_of(2, 0x0B000000, 3), 0)
         harness.check()
 
+    def test_bank_fallback_first_levels(self):
+        """DR6 on L1 and L2 where they have two banks: copies across, then bank 0 full."""
+        harness = self.harness(seed=43)
+        if harness.model.banks[1] == 1 or harness.model.banks[2] == 1:
+            self.skipTest("L1 or L2 has one bank at %d node macros" % self.NODE_MACROS)
+        for top in range(16):
+            harness.insert(0, top << 28, 12, top)
+
+        # A copy goes to the other bank while its own bank still has room
+        harness.share(20, 0)
+        harness.insert(20, 0x00100000, 16, 21)
+        self.assertEqual([harness.model.node_of(20, 0x00100000, level) for level in (1, 2)], [128, 128])
+
+        # Bank 0 full, then a path in bank 1 is copied into bank 1
+        for vrf, top in itertools.product(range(1, 8), range(16)):
+            harness.insert(vrf, top << 28, 12, vrf << 4 | top)
+        self.assertEqual(harness.model.allocated(1), list(range(129)))
+        self.assertEqual(harness.model.allocated(2), list(range(129)))
+        harness.insert(8, 0x80000000, 12, 9)
+        self.assertEqual([harness.model.node_of(8, 0x80000000, level) for level in (1, 2)], [129, 129])
+        harness.share(21, 8)
+        harness.insert(21, 0x80100000, 16, 22)
+        self.assertEqual([harness.model.node_of(21, 0x80100000, level) for level in (1, 2)], [130, 130])
+        self.assertEqual([harness.model.node_of(8, 0x80100000, level) for level in (1, 2)], [129, 129])
+        harness.check()
+
+        # Bank 1 full as well: the next copy finds no node
+        for index in range(125):
+            harness.insert(9 + index // 16, (index % 16) << 28, 12, index)
+        self.assertEqual(harness.in_use()[:2], [256, 256])
+        harness.share(22, 0)
+        self.assertEqual(harness.run(insert_command(22, 0x00200000, 16, 23), NO_NODE)["level"], 1)
+        harness.check()
+
     def test_ecc_in_lookups_and_commands(self):
-        harness = Harness(self, seed=19)
+        harness = self.harness(seed=19)
         model = harness.model
         harness.insert(3, 0, 0, 1)
         harness.insert(3, 0x0A0B0C0D, 32, 2)
@@ -246,7 +296,7 @@ class EngineTest(unittest.TestCase):
         self.assertEqual(model.uncorrectable, 2)
 
 
-class SharingTest(unittest.TestCase):
+class SharingTest(SizedTest):
     def family_with_routes(self, harness, vrfs):
         for prefix, length in [(0x0A000000, 8), (0x0A010000, 16), (0x0A010200, 24), (0xC0A80000, 16),
                                (0xC0A80100, 24), (0xC0A80180, 25), (0xAC100000, 12)]:
@@ -256,7 +306,7 @@ class SharingTest(unittest.TestCase):
         harness.check()
 
     def test_private_route_churn_recovers_with_merge(self):
-        harness = Harness(self, seed=23)
+        harness = self.harness(seed=23)
         vrfs = list(range(1, 41))
         self.family_with_routes(harness, vrfs)
         baseline = harness.in_use()
@@ -275,7 +325,7 @@ class SharingTest(unittest.TestCase):
         harness.check()
 
     def test_shared_delete_keeps_shared_node(self):
-        harness = Harness(self, seed=29)
+        harness = self.harness(seed=29)
         harness.insert(0, 0xC0A80100, 24, 77)
         for vrf in range(1, 8):
             harness.share(vrf, 0)
@@ -293,7 +343,7 @@ class SharingTest(unittest.TestCase):
         harness.check()
 
     def test_shared_default_route_reaches_group(self):
-        harness = Harness(self, seed=31)
+        harness = self.harness(seed=31)
         vrfs = [0, 9, 100, 128, 255]
         self.family_with_routes(harness, vrfs[1:])
         harness.insert(100, 0x0A010203, 32, 500)
@@ -311,7 +361,7 @@ class SharingTest(unittest.TestCase):
         harness.check()
 
     def test_group_order_and_status(self):
-        harness = Harness(self, seed=41)
+        harness = self.harness(seed=41)
         harness.set_group([2, 7])
         harness.insert(5, 0x0A010203, 32, 9, shared=True)
         self.assertEqual([harness.model.node_of(vrf, 0x0A010203, 1) for vrf in (2, 5, 7)], [0, 1, 2])
@@ -320,10 +370,10 @@ class SharingTest(unittest.TestCase):
         self.assertEqual(harness.delete(5, 0x0B000000, 8, shared=True)["status"], ABSENT)
         harness.check()
 
-        free = 128 - harness.in_use()[0] - 1
-        for vrf, top in itertools.islice(itertools.product(range(8, 16), range(16)), free):
+        free = self.capacity(1) - harness.in_use()[0] - 1
+        for vrf, top in itertools.islice(itertools.product(range(8, 32), range(16)), free):
             harness.insert(vrf, top << 28, 8, 1)
-        self.assertEqual(harness.in_use()[0], 127)
+        self.assertEqual(harness.in_use()[0], self.capacity(1) - 1)
         fields = harness.run(insert_command(5, 0xF0000000, 8, 4, shared=True), NO_NODE)
         self.assertEqual(fields["level"], 1)
         self.assertEqual(harness.model.lookup(2, 0xF0000000), (1, 0, 4))
@@ -331,7 +381,7 @@ class SharingTest(unittest.TestCase):
         self.assertEqual(harness.model.audit(), [])
 
     def test_share_onto_itself_and_clear(self):
-        harness = Harness(self, seed=37)
+        harness = self.harness(seed=37)
         self.family_with_routes(harness, [1, 2])
         harness.share(2, 2)
         harness.clear(1)
@@ -343,9 +393,9 @@ class SharingTest(unittest.TestCase):
         harness.check()
 
 
-class RandomTest(unittest.TestCase):
+class RandomTest(SizedTest):
     def random_sequence(self, seed, commands):
-        harness = Harness(self, seed=seed)
+        harness = self.harness(seed=seed)
         rng = harness.rng
         vrfs = [0, 1, 2, 3, 64, 130, 200, 255]
         for step in range(commands):
@@ -385,6 +435,23 @@ class RandomTest(unittest.TestCase):
         for seed in range(4):
             with self.subTest(seed=seed):
                 self.random_sequence(100 + seed, 300)
+
+
+# The derivative's size: every level has two banks
+class CommandTestAt14(CommandTest):
+    NODE_MACROS = 14
+
+
+class EngineTestAt14(EngineTest):
+    NODE_MACROS = 14
+
+
+class SharingTestAt14(SharingTest):
+    NODE_MACROS = 14
+
+
+class RandomTestAt14(RandomTest):
+    NODE_MACROS = 14
 
 
 if __name__ == "__main__":

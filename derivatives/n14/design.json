@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/n14"
     ],
     "timescale": "1ns/1ps",
     "seconds": 40,

@@ -528,7 +528,8 @@ Review of the derivative n14
 The plan of the derivative of 1,792 nodes (plan, "Derivative n14") was reviewed
 against the requirements, the released plan, interface, floorplan scripts, RTL,
 bench, model and sign-off configuration. Cases D1 to D4 came out of that
-reading, and each was fixed in the plan. None of their runs has been made yet.
+reading, and each was fixed in the plan. The state of each row's run is given
+in its last column.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +556,11 @@ reading, and each was fixed in the plan. None of their runs has been made yet.
        get a longer watchdog.
      - Bench at 14, signoff andrias_lpm_n14 (bench, mutants): every run passes
        (counts, exhaust, cases and review included), and a mutant that sends
-       copies into the same bank fails the counts run. Open, not run yet
+       copies into the same bank fails the counts run. Covered: 12 of 12
+       runs pass at 14, coverage 97.97% of lines and 96.58% of branches,
+       mutants 30 of 30 and 17 of 20; two planted faults in the engine's bank
+       choice for a copy each fail the counts and ecc runs (verification,
+       "Derivative n14")
    * - D2
      - The sign-off feed points were a literal list for release 1.3's 437.51 x
        245.16 um die. On the derivative's die of 464.40 x 260.01 um the last
@@ -582,8 +587,11 @@ reading, and each was fixed in the plan. None of their runs has been made yet.
        the released stages' content stamps, and both released configurations
        are rebuilt to SIGNOFF PASS.
      - CI's content-stamp check of the released stages, and both released
-       verdicts in the release run. Open, the stamp check is not yet in CI and
-       the release run has not been made
+       verdicts in the release run. The stamp check is in CI
+       (``scripts/release_stamps.py``): its stamps equal those computed on
+       release 1.4's commit, and its fault test fails a changed released
+       script, recipe or setting and passes a derivative-only change. The
+       release run is still open
    * - D4
      - The plan claimed that the trunk target holds for the derivative with
        the trunk scripts that leave 7 wires below M6 on release 1.4 (router

@@ -417,7 +417,7 @@ N14_LATE = $(N14_ORFS) FLOW_STAGE=late
 # Settings of the derivative's routing stage, which the stages after it also
 # read, and the hooks that they name
 N14_ROUTE_MK := $(wildcard derivatives/n14/route.mk)
-N14_ROUTE_INPUTS := $(N14_ROUTE_MK) $(if $(N14_ROUTE_MK),$(wildcard $(shell grep -o 'derivatives/n14/[a-z_]*\.tcl' $(N14_ROUTE_MK))))
+N14_ROUTE_INPUTS := $(N14_ROUTE_MK) $(if $(N14_ROUTE_MK),$(sort $(wildcard $(addprefix derivatives/n14/,$(shell grep -o '[a-z_]*\.tcl' $(N14_ROUTE_MK))))))
 
 .PHONY: n14_src n14_synth n14_floorplan n14_place n14_cts n14_route n14_eco n14_final
 n14_src:
@@ -458,7 +458,7 @@ $(N14_STAMPS)/route.hash: $(N14_STAMPS)/cts.done flow/config.mk $(N14_CONFIG) fl
 	$(content_stamp)
 
 $(N14_STAMPS)/eco.hash: $(N14_STAMPS)/route.done flow/config.mk $(N14_CONFIG) flow/late.mk flow/eco_shift.tcl \
-    flow/eco.tcl flow/clock_report.tcl $(N14_ROUTE_INPUTS) FORCE
+    flow/eco.tcl flow/clock_report.tcl derivatives/n14/trunk_draw.tcl $(N14_ROUTE_INPUTS) FORCE
 	$(content_stamp)
 
 $(N14_STAMPS)/final.hash: $(N14_STAMPS)/eco.done flow/config.mk $(N14_CONFIG) flow/late.mk flow/final_prepare.tcl \
@@ -492,7 +492,8 @@ $(N14_STAMPS)/eco.done: $(N14_STAMPS)/eco.hash
 	if [ "$$(sha256sum < $(N14_RESULTS)/5_route.odb | cut -c1-64)" = "$$(head -1 $(N14_STAMPS)/route.done)" ]; then \
 	  cp $(N14_RESULTS)/5_route.odb $(N14_RESULTS)/5_4_route_pre_eco.odb; fi
 	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
-	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/derivatives/n14/trunk_draw.tcl TRUNK_DRAW_HOLD_ONLY=1 \
+	  TRUNK_DRAW_THEN=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	sha256sum $(N14_RESULTS)/5_route.odb $(N14_RESULTS)/5_route.sdc | cut -c1-64 > $@
 
 $(N14_STAMPS)/final.done: $(N14_STAMPS)/final.hash

@@ -65,8 +65,6 @@ released block (`doc/release.rst`); the trunk-layer target stays open in
 
 ## RTL freeze
 
-## RTL freeze
-
 The RTL is frozen at commit 7685279, the last commit that changed `rtl/`.
 `NODE_MACROS` is 12 (14 SRAM macros of 2048x39 and seven of 128x64). The
 synthesized netlist has 35,174 cells (7,784 flip-flops and 212 clock gates), and

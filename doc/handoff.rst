@@ -547,6 +547,166 @@ The grade record shows what the grade costs on eco-9.
      -
      - eco-9
 
+Derivative n14
+--------------
+
+The derivative ``andrias_lpm_n14`` is a second hard block with the same ports,
+pin order, clocks, resets, registers, grade and budgets as release 1.4, and
+twice the nodes on L1 and L2. It is built from its own layout (plan,
+"Derivative n14"), so every placement figure below is its own. What is seen at
+the ports differs only in capacity (interface, "Derivative n14").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Banks
+     - Nodes (release 1.4)
+     - Nodes (n14)
+   * - root
+     - 2
+     - 4,096 entries
+     - 4,096 entries
+   * - L1, L2
+     - 2 (release 1.4: 1)
+     - 128 each
+     - 256 each
+   * - L3 to L7
+     - 2
+     - 256 each
+     - 256 each
+   * - All levels
+     -
+     - 1,536
+     - 1,792
+
+Nothing in the block reports its capacity: software takes it from the part's
+identification and the table above. Full-path updates copy into the other bank
+on every level, so the derivative's update rate is higher than release 1.4's
+(bench workload: 1,039.5 against 847.4 thousand a second).
+
+The die is 464.40 x 260.01 um (120,749 um\ :sup:`2`), the core 460.08 x
+255.69 um with the same 2.16 um inset. The 16 table macros stand in one row
+along the south edge in level order, each level's two banks facing each other
+across its own channel of 16.794 um, and the count macros stand in the stripe
+over their channels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_lookup.root.level.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 2.160, 2.160
+     - MY
+   * - ``u_lookup.root.level.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 39.312, 2.160
+     - R0
+   * - ``u_lookup.node_level[1].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 59.670, 2.192
+     - R180
+   * - ``u_level[1].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 84.186, 174.192
+     - MY
+   * - ``u_lookup.node_level[1].stage.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 96.822, 2.192
+     - MX
+   * - ``u_lookup.node_level[2].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 117.180, 2.160
+     - MY
+   * - ``u_level[2].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 141.696, 174.192
+     - MY
+   * - ``u_lookup.node_level[2].stage.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 154.332, 2.160
+     - R0
+   * - ``u_lookup.node_level[3].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 174.690, 2.192
+     - R180
+   * - ``u_level[3].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 199.206, 174.192
+     - MY
+   * - ``u_lookup.node_level[3].stage.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 211.842, 2.192
+     - MX
+   * - ``u_lookup.node_level[4].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 232.200, 2.160
+     - MY
+   * - ``u_level[4].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 256.716, 174.192
+     - R0
+   * - ``u_lookup.node_level[4].stage.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 269.352, 2.160
+     - R0
+   * - ``u_lookup.node_level[5].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 289.710, 2.192
+     - R180
+   * - ``u_level[5].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 314.226, 174.192
+     - R0
+   * - ``u_lookup.node_level[5].stage.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 326.862, 2.192
+     - MX
+   * - ``u_lookup.node_level[6].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 347.220, 2.160
+     - MY
+   * - ``u_level[6].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 371.736, 174.192
+     - R0
+   * - ``u_lookup.node_level[6].stage.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 384.372, 2.160
+     - R0
+   * - ``u_lookup.node_level[7].stage.memory[0].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 404.730, 2.192
+     - R180
+   * - ``u_level[7].u_count.counts.regfile``
+     - ``fakeregfile_128x64``
+     - 429.246, 174.192
+     - R0
+   * - ``u_lookup.node_level[7].stage.memory[1].present.ram.ram``
+     - ``fakeram7_2048x39``
+     - 441.882, 2.192
+     - MX
+
+Pins follow release 1.4's order on the same edges: the 65 key and result pins
+between y = 173.6 and 238.1 um on the west edge, the 91 AHB, clock, reset and
+``irq`` pins between x = 176.7 and 267.5 um on the north edge (``clk`` at
+232.19 um, ``hclk`` at 178.76 um), and the 17 scan pins between x = 29.9 and
+319.0 um on the south edge, one in each channel mouth. VDD and VSS have 22
+straps each on M9 at the released pitch (VDD at x = 8.16 + 21.6 *k* um, VSS at
+x = 6.16 + 21.6 *k* um, *k* = 0 to 21).
+
+The derivative's IR analysis takes bumps by the released rule on its own die:
+every second M9 strap of each net, VDD from its first strap and VSS from its
+second (VDD at x = 8.16 + 43.2 *k* um, VSS at x = 27.76 + 43.2 *k* um, *k* = 0
+to 10, so the east end has VDD at 440.16 um and VSS at 459.76 um), one bump
+every 50 um along the strap (y = 22, 72, 122, 172 and 222 um), three feed
+points 6 um apart a bump. The chip's supply must reach the block at least
+that densely.
+
 Open items
 ----------
 

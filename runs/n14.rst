@@ -1,0 +1,127 @@
+Derivative n14: first layout
+============================
+
+The derivative ``andrias_lpm_n14`` is release 1.4's function with
+``NODE_MACROS`` 14: every level from L1 to L7 has two banks of 128 nodes, and
+the block has 16 table macros and seven count macros. It was laid out from
+synthesis with the released flow scripts and its own settings in
+``derivatives/n14/`` (plan, "Derivative n14"), into build folders of its own,
+on 8 threads. These are the decisive runs, in order.
+
+Synthesis and outline (n14-synth-1)
+-----------------------------------
+
+36,971 cells and 8,082 flip-flops (release 1.3: 35,153 and 7,784), 5,059.4 um2
+of cells and 56,157.9 um2 of macros. At 52% the core is 117,726 um2, built as
+460.08 x 255.69 um at a ratio of 1.80 with eight channels of 16.794 um:
+
+.. code-block:: text
+
+   [INFO FLW-0901] Outline: cells 5059.4 um2, macros 56157.9 um2, core 460.08 x 255.69 um
+     (ratio 1.799, utilization 52.0%), 8 channels of 16.794 um.
+
+Trial placements (n14-place-1 and n14-place-2)
+----------------------------------------------
+
+The same netlist placed at ratios of 1.80 and 1.90 with the released scripts
+(plan, "Derivative n14", Outline, for the table). The channels hold little
+logic at either ratio (at most 8.9% of their rows at 1.80), while 1.90 made the
+row 12.5 um longer, the stripe lower and denser (14.4% against 13.5%), the wire
+2% longer and the placed slack worse (-8.1 against -5.3 ps in the ``clk``
+group). We kept 1.80. ``runs/n14_place_density.png`` is the placement
+density of n14-place-1 in bins of 2.16 um (``derivatives/n14/channel_density.tcl``
+and ``density_picture.py``): the engine and free maps crowd the middle of the
+stripe at about 60%, each channel holds its level's stage registers in a few
+small clusters, and the count macros stand over the channels.
+
+First pass with the released trunk scripts (n14-1)
+--------------------------------------------------
+
+``make n14_final`` from synthesis, with the released route and ECO stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figures
+   * - Clock tree
+     - ``clk`` 6 trunk levels, 196 leaves, 30 memory buffers, 535 gate
+       clones; after repair at SS setup -17.2 ps, hold at FF -20.3 ps
+       (release 1.3: -16.7 and -8.2)
+   * - Global route
+     - 0 overflow, 7.54% of resources; setup after repair -3.5 ps on one
+       endpoint (release 1.3: +0.04 ps)
+   * - Trunk pass
+     - 158 nets, 2 wires below M6 beyond 1 um
+   * - Detailed route
+     - 0 violations in 6 iterations; 4 trunk wires below M6
+   * - ECO stage
+     - 127 chain-link delay cells, 13 slew buffers, 26 port delay cells;
+       setup -1.2 -> -6.0 ps, hold at FF +6.4 ps; 5 trunk wires below M6
+
+Its sign-off (``signoff run signoff/andrias_lpm_n14.toml``, about 85 min on 8
+threads alongside the flow) failed on six checks. DRC, LVS, ir (1.20%,
+8.4 mV), routing, clocks, crossings, bench, coverage and gatesim passed.
+
+.. code-block:: text
+
+   FAIL  structure    fail drivers: 1 nets with drivers that can fight ...: scan_out[5]
+   FAIL  electrical   fail slew/func/SS: 5 pins over; worst scan_out[5] 0.2882 ns (at most 0.09),
+                      eco_slew_buf_1038823/A 0.09518 ns (at most 0.09)
+   FAIL  slack        fail setup/func/SS: -0.002669 ns ..., root memory[1]/rd_out[7] to
+                      node_level[1].stage.memory[1]/ce_in; 1 of 10508 endpoints miss
+   FAIL  equiv        fail registers: 1 of 8082 registers' next states differ ...: u_engine.alloc_first1[0]
+   FAIL  rtl          fail registers: 1 of 8391 registers' next states differ from the RTL: u_engine.alloc_first1[0]
+   ERROR record       runs/signoff.csv has no row for andrias_lpm_n14
+
+The causes, each read off the database:
+
+- ``scan_out[5]``: its pin stands in the mouth of L4's channel, and the
+  global route stage's repair left the port's last buffer in the stripe,
+  197 um up the channel. The ECO stage mends slew on inner nets alone.
+- Two drivers, equiv and rtl: when that repair split the port's net, the
+  port went to the new net and the old net kept the name ``scan_out[5]``, and
+  still drove a functional buffer. The final netlist wrote that inner net
+  under the port's name, so the port had two drivers, and the register fed
+  by the functional buffer's cone took the port's value in the comparison.
+  The database itself was connected as synthesized: the fan-in cones of
+  ``u_engine.alloc_first1[0]`` and of its clock gate's enable match the
+  synthesized netlist cell for cell, and gatesim passed.
+- The other slew pins: a BUFx2 left driving the first half of a 44 um net
+  that the ECO stage split, and one branch of the ``scan_en`` tree whose
+  BUFx24 drives 20 buffers, at 90.5 to 95.2 ps.
+- Setup: the step from the root to L1's second bank, where the ECO stage's
+  slew buffers added about 75 ps, with the L1 macro clocked 70 ps before the
+  root macro.
+- Record: a new level has no row until a run writes one.
+
+Fixes, all in derivative-only files: ``derivatives/n14/eco_prepare.tcl``
+before the ECO stage (a string of buffers along the channel for each output
+port driven from more than 40 um away, drivers of nets over 85% of the slew
+limit sized up, setup repaired by sizing to 10 ps of margin) and
+``derivatives/n14/net_names.tcl`` after it (an inner net that carries a
+port's name is renamed). On n14-1's routed database the preparation put 5
+buffers on ``scan_out[5]``, sized up 9 drivers and took setup from -1.2 to
++11.1 ps.
+
+Trunk measure (n14-2)
+---------------------
+
+The derivative's new trunk measure (``derivatives/n14/trunk_draw.tcl``,
+trial on release 1.4 in ``runs/trunk_draw_trial.rst``) was run on n14-1's
+global route: the released trunk pass, its runs below M6 drawn again on M6
+and M7, and the trunk held as special wires through the detailed route.
+
+.. code-block:: text
+
+   [INFO FLW-0978] Trunk routed first: 158 nets, 2 wires below M6 beyond 1 um
+     {clk_trunk_0_41_net 1.17 um on M3 at (426.54, 129.87)} {clk_branch_buffer_16_net 1.12 um on M5 at (117.76, 181.18)}
+   [INFO FLW-0993] Trunk wires below M6 beyond 1 um after the redraw: 0
+   [INFO FLW-0994] Trunk held as special wires for the route: 158 nets.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0993] Trunk wires below M6 beyond 1 um after the route: 0
+   [INFO FLW-0976] Trunk wires below M6 beyond 1 um before the ECO: 0
+
+The route took 44 min on 8 threads (n14-1's: about 40) and converged as n14-1's
+did. Its ECO stage without the preparation was stopped, to free the cores
+for n14-3.

@@ -97,14 +97,18 @@ and hold repair in both modes, the ECO stage on the routed database
 its bench patch of two more runs, and the project's own checks with their fault
 tests (`doc/verification.rst`).
 
-CI runs the model's self-test, the grade test, sign-off of the lock, design,
-bench, coverage and mutants of the released design, the lock, design and bench
-of ECO 1's configuration on the patched copy, the flow through detailed
-placement, the early sign-off on the placed database (lock, placement, sdc,
-constrained and exceptions pass), the floorplan and scan checks, and the
-four-state and latency run of the synthesized netlist, with every fault test.
-ECO 1's coverage, mutants, gate-level runs and every layout check run in `make
-signoff`, not in CI.
+CI (`make ci`) runs four parts side by side, each with its own log in
+`build/ci`:
+
+| Part | What it runs |
+|---|---|
+| `ci_function` | the model's self-test, the grade test, the content stamps of release 1.3's and ECO 1's stages with their fault test, and sign-off of the lock, design, bench, coverage and mutants of release 1.3 |
+| `ci_eco1` | the lock, design and bench of ECO 1's configuration on its patched copy |
+| `ci_flow` | release 1.3's flow through detailed placement, the early sign-off on the placed database, the floorplan and scan checks, and the four-state and latency runs of the synthesized netlist, with every fault test |
+| `ci_n14` | the derivative's synthesis, then side by side its bench (lock, design, bench) and its flow through detailed placement with the early sign-off and the floorplan and scan checks |
+
+ECO 1's and the derivative's coverage, mutants, gate-level runs and every
+layout check run in `make signoff`, not in CI.
 
 Open: the own trunk-layer check, with 7 trunk wires below M6 on release 1.4
 and on release 1.3, kept with figures and causes in `signoff/pending`.
@@ -131,11 +135,15 @@ the only kit used.
     make ci          # the landing checks, as .ci/run calls them
     make place       # RTL through detailed placement into build/flow
     make cts route final views
-    make -j2 signoff # release 1.3 and ECO 1, both configurations, own checks on both
+    make -j3 signoff # release 1.3, ECO 1 and the derivative, each configuration and the own checks on each
     make eco1_src    # the patched copy of rtl/ and tb/ in build/eco1/src
     make eco1        # ECO 1 on release 1.3's final database, into build/eco1/flow
     make eco1_except # the ECO's frozen exceptions from its cell lists
     make views BUILD=build/eco1/flow   # release 1.4's hand-off views
+    make n14_src     # the derivative's patched copy of rtl/ and tb/ in build/n14/src
+    make n14_final   # the derivative from synthesis to GDS, into build/n14/flow
+    make signoff_n14 # the derivative's configuration and own checks
+    make views BUILD=build/n14/flow VIEWS=build/n14/views DESIGN_CONFIG=$PWD/derivatives/n14/config.mk
 
 `build/` holds every output and is never committed. The test command is
 `make ci`.

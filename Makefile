@@ -458,8 +458,8 @@ $(N14_STAMPS)/route.hash: $(N14_STAMPS)/cts.done flow/config.mk $(N14_CONFIG) fl
 	$(content_stamp)
 
 $(N14_STAMPS)/eco.hash: $(N14_STAMPS)/route.done flow/config.mk $(N14_CONFIG) flow/late.mk flow/eco_shift.tcl \
-    flow/eco.tcl flow/clock_report.tcl derivatives/n14/trunk_draw.tcl derivatives/n14/eco_prepare.tcl \
-    derivatives/n14/net_names.tcl $(N14_ROUTE_INPUTS) FORCE
+    flow/eco.tcl flow/clock_report.tcl derivatives/n14/eco_prepare.tcl derivatives/n14/net_names.tcl \
+    $(N14_ROUTE_INPUTS) FORCE
 	$(content_stamp)
 
 $(N14_STAMPS)/final.hash: $(N14_STAMPS)/eco.done flow/config.mk $(N14_CONFIG) flow/late.mk flow/final_prepare.tcl \
@@ -494,8 +494,7 @@ $(N14_STAMPS)/eco.done: $(N14_STAMPS)/eco.hash
 	  cp $(N14_RESULTS)/5_route.odb $(N14_RESULTS)/5_4_route_router.odb; fi
 	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/derivatives/n14/eco_prepare.tcl RUN_LOG_NAME_STEM=5_4_eco_prepare
 	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
-	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/derivatives/n14/trunk_draw.tcl TRUNK_DRAW_HOLD_ONLY=1 \
-	  TRUNK_DRAW_THEN=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/derivatives/n14/net_names.tcl RUN_LOG_NAME_STEM=5_4_net_names
 	sha256sum $(N14_RESULTS)/5_route.odb $(N14_RESULTS)/5_route.sdc | cut -c1-64 > $@
 

@@ -492,7 +492,10 @@ $(N14_STAMPS)/route.done: $(N14_STAMPS)/route.hash
 $(N14_STAMPS)/eco.done: $(N14_STAMPS)/eco.hash
 	if [ "$$(sha256sum < $(N14_RESULTS)/5_route.odb | cut -c1-64)" = "$$(head -1 $(N14_STAMPS)/route.done)" ]; then \
 	  cp $(N14_RESULTS)/5_route.odb $(N14_RESULTS)/5_4_route_router.odb; fi
-	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/derivatives/n14/eco_prepare.tcl RUN_LOG_NAME_STEM=5_4_eco_prepare
+	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/derivatives/n14/eco_prepare.tcl ECO_PREPARE_STEP=extract \
+	  RUN_LOG_NAME_STEM=5_4_eco_prepare_extract
+	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/derivatives/n14/eco_prepare.tcl ECO_PREPARE_STEP=change \
+	  RUN_LOG_NAME_STEM=5_4_eco_prepare
 	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_4_eco_shift
 	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(N14_LATE) run RUN_SCRIPT=$(CURDIR)/derivatives/n14/net_names.tcl RUN_LOG_NAME_STEM=5_4_net_names

@@ -1116,8 +1116,11 @@ Sources and build
   1's bench patch and ``derivatives/n14/tb.patch``.
 - Flow settings: ``derivatives/n14/config.mk``, which includes the released
   ``flow/config.mk`` and overrides ``NODE_MACROS``, ``MACRO_CHANNEL`` and
-  ``CORE_ROWS``. Settings of the routing and finishing stages go in
-  ``derivatives/n14/route.mk``, which those stages read when it is present.
+  ``CORE_ROWS``. Settings of the routing and finishing stages may go in
+  ``derivatives/n14/route.mk``, which those stages read when it is present;
+  the derivative has none. Its ECO stage runs ``derivatives/n14/eco_prepare.tcl``
+  before the released ECO scripts and ``derivatives/n14/net_names.tcl`` after
+  them (``runs/n14.rst``).
 - Build folder: ``build/n14/flow``, through ``make n14_synth`` to ``make
   n14_final``.
 - Sign-off: ``signoff/andrias_lpm_n14.toml`` (name ``andrias_lpm_n14``), which
@@ -1333,10 +1336,16 @@ trunk wires below M6 on release 1.4, so the derivative's pending list carries
 that figure from the start. The derivative tries one new measure at its trunk
 pass, different from the three attempts of releases 1.2 to 1.4.
 ``derivatives/n14/trunk_draw.tcl`` routes the trunk first and alone with the
-released trunk pass and then holds its wires fixed through every later detailed
-route, so that the router neither moves nor repairs them and routes the other
-nets around them. The trunk nets are ordinary routed nets again after each
-route, for extraction and the own check.
+released trunk pass, draws its remaining runs below M6 again on M6 and M7, and
+holds its wires as special wires through the detailed route, so that the
+router neither moves nor repairs them and routes the other nets around them.
+The trunk nets are ordinary routed nets again after the route, for extraction
+and the own check. On the derivative it took the trunk from 2 wires at the
+trunk pass to 0 through the route (n14-2), but the flow's ECO stage could not
+keep that trunk: with the hold its router crashed, and without it the router
+found two trunk nets whose kept wires missed pins (``runs/n14.rst``). The
+derivative's route stage is therefore the released one, and the measure is a
+recorded trial.
 
 Budgets at 14
 ~~~~~~~~~~~~~

@@ -123,5 +123,29 @@ and M7, and the trunk held as special wires through the detailed route.
    [INFO FLW-0976] Trunk wires below M6 beyond 1 um before the ECO: 0
 
 The route took 44 min on 8 threads (n14-1's: about 40) and converged as n14-1's
-did. Its ECO stage without the preparation was stopped, to free the cores
-for n14-3.
+did. The ECO stage could not keep that trunk. With the preparation, and with
+the hold also around the ECO stage's route, the router crashed as it wrote its
+result:
+
+.. code-block:: text
+
+   [INFO DRT-0267] cpu time = 02:13:43, elapsed time = 00:18:17, memory = 12571.28 (MB), peak = 13831.77 (MB)
+   Signal 11 received
+    2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*) in /usr/local/bin/openroad.bin
+    3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*) in /usr/local/bin/openroad.bin
+
+With the released ECO stage, which keeps the trunk nets' wires where their
+pins are unchanged, the router found two kept trunk nets whose wires miss
+pins, which the route stage had not checked while the trunk was held as
+special wires:
+
+.. code-block:: text
+
+   Error: clk_trunk_0_13_net 5 pin not visited #guides = 57
+   Error: clk_trunk_0_18_net 8 pin not visited #guides = 96
+   [ERROR DRT-0206] checkConnectivity error.
+
+The measure was therefore taken out of the derivative's route stage, which is
+the released one, and stays a recorded trial: it reached 0 trunk wires through
+the route stage on release 1.4 and on the derivative, and is not proven
+through an ECO stage.

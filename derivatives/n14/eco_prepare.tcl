@@ -22,12 +22,24 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # EXTRACTION AND CONSTRAINTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/5_4_eco_prepare.spef
-file delete $::env(DESIGN_NAME).totCap
+# Extraction rewrites the wires that it reads (on n14-1's routed database
+# clk_trunk_0_18_net went from 275 wire entries to 44), and a database
+# written after it fails the ECO stage's route on DRT-0206. The parasitics
+# are therefore extracted in a first session of their own, which writes no
+# database, and read by the second, which makes the changes.
+set spef $::env(OBJECTS_DIR)/5_4_eco_prepare.spef
+if {$::env(ECO_PREPARE_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  file delete $::env(DESIGN_NAME).totCap
+  exit
+}
+if {$::env(ECO_PREPARE_STEP) ne "change"} {
+  utl::error FLW 979 "ECO_PREPARE_STEP must be extract or change, not $::env(ECO_PREPARE_STEP)."
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(OBJECTS_DIR)/5_4_eco_prepare.spef
+  read_spef -corner $corner $spef
 }
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC_FILE)
@@ -63,6 +75,15 @@ foreach bterm [$block getBTerms] {
   if {$length > $step} {
     lappend long_ports [list $bterm $pin_x $pin_y $driver_x $driver_y $length]
   }
+}
+
+# Every routed net's wire as the router left it, to find the wires that the
+# changes below alter
+set wires_before [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} continue
+  dict set wires_before [$net getName] [list [$wire length] [$wire count]]
 }
 
 # BUFFERS
@@ -190,6 +211,20 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
+
+# A wire that the session altered on a net whose pins it left alone is
+# destroyed as well, so that the ECO stage routes that net whole from its
+# guide.
+set altered {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || ![dict exists $wires_before [$net getName]]} continue
+  if {[dict get $wires_before [$net getName]] ne [list [$wire length] [$wire count]]} {
+    lappend altered [$net getName]
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 972 "Wires altered by the session and destroyed for the ECO stage's route: [llength $altered] [lrange $altered 0 9]"
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $results/5_4_route_pre_eco.odb

@@ -574,7 +574,12 @@ in its last column.
        exactly on release 1.3's database), adding VDD at x = 440.16 um and VSS
        at x = 459.76 um. The integration notes restate the rule.
      - Sign-off ir on the derivative with the feed points generated for its
-       die, the drop at L7's count macro read on both rails. Open, not run yet
+       die, the drop at L7's count macro read on both rails. Covered on n14-1
+       (``runs/n14.rst``): ir passes, worst 1.20% (8.41 mV) on VDD and 1.04%
+       on VSS, both at clock gates in the middle of the stripe; at L7's count
+       macro 0.96% on VDD and 0.93% on VSS. ``make signoff_n14`` writes the
+       points again from the final database and fails where they differ from
+       the committed file
    * - D3
      - Release unchanged, shown by a database hash. Two clean rebuilds of
        release 1.3 have given two different final databases with no script
@@ -603,8 +608,12 @@ in its last column.
        attempts, is tried at the trunk pass before the first detailed route:
        the trunk fixed by script (``derivatives/n14/trunk_draw.tcl``).
      - Own trunk-wire check on the derivative's routed and final databases,
-       with the figure before and after the trunk measure. Open, the pending
-       list carries release 1.4's 7 and no routed database has been built
+       with the figure before and after the trunk measure. Run with the
+       router's own count (``runs/n14.rst``): with the released scripts
+       (n14-1) 2 wires at the trunk pass, 4 after the route and 5 after the
+       ECO stage; with the measure (n14-2) 2 at the trunk pass and 0 after the
+       redraw and after the route. The ECO stage on n14-2's route has not yet
+       been shown to keep 0; open in ``signoff/pending``
 
 Known weaknesses
 ----------------

@@ -157,6 +157,20 @@ The two memories have a single typical Liberty view in the kit, so their
 timing, power and IR figures are estimates. The kit has no layout for them, so
 they are empty cells in the GDS and are checked by their LEF pins.
 
+Derivative n14 and release 1.5
+------------------------------
+
+Release 1.5 is to add the derivative ``andrias_lpm_n14`` (1,792 nodes, plan
+"Derivative n14") beside releases 1.3 and 1.4, from one ``make signoff`` of a
+clean checkout that rebuilds all three. It is not made. The derivative's bench,
+coverage and mutants pass at 14, its first full pass (n14-1) passed DRC, LVS,
+IR, clocks, crossings and gate-level runs but failed sign-off on setup, slew,
+structure and the two comparisons, and the fixes that followed (ECO
+preparation and net-name step, ``runs/n14.rst``) have not yet been carried
+through a sign-off run of their own. The open items stand in
+``signoff/pending``. Release 1.4 stays the released block, and no clean-checkout
+release run of the three configurations has been made.
+
 Earlier releases and builds
 ---------------------------
 

@@ -26,6 +26,31 @@ unchanged, so that `make` still builds release 1.3, and the change is a patch
 and scripts in `eco/eco1/` with its own sign-off configuration,
 `signoff/andrias_lpm_eco1.toml`, under the same locked limits.
 
+## Derivative n14 (1,792 nodes)
+
+`andrias_lpm_n14` is release 1.4's engine with `NODE_MACROS` 14, for a router
+line with larger tables: every level from L1 to L7 has two banks of 128 nodes
+(1,792 nodes, against 1,536), with 16 table macros and the same ports,
+registers, clocks, grade and budgets. It is a layout of its own from
+synthesis, built into `build/n14/flow` by a patch, settings and scripts in
+`derivatives/n14/` that leave every input of release 1.3 and ECO 1 as it was
+(CI checks the released stages' content stamps), and signed off as its own
+level with `signoff/andrias_lpm_n14.toml`. The die is 464.40 x 260.01 um
+(120,749 um2 against the ceiling of 124,000), at a ratio of 1.80 chosen from
+two trial placements.
+
+![Placement density of the derivative](runs/n14_place_density.png)
+
+The picture is the placement density of the derivative's trial placement
+n14-place-1 (dark blue empty, red full, macros grey). Its state is in
+`runs/n14.rst`: the bench at 14 passes with coverage and mutants over the
+released bars, and the first full pass (n14-1) passed DRC, LVS, IR (1.20%),
+clocks, crossings and gatesim but failed sign-off on one setup path
+(-2.7 ps), slew at one scan port and four inner pins, and on a port name left
+on an inner net, which the derivative's ECO preparation and net-name step now
+mend. The derivative is not signed off yet, and release 1.5 is not made;
+release 1.4 stays the released block.
+
 ## Targets and measured results
 
 Each target of the requirements against release 1.4's figure (ECO 1, eco1-3),

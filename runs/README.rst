@@ -379,3 +379,55 @@ DRC and routing figures exist only for runs that reached those stages.
      - 0
      - 104,329
      - eco1
+
+The derivative ``andrias_lpm_n14`` (``NODE_MACROS`` 14) has runs of its own,
+recorded in ``runs/n14.rst``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Core area (um2)
+     - Record
+   * - n14-place-1
+     - detailed placement, ratio 1.80
+     - -5.3
+     -
+     - not timed
+     - 0
+     - not run
+     - 117,638
+     - n14
+   * - n14-place-2
+     - detailed placement, ratio 1.90
+     - -8.1
+     -
+     - not timed
+     - 0
+     - not run
+     - 117,651
+     - n14
+   * - n14-1
+     - final and sign-off (SIGNOFF FAIL: slack, electrical, structure, equiv, rtl, record); DRC, LVS, IR 1.20% pass; 5 trunk wires
+     - -2.7
+     - -2.7
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 117,638
+     - n14
+   * - n14-2
+     - detailed route with the trunk measure (0 violations, 0 trunk wires); ECO stage failed
+     -
+     -
+     -
+     - 0
+     - 0
+     - 117,638
+     - n14

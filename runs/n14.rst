@@ -123,29 +123,74 @@ and M7, and the trunk held as special wires through the detailed route.
    [INFO FLW-0976] Trunk wires below M6 beyond 1 um before the ECO: 0
 
 The route took 44 min on 8 threads (n14-1's: about 40) and converged as n14-1's
-did. The ECO stage could not keep that trunk. With the preparation, and with
-the hold also around the ECO stage's route, the router crashed as it wrote its
-result:
+did.
+
+ECO stage of the trunk measure (n14-3)
+--------------------------------------
+
+The first ECO stages on n14-2's route failed. With the preparation and the
+hold also around the ECO stage's route, the router crashed as it wrote its
+result; with the released ECO stage, which keeps trunk wires where their pins
+are unchanged, it found two trunk nets whose kept wires missed pins:
 
 .. code-block:: text
 
-   [INFO DRT-0267] cpu time = 02:13:43, elapsed time = 00:18:17, memory = 12571.28 (MB), peak = 13831.77 (MB)
    Signal 11 received
     2# odb::dbITerm::setAccessPoint(odb::dbMPin*, odb::dbAccessPoint*) in /usr/local/bin/openroad.bin
     3# drt::io::Writer::updateDbAccessPoints(odb::dbBlock*, odb::dbTech*) in /usr/local/bin/openroad.bin
-
-With the released ECO stage, which keeps the trunk nets' wires where their
-pins are unchanged, the router found two kept trunk nets whose wires miss
-pins, which the route stage had not checked while the trunk was held as
-special wires:
-
-.. code-block:: text
 
    Error: clk_trunk_0_13_net 5 pin not visited #guides = 57
    Error: clk_trunk_0_18_net 8 pin not visited #guides = 96
    [ERROR DRT-0206] checkConnectivity error.
 
-The measure was therefore taken out of the derivative's route stage, which is
-the released one, and stays a recorded trial: it reached 0 trunk wires through
-the route stage on release 1.4 and on the derivative, and is not proven
-through an ECO stage.
+The same DRT-0206 came on n14-1's route, whose ECO stage had passed before the
+preparation, so the cause was the preparation. In one session on n14-1's
+routed database ``extract_parasitics`` rewrote the wires it read:
+``clk_trunk_0_18_net`` had 275 wire entries (716 units of length) before it and
+44 (238) after, and the preparation wrote that database for the ECO stage. The
+preparation now extracts in a session of its own that writes no database, and
+destroys any wire that its change session alters on a net whose pins it keeps
+(none on the runs below). Whether the crash with the hold came from the same
+rewritten wires was not tried again; the ECO stage runs without the hold.
+
+Final pass (n14-4)
+------------------
+
+n14-2's route, the two-session preparation, the released ECO stage and the
+net-name step, then the flow's finish, on 7 threads. Beside it the same ECO
+stage ran on n14-1's route (n14-1c), with the released trunk scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - n14-1c (released trunk)
+     - n14-4 (trunk measure)
+   * - Preparation
+     - 5 buffers on ``scan_out[5]``, 9 drivers sized up, setup -1.4 -> +10.5 ps
+     - the same
+   * - ECO stage
+     - 127 chain-link delay cells, 6 slew buffers, 39 port delay cells, 172 cells added
+     - 129 chain-link delay cells, 174 cells added
+   * - Router violations
+     - 0
+     - 0
+   * - Setup at SS, hold at FF (ECO stage's figures)
+     - +8.2 ps, +6.7 ps
+     - +8.6 ps, +6.7 ps
+   * - Slew pins over 90 ps (ECO stage's figures)
+     - 5
+     - 5, all on one branch of the ``scan_en`` tree (90.1 to 94.0 ps)
+   * - Trunk wires below M6 beyond 1 um after the ECO stage
+     - 5
+     - 2 (``clk_branch_buffer_16_net``, 1.95 um on M4 and 1.12 um on M3, which
+       the ECO route moved)
+   * - Inner nets with a port's name renamed
+     - 1 (``scan_out[5]``)
+     - 1
+
+The slew left on both is the net ``scan_en_net_1_438``: a BUFx24, already the
+strongest buffer, drives 20 first-level ``scan_en`` buffers over 40 x 21 um, at
+90.1 to 94.0 ps. Neither the ECO stage, which only buffers long nets, nor the
+preparation, which only sizes drivers up, mends it; it needs its loads split
+between two drivers, which is not yet written.

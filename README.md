@@ -39,17 +39,20 @@ level with `signoff/andrias_lpm_n14.toml`. The die is 464.40 x 260.01 um
 (120,749 um2 against the ceiling of 124,000), at a ratio of 1.80 chosen from
 two trial placements.
 
+![Routed derivative](runs/n14_route.png)
 ![Placement density of the derivative](runs/n14_place_density.png)
 
-The picture is the placement density of the derivative's trial placement
-n14-place-1 (dark blue empty, red full, macros grey). Its state is in
-`runs/n14.rst`: the bench at 14 passes with coverage and mutants over the
-released bars, and the first full pass (n14-1) passed DRC, LVS, IR (1.20%),
-clocks, crossings and gatesim but failed sign-off on one setup path
-(-2.7 ps), slew at one scan port and four inner pins, and on a port name left
-on an inner net, which the derivative's ECO preparation and net-name step now
-mend. The derivative is not signed off yet, and release 1.5 is not made;
-release 1.4 stays the released block.
+The first picture is the derivative's routed design (n14-4, supply nets
+hidden), the second the placement density of its trial placement n14-place-1
+(dark blue empty, red full, macros grey). Its state is in `runs/n14.rst`: the
+bench at 14 passes with coverage and mutants over the released bars; the
+first full pass (n14-1) passed DRC, LVS, IR (1.20%), clocks, crossings and
+gatesim but failed sign-off on one setup path, slew and a port name left on an
+inner net, which the derivative's ECO preparation and net-name step mend; the
+final pass (n14-4, with the derivative's trunk measure) meets setup (+8.6 ps)
+and hold (+4.7 ps at FF) in the flow's own report and leaves 6 pins on one
+`scan_en` branch net at 90.9 to 98.1 ps. The derivative is not signed off, and
+release 1.5 is not made; release 1.4 stays the released block.
 
 ## Targets and measured results
 

@@ -194,3 +194,83 @@ strongest buffer, drives 20 first-level ``scan_en`` buffers over 40 x 21 um, at
 90.1 to 94.0 ps. Neither the ECO stage, which only buffers long nets, nor the
 preparation, which only sizes drivers up, mends it; it needs its loads split
 between two drivers, which is not yet written.
+
+Sign-off of n14-4
+-----------------
+
+``signoff run signoff/andrias_lpm_n14.toml -D build=build/n14/final`` on 12
+threads, 36 min, final database SHA-256 ``18d5775f...``. With the pending file
+of n14-1's misses it ended:
+
+.. code-block:: text
+
+   OPEN  electrical   13 of 19 items passed
+         fail slew/func/SS: 5 pins over; worst scan_en_buf_0_54/A 0.09469 ns (at most 0.09), ...
+         fail slew/func/FF: 6 pins over; worst scan_en_buf_0_54/A 0.0981 ns (at most 0.09), ...
+   FAIL  slack        36 of 37 items passed
+         fail pending/*: nothing fails under the pending row andrias_lpm_n14:slack:*: remove the row
+   FAIL  structure, equiv, rtl: the same, each only for its pending row
+   OPEN  record       runs/signoff.csv has no row for andrias_lpm_n14
+   SIGNOFF FAIL andrias_lpm_n14 (not signed off): 23 passed; failed: equiv, rtl, structure, slack; open: electrical, record
+
+So slack, structure, equiv and rtl now pass, and their rows were removed; DRC
+(0 markers on one draw), LVS, routing, ir, clocks, crossings, bench, coverage,
+mutants and gatesim pass. The one open miss is the ``scan_en`` branch net's
+slew. The record row is written by the first run with ``--record``, which
+has not been made, since the level is not signed off. The own checks on the
+same database: check_floorplan, check_scan (8 chains of 1,010 to 1,011 flops,
+one fabric run), scan_shift (8 chains, 256 bits each), xcheck (latency 12
+cycles) and the feed-point check pass; check_clock passes all but trunk layers
+(2 wires). ``make views`` and ``make check_views`` pass on it (build/n14/views,
+LEF ports against the derivative's RTL), and ``make grade_record`` gives setup
++11.5 ps at SS with the grade (42.8 ps of it the cost of aging) and hold +8.8
+ps at FF (4.3 ps the cost of the clock spread).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4 (eco1-3)
+     - n14-4
+   * - Cells placed, registers
+     - 47,425, 7,794
+     - 49,718, 8,082
+   * - Die, utilization
+     - 437.51 x 245.16 um (107,259 um2), 54.5%
+     - 464.40 x 260.01 um (120,749 um2), 54.5%
+   * - Setup at SS
+     - +11.8 ps
+     - +11.5 ps
+   * - Hold at FF, func and shift
+     - +12.1 ps, +9.1 ps
+     - +8.8 ps, +8.8 ps
+   * - Worst data and clock transition at SS
+     - 86.9 ps, 38.0 ps
+     - 94.7 ps (5 pins over 90), clock within limit (clocks check)
+   * - Static IR drop
+     - 1.25%
+     - 1.20% (8.42 mV)
+   * - Power, func at TT
+     - 164.0 mW
+     - 178.7 mW
+   * - ``clk`` insertion, skew (own check, SS)
+     - 332.6 ps, 50.1 ps (release 1.3)
+     - 352.3 ps, 58.0 ps
+   * - Port skew
+     - 20.0 ps
+     - 13.1 ps
+   * - Trunk wires below M6 beyond 1 um
+     - 7
+     - 2
+   * - Scan chains
+     - 974 to 975 flops
+     - 1,010 to 1,011 flops
+   * - SLVT share
+     - 5.8%
+     - 6.4%
+
+Not done: the release run from a clean checkout (``make signoff`` of all three
+configurations, with drc on four draws), so n14-4 was built stage by stage by
+the commands of ``make n14_final`` from n14-2's route (``n14_route`` and the
+ECO stage's recipe at commit a307fc4), not by one make invocation; the split of
+the ``scan_en`` branch net.

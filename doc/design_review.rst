@@ -612,8 +612,9 @@ in its last column.
        router's own count (``runs/n14.rst``): with the released scripts
        (n14-1) 2 wires at the trunk pass, 4 after the route and 5 after the
        ECO stage; with the measure (n14-2) 2 at the trunk pass and 0 after the
-       redraw and after the route. The ECO stage on n14-2's route has not yet
-       been shown to keep 0; open in ``signoff/pending``
+       redraw and after the route, and 2 on the final database n14-4, where
+       the released ECO stage's route moved ``clk_branch_buffer_16_net``
+       (own check); open in ``signoff/pending``
 
 Known weaknesses
 ----------------

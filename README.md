@@ -44,15 +44,16 @@ two trial placements.
 
 The first picture is the derivative's routed design (n14-4, supply nets
 hidden), the second the placement density of its trial placement n14-place-1
-(dark blue empty, red full, macros grey). Its state is in `runs/n14.rst`: the
-bench at 14 passes with coverage and mutants over the released bars; the
-first full pass (n14-1) passed DRC, LVS, IR (1.20%), clocks, crossings and
-gatesim but failed sign-off on one setup path, slew and a port name left on an
-inner net, which the derivative's ECO preparation and net-name step mend; the
-final pass (n14-4, with the derivative's trunk measure) meets setup (+8.6 ps)
-and hold (+4.7 ps at FF) in the flow's own report and leaves 6 pins on one
-`scan_en` branch net at 90.9 to 98.1 ps. The derivative is not signed off, and
-release 1.5 is not made; release 1.4 stays the released block.
+(dark blue empty, red full, macros grey). Its runs are in `runs/n14.rst`. The
+bench at 14 passes with coverage and mutants over the released bars. On the
+final pass n14-4, sign-off passes every check but one: setup +11.5 ps at SS,
+hold +8.8 ps at FF in both modes, DRC 0, LVS, IR 1.20%, clocks (port skew
+13.1 ps), equivalence, RTL and gate-level runs; five input pins of one
+`scan_en` branch net are at 91.3 to 94.7 ps against the 90 ps slew limit
+(open in `signoff/pending`, with its cause). Own checks pass but trunk layers,
+at 2 wires with the derivative's trunk measure (release 1.4: 7). The
+derivative is therefore not signed off, release 1.5 is not made, and release
+1.4 stays the released block.
 
 ## Targets and measured results
 
@@ -139,7 +140,9 @@ ECO 1's and the derivative's coverage, mutants, gate-level runs and every
 layout check run in `make signoff`, not in CI.
 
 Open: the own trunk-layer check, with 7 trunk wires below M6 on release 1.4
-and on release 1.3, kept with figures and causes in `signoff/pending`.
+and on release 1.3, and 2 on the derivative, kept with figures and causes in
+`signoff/pending`; the derivative's slew on one `scan_en` branch net; the
+release run of all three configurations from a clean checkout.
 Release 1.4 (eco1-3, commit 833ac0c) is the released block, with its hand-off
 views (`doc/release.rst`).
 

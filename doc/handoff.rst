@@ -707,6 +707,35 @@ every 50 um along the strap (y = 22, 72, 122, 172 and 222 um), three feed
 points 6 um apart a bump. The chip's supply must reach the block at least
 that densely.
 
+Measured on the derivative's final database n14-4 (``runs/n14.rst``), which is
+not signed off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Setup WNS at SS, hold WNS at FF
+     - +11.5 ps, +8.8 ps (func and shift)
+   * - ``clk`` at the sinks at SS
+     - 294.3 to 352.3 ps (skew 58.0 ps); ``hclk`` 138.7 to 148.9 ps
+   * - Port skew
+     - 13.1 ps (limit 45.45 ps)
+   * - Static IR drop
+     - 1.20% (8.42 mV); at L7's count macro 0.96% VDD, 0.93% VSS (n14-1)
+   * - Power, func at TT
+     - 178.7 mW
+   * - Scan chains
+     - eight of 1,010 to 1,011 flops, one fabric run, one lockup latch
+   * - Open
+     - five ``scan_en`` buffer inputs at 91.3 to 94.7 ps at SS (limit 90);
+       2 trunk wires below M6
+
+The views of n14-4 are written by ``make views BUILD=<build folder>
+VIEWS=build/n14/views DESIGN_CONFIG=$PWD/derivatives/n14/config.mk`` and
+checked by ``make check_views`` with ``VIEW_RTL=build/n14/src/rtl``; both
+passed on n14-4.
+
 Open items
 ----------
 

@@ -281,9 +281,10 @@ proc clock_load_spacing_report {label} {
 [llength $spaced] within $::env(CLOCK_SIBLING_SPACING) um [join [lsort -unique $text] ", "]"
 }
 
-# Wires of the given nets below a layer beyond the 1 um that reaches a pin,
-# as the own clock check counts them on the trunk: the net, length in um,
-# layer and the segment's centre in um
+# Wire segments of the given nets below a layer and longer than 1 um, as the
+# own clock check counts them on the trunk: the net, length in um, layer and
+# the segment's centre in um. A segment of 1 um or less is not counted,
+# wherever it lies.
 proc clock_trunk_low_wires {nets lowest_layer} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

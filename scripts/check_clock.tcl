@@ -112,8 +112,8 @@ foreach root {clk hclk} {
 }
 
 # TRUNK LAYERS
-# A wire below M6 on a trunk net is allowed only as the short run that
-# reaches a cell pin or the clock port.
+# Every segment of a trunk net below M6 that is longer than 1 um counts as a
+# miss. A segment of 1 um or less is not counted, wherever it lies.
 source $::env(FLOW_DIR)/clock_report.tcl
 set routed 0
 foreach net $trunk {

@@ -15,23 +15,35 @@ SDC ?= $(firstword $(wildcard $(CURDIR)/constraints/andrias_lpm.sdc) $(CURDIR)/$
 RTL ?= $(wildcard rtl/*.sv)
 GRADE := build/grade/grade.mk
 
-# ECO 1's copy of the patched sources and its build folder (see ECO 1 below)
+# ECOs on the routed database: each has its own copy of the patched sources
+# and its own build folder, and starts from the final database of the build
+# before it (see ECO STAGES below)
 ECO1_SRC := build/eco1/src
 ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/tb.patch
 ECO1_BUILD ?= build/eco1/flow
-ECO1_RESULTS := $(CURDIR)/$(ECO1_BUILD)/results/asap7/andrias_lpm/base
-ECO1_REPORTS := $(CURDIR)/$(ECO1_BUILD)/reports/asap7/andrias_lpm/base
-ECO1_OBJECTS := $(CURDIR)/$(ECO1_BUILD)/objects/asap7/andrias_lpm/base
-ECO1_STAMPS := $(ECO1_BUILD)/stamps
-ECO1_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(CURDIR)/$(ECO1_BUILD) \
-  NUM_CORES=$(NUM_CORES) SDC_FILE=$(SDC) DONT_USE_CELLS="$(DONT_USE)"
-ECO1_LATE = $(ECO1_ORFS) FLOW_STAGE=late
-ECO1_START := $(RESULTS)/6_final.odb
-# The registers of the AHB port, whose logic the patch changes, by their
+ECO1_START_BUILD = $(BUILD)
+ECO1_START_STAMPS = $(STAMPS)
+ECO2_SRC := build/eco2/src
+ECO2_PATCHES := $(ECO1_PATCHES) eco/eco2/rtl.patch eco/eco2/tb.patch
+ECO2_BUILD ?= build/eco2/flow
+ECO2_START_BUILD = $(ECO1_BUILD)
+ECO2_START_STAMPS = $(ECO1_STAMPS)
+define eco_folders
+$(1)_RESULTS := $$(CURDIR)/$$($(1)_BUILD)/results/asap7/andrias_lpm/base
+$(1)_REPORTS := $$(CURDIR)/$$($(1)_BUILD)/reports/asap7/andrias_lpm/base
+$(1)_OBJECTS := $$(CURDIR)/$$($(1)_BUILD)/objects/asap7/andrias_lpm/base
+$(1)_STAMPS := $$($(1)_BUILD)/stamps
+$(1)_ORFS = $$(MAKE) -j1 --no-print-directory -C $$(FLOW_HOME) \
+  DESIGN_CONFIG=$$(DESIGN_CONFIG) WORK_HOME=$$(CURDIR)/$$($(1)_BUILD) \
+  NUM_CORES=$$(NUM_CORES) SDC_FILE=$$(SDC) DONT_USE_CELLS="$$(DONT_USE)"
+$(1)_LATE = $$($(1)_ORFS) FLOW_STAGE=late
+endef
+$(eval $(call eco_folders,ECO1))
+$(eval $(call eco_folders,ECO2))
+# The registers of the AHB port, whose logic both ECOs change, by their
 # synthesized names: those of u_ahb and those named after the port's outputs
-# and queue wires (eco/eco1/cone.tcl, SCOPE)
-ECO1_SCOPE := u_ahb.* ahb_h* irq$$* cmd_push*
+# and queue wires (eco/cone.tcl, SCOPE)
+ECO_SCOPE := u_ahb.* ahb_h* irq$$* cmd_push*
 
 # ORFS's targets on one command line run in order (-j1), also under make -j2.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -203,17 +215,18 @@ check_netlist_ports:
 # The command and every check of our own run to the end, and the target fails
 # if any of them failed. RECORD=1 renews runs/signoff.csv.
 SIGNOFF_OUT ?= build/signoff/andrias_lpm
-ECO1_SIGNOFF_OUT ?= build/signoff/andrias_lpm_eco1
 OWN_CHECKS := scan_shift xcheck check_clock check_floorplan check_scan
 # Release 1.3's configuration and own checks run on its final database, and
-# ECO 1's on the ECO's, each to the end. Each part writes its failures to a
+# each ECO's on the ECO's (signoff_eco1, signoff_eco2 in ECO STAGES), each to
+# the end. Each part writes its failures to a
 # file and the target fails if either lists one. With make -j2 the release's
 # sign-off runs while the ECO is built.
-.PHONY: signoff_release signoff_eco1 signoff_n14
-signoff: signoff_release signoff_eco1 signoff_n14
-	@failed="$$(cat $(BUILD)/signoff_failed.txt $(ECO1_BUILD)/signoff_failed.txt $(N14_BUILD)/signoff_failed.txt)"; \
+.PHONY: signoff_release signoff_eco1 signoff_eco2 signoff_n14
+signoff: signoff_release signoff_eco1 signoff_eco2 signoff_n14
+	@failed="$$(cat $(BUILD)/signoff_failed.txt $(ECO1_BUILD)/signoff_failed.txt $(ECO2_BUILD)/signoff_failed.txt \
+	  $(N14_BUILD)/signoff_failed.txt)"; \
 	if [ -n "$$(echo $$failed)" ]; then echo "failed: $$failed"; exit 1; fi; \
-	echo "make signoff: the three configurations and every own check passed"
+	echo "make signoff: the four configurations and every own check passed"
 
 signoff_release: $(GRADE) $(STAMPS)/final.done
 	@failed=""; \
@@ -225,19 +238,6 @@ signoff_release: $(GRADE) $(STAMPS)/final.done
 	  echo "$$check: $$(grep -cE '^FAIL|FAIL:' $(BUILD)/$$check.log) failures, log in $(BUILD)/$$check.log"; \
 	done; \
 	echo "$$failed" > $(BUILD)/signoff_failed.txt
-
-signoff_eco1: $(GRADE) $(ECO1_STAMPS)/final.done
-	@failed=""; \
-	$(MAKE) --no-print-directory eco1_src > /dev/null || failed="eco1_src"; \
-	signoff run signoff/andrias_lpm_eco1.toml -D build=$(BUILD) -D eco=$(ECO1_BUILD) --out $(ECO1_SIGNOFF_OUT) \
-	  -j $(NUM_CORES) $(if $(RECORD),--record) || failed="$$failed signoff_eco1"; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check BUILD=$(ECO1_BUILD) CHECK_ODB=$(ECO1_RESULTS)/6_final.odb \
-	    CHECK_SDC=$(ECO1_RESULTS)/6_final.sdc CHECK_SPEF=$(ECO1_RESULTS)/6_final.spef > $(ECO1_BUILD)/$$check.log 2>&1 \
-	    || failed="$$failed $${check}_eco1"; \
-	  echo "$$check (ECO 1): $$(grep -cE '^FAIL|FAIL:' $(ECO1_BUILD)/$$check.log) failures, log in $(ECO1_BUILD)/$$check.log"; \
-	done; \
-	echo "$$failed" > $(ECO1_BUILD)/signoff_failed.txt
 
 # CHECKS
 CHECK_ODB ?= $(RESULTS)/3_place.odb
@@ -298,102 +298,125 @@ xcheck:
 clean_flow:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)
 
-# ECO 1: LOOKUP-ERROR INTERRUPT
+# ECO STAGES
 # The released rtl/ and tb/ stay as they are, so that the stages above still
-# build release 1.3's database. The ECO's RTL and bench changes are patches,
-# applied here to a copy under build/eco1/src, which the ECO's sign-off
-# configuration (signoff/andrias_lpm_eco1.toml) reads through
-# eco/eco1/design.json. The ECO's own build folder is build/eco1/flow:
+# build release 1.3's database. An ECO's RTL and bench changes are patches,
+# applied to a copy under build/ECO/src, which the ECO's sign-off
+# configuration (signoff/andrias_lpm_ECO.toml) reads through
+# eco/ECO/design.json. ECO 1 (lookup-error interrupt) starts from release
+# 1.3's final database and ECO 2 (engine count read and register writes in a
+# core reset) from ECO 1's. Each ECO's own build folder holds:
 #   synthesis of the patched RTL with the frozen synthesis script,
-#   the changed cones (eco/eco1/cone.tcl, against release 1.3's netlist),
-#   the change on release 1.3's final database (eco/eco1/eco1_edit.tcl),
-#   hold and setup of the changed pins in each mode (eco/eco1/eco1_hold.tcl),
-#   the route (eco/eco1/eco1_route.tcl) and the flow's finish.
-.PHONY: eco1_src eco1 eco1_synth eco1_cone eco1_edit eco1_route eco1_final
-eco1_src:
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb $(ECO1_SRC)/
-	for patch_file in $(ECO1_PATCHES); do \
-	  patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$patch_file || exit 1; \
+#   the changed cones (eco/cone.tcl, against the start's netlist),
+#   the change on the start's final database (eco/edit.tcl),
+#   hold and setup of the changed pins in each mode (eco/hold.tcl),
+#   the route (eco/route.tcl) and the flow's finish.
+# $(1) is the ECO's name and $(2) the prefix of its settings.
+define eco_stages
+.PHONY: $(1)_src $(1) $(1)_synth $(1)_cone $(1)_edit $(1)_route $(1)_final $(1)_except
+$(1)_src:
+	rm -rf $$($(2)_SRC)
+	mkdir -p $$($(2)_SRC)
+	cp -r rtl tb $$($(2)_SRC)/
+	for patch_file in $$($(2)_PATCHES); do \
+	  patch -d $$($(2)_SRC) -p1 --no-backup-if-mismatch --forward --batch < $$$$patch_file || exit 1; \
 	done
 
-eco1: eco1_final
-eco1_synth: $(ECO1_STAMPS)/synth.done
-eco1_cone: $(ECO1_STAMPS)/cone.done
-eco1_edit: $(ECO1_STAMPS)/edit.done
-eco1_route: $(ECO1_STAMPS)/route.done
-eco1_final: $(ECO1_STAMPS)/final.done
+$(1): $(1)_final
+$(1)_synth: $$($(2)_STAMPS)/synth.done
+$(1)_cone: $$($(2)_STAMPS)/cone.done
+$(1)_edit: $$($(2)_STAMPS)/edit.done
+$(1)_route: $$($(2)_STAMPS)/route.done
+$(1)_final: $$($(2)_STAMPS)/final.done
 
-$(ECO1_STAMPS)/synth.hash: $(STAMPS)/synth.done eco/eco1/rtl.patch FORCE
-	$(content_stamp)
+$$($(2)_STAMPS)/synth.hash: $$($(2)_START_STAMPS)/synth.done $$(filter %rtl.patch,$$($(2)_PATCHES)) FORCE
+	$$(content_stamp)
 
-$(ECO1_STAMPS)/cone.hash: $(ECO1_STAMPS)/synth.done $(STAMPS)/synth.done eco/eco1/cone.tcl Makefile FORCE
-	$(content_stamp)
+$$($(2)_STAMPS)/cone.hash: $$($(2)_STAMPS)/synth.done $$($(2)_START_STAMPS)/synth.done eco/cone.tcl Makefile FORCE
+	$$(content_stamp)
 
-$(ECO1_STAMPS)/edit.hash: $(ECO1_STAMPS)/cone.done $(STAMPS)/final.done eco/eco1/eco1_edit.tcl \
-    eco/eco1/eco1_hold.tcl flow/clock_report.tcl FORCE
-	$(content_stamp)
+$$($(2)_STAMPS)/edit.hash: $$($(2)_STAMPS)/cone.done $$($(2)_START_STAMPS)/final.done eco/edit.tcl \
+    eco/hold.tcl flow/clock_report.tcl FORCE
+	$$(content_stamp)
 
-$(ECO1_STAMPS)/route.hash: $(ECO1_STAMPS)/edit.done eco/eco1/eco1_route.tcl flow/cut_keepouts.tcl FORCE
-	$(content_stamp)
+$$($(2)_STAMPS)/route.hash: $$($(2)_STAMPS)/edit.done eco/route.tcl flow/cut_keepouts.tcl FORCE
+	$$(content_stamp)
 
-$(ECO1_STAMPS)/final.hash: $(ECO1_STAMPS)/route.done flow/config.mk flow/late.mk flow/final_prepare.tcl \
-    flow/cut_keepouts.tcl flow/final_timing.tcl eco/eco1/eco1_sdc.tcl FORCE
-	$(content_stamp)
+$$($(2)_STAMPS)/final.hash: $$($(2)_STAMPS)/route.done flow/config.mk flow/late.mk flow/final_prepare.tcl \
+    flow/cut_keepouts.tcl flow/final_timing.tcl eco/sdc.tcl FORCE
+	$$(content_stamp)
 
 # The patched RTL goes through the frozen synthesis script; its netlist is
 # the ECO configuration's files.synth.
-$(ECO1_STAMPS)/synth.done: $(ECO1_STAMPS)/synth.hash
-	$(MAKE) --no-print-directory eco1_src
-	files="$(CURDIR)/$(ECO1_SRC)/rtl/lpm_pkg.sv $$(ls $(CURDIR)/$(ECO1_SRC)/rtl/*.sv | grep -v '/lpm_pkg.sv$$' | tr '\n' ' ')"; \
-	$(ECO1_ORFS) VERILOG_FILES="$$files" do-yosys-canonicalize do-yosys do-1_synth
-	sha256sum $(ECO1_RESULTS)/1_2_yosys.v | cut -c1-64 > $@
+$$($(2)_STAMPS)/synth.done: $$($(2)_STAMPS)/synth.hash
+	$$(MAKE) --no-print-directory $(1)_src
+	files="$$(CURDIR)/$$($(2)_SRC)/rtl/lpm_pkg.sv $$$$(ls $$(CURDIR)/$$($(2)_SRC)/rtl/*.sv | grep -v '/lpm_pkg.sv$$$$' | tr '\n' ' ')"; \
+	$$($(2)_ORFS) VERILOG_FILES="$$$$files" do-yosys-canonicalize do-yosys do-1_synth
+	sha256sum $$($(2)_RESULTS)/1_2_yosys.v | cut -c1-64 > $$@
 
-$(ECO1_STAMPS)/cone.done: $(ECO1_STAMPS)/cone.hash
-	mkdir -p $(ECO1_OBJECTS)
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1/cone.tcl RUN_LOG_NAME_STEM=eco1_cone_release \
-	  CONE_NETLIST=$(RESULTS)/1_2_yosys.v CONE_SIGNATURES=$(ECO1_OBJECTS)/cones_release.txt CONE_SCOPE='$(ECO1_SCOPE)'
-	$(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco1/cone.tcl RUN_LOG_NAME_STEM=eco1_cone_patch \
-	  CONE_NETLIST=$(ECO1_RESULTS)/1_2_yosys.v CONE_SIGNATURES=$(ECO1_OBJECTS)/cones_eco1.txt \
-	  CONE_BEFORE=$(ECO1_OBJECTS)/cones_release.txt CONE_PATCH=$(ECO1_OBJECTS)/eco1_patch.txt CONE_SCOPE='$(ECO1_SCOPE)'
-	sha256sum $(ECO1_OBJECTS)/eco1_patch.txt | cut -c1-64 > $@
+$$($(2)_STAMPS)/cone.done: $$($(2)_STAMPS)/cone.hash
+	mkdir -p $$($(2)_OBJECTS)
+	$$($(2)_ORFS) run RUN_SCRIPT=$$(CURDIR)/eco/cone.tcl RUN_LOG_NAME_STEM=$(1)_cone_start \
+	  CONE_NETLIST=$$(CURDIR)/$$($(2)_START_BUILD)/results/asap7/andrias_lpm/base/1_2_yosys.v \
+	  CONE_SIGNATURES=$$($(2)_OBJECTS)/cones_start.txt CONE_SCOPE='$$(ECO_SCOPE)'
+	$$($(2)_ORFS) run RUN_SCRIPT=$$(CURDIR)/eco/cone.tcl RUN_LOG_NAME_STEM=$(1)_cone_patch \
+	  CONE_NETLIST=$$($(2)_RESULTS)/1_2_yosys.v CONE_SIGNATURES=$$($(2)_OBJECTS)/cones_$(1).txt \
+	  CONE_BEFORE=$$($(2)_OBJECTS)/cones_start.txt CONE_PATCH=$$($(2)_OBJECTS)/$(1)_patch.txt CONE_SCOPE='$$(ECO_SCOPE)'
+	sha256sum $$($(2)_OBJECTS)/$(1)_patch.txt | cut -c1-64 > $$@
 
-$(ECO1_STAMPS)/edit.done: $(ECO1_STAMPS)/edit.hash
-	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_edit.tcl RUN_LOG_NAME_STEM=eco1_1_edit \
-	  ECO1_START=$(ECO1_START) ECO1_PATCH=$(ECO1_OBJECTS)/eco1_patch.txt
-	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_hold.tcl RUN_LOG_NAME_STEM=eco1_2_hold_func \
-	  ECO1_MODE=func ECO1_HOLD_IN=$(ECO1_RESULTS)/6_eco1_3_scan.odb ECO1_HOLD_OUT=$(ECO1_RESULTS)/6_eco1_4_hold.odb \
-	  ECO1_HOLD_PINS=$(ECO1_REPORTS)/eco1_endpoints.txt ECO1_HOLD_REPORT=$(ECO1_REPORTS)/eco1_hold_func.rpt \
-	  ECO1_FILLERS=$(ECO1_REPORTS)/eco1_fillers.txt ECO1_CELLS=$(ECO1_REPORTS)/eco1_cells.txt
-	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_hold.tcl RUN_LOG_NAME_STEM=eco1_3_hold_shift \
-	  ECO1_MODE=shift ECO1_HOLD_IN=$(ECO1_RESULTS)/6_eco1_4_hold.odb ECO1_HOLD_OUT=$(ECO1_RESULTS)/6_eco1_5_shift.odb \
-	  ECO1_HOLD_PINS=$(ECO1_REPORTS)/eco1_links.txt ECO1_HOLD_REPORT=$(ECO1_REPORTS)/eco1_hold_shift.rpt \
-	  ECO1_FILLERS=$(ECO1_REPORTS)/eco1_fillers.txt
-	sha256sum $(ECO1_RESULTS)/6_eco1_5_shift.odb | cut -c1-64 > $@
+$$($(2)_STAMPS)/edit.done: $$($(2)_STAMPS)/edit.hash
+	$$($(2)_LATE) run RUN_SCRIPT=$$(CURDIR)/eco/edit.tcl RUN_LOG_NAME_STEM=$(1)_1_edit ECO_NAME=$(1) \
+	  ECO_START=$$(CURDIR)/$$($(2)_START_BUILD)/results/asap7/andrias_lpm/base/6_final.odb ECO_PATCH=$$($(2)_OBJECTS)/$(1)_patch.txt
+	$$($(2)_LATE) run RUN_SCRIPT=$$(CURDIR)/eco/hold.tcl RUN_LOG_NAME_STEM=$(1)_2_hold_func ECO_NAME=$(1) \
+	  ECO_MODE=func ECO_HOLD_IN=$$($(2)_RESULTS)/6_$(1)_3_scan.odb ECO_HOLD_OUT=$$($(2)_RESULTS)/6_$(1)_4_hold.odb \
+	  ECO_HOLD_PINS=$$($(2)_REPORTS)/$(1)_endpoints.txt ECO_HOLD_REPORT=$$($(2)_REPORTS)/$(1)_hold_func.rpt \
+	  ECO_FILLERS=$$($(2)_REPORTS)/$(1)_fillers.txt ECO_CELLS=$$($(2)_REPORTS)/$(1)_cells.txt
+	$$($(2)_LATE) run RUN_SCRIPT=$$(CURDIR)/eco/hold.tcl RUN_LOG_NAME_STEM=$(1)_3_hold_shift ECO_NAME=$(1) \
+	  ECO_MODE=shift ECO_HOLD_IN=$$($(2)_RESULTS)/6_$(1)_4_hold.odb ECO_HOLD_OUT=$$($(2)_RESULTS)/6_$(1)_5_shift.odb \
+	  ECO_HOLD_PINS=$$($(2)_REPORTS)/$(1)_links.txt ECO_HOLD_REPORT=$$($(2)_REPORTS)/$(1)_hold_shift.rpt \
+	  ECO_FILLERS=$$($(2)_REPORTS)/$(1)_fillers.txt
+	sha256sum $$($(2)_RESULTS)/6_$(1)_5_shift.odb | cut -c1-64 > $$@
 
-$(ECO1_STAMPS)/route.done: $(ECO1_STAMPS)/route.hash
-	cp $(RESULTS)/5_route.sdc $(ECO1_RESULTS)/5_route.sdc
-	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_route.tcl RUN_LOG_NAME_STEM=eco1_4_route \
-	  ECO1_ROUTE_IN=$(ECO1_RESULTS)/6_eco1_5_shift.odb ECO1_CELLS=$(ECO1_REPORTS)/eco1_cells.txt \
-	  ECO1_FILLERS=$(ECO1_REPORTS)/eco1_fillers.txt
-	sha256sum $(ECO1_RESULTS)/5_route.odb | cut -c1-64 > $@
+$$($(2)_STAMPS)/route.done: $$($(2)_STAMPS)/route.hash
+	cp $$(CURDIR)/$$($(2)_START_BUILD)/results/asap7/andrias_lpm/base/5_route.sdc $$($(2)_RESULTS)/5_route.sdc
+	$$($(2)_LATE) run RUN_SCRIPT=$$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=$(1)_4_route ECO_NAME=$(1) \
+	  ECO_ROUTE_IN=$$($(2)_RESULTS)/6_$(1)_5_shift.odb ECO_CELLS=$$($(2)_REPORTS)/$(1)_cells.txt \
+	  ECO_FILLERS=$$($(2)_REPORTS)/$(1)_fillers.txt
+	sha256sum $$($(2)_RESULTS)/5_route.odb | cut -c1-64 > $$@
 
-# The frozen table's exceptions follow from the instance lists of release
-# 1.3's final database and the ECO's. The file is committed; after a change of
-# the ECO, this target writes it again.
-.PHONY: eco1_except
-eco1_except:
-	CELLS_ODB=$(ECO1_START) CELLS_OUT=$(ECO1_OBJECTS)/cells_release.txt openroad -exit -no_splash eco/eco1/cell_names.tcl
-	CELLS_ODB=$(ECO1_RESULTS)/6_final.odb CELLS_OUT=$(ECO1_OBJECTS)/cells_eco1.txt openroad -exit -no_splash eco/eco1/cell_names.tcl
-	python3 eco/eco1/frozen_except.py --start $(ECO1_OBJECTS)/cells_release.txt \
-	  --final $(ECO1_OBJECTS)/cells_eco1.txt --out signoff/andrias_lpm_eco1.except.toml
+$$($(2)_STAMPS)/final.done: $$($(2)_STAMPS)/final.hash
+	$$($(2)_LATE) do-final
+	$$($(2)_LATE) do-gds
+	$$($(2)_LATE) run RUN_SCRIPT=$$(CURDIR)/eco/sdc.tcl RUN_LOG_NAME_STEM=$(1)_5_sdc
+	sha256sum $$($(2)_RESULTS)/6_final.odb $$($(2)_RESULTS)/6_final.gds $$($(2)_RESULTS)/6_final.v $$($(2)_RESULTS)/6_final.spef | cut -c1-64 > $$@
 
-$(ECO1_STAMPS)/final.done: $(ECO1_STAMPS)/final.hash
-	$(ECO1_LATE) do-final
-	$(ECO1_LATE) do-gds
-	$(ECO1_LATE) run RUN_SCRIPT=$(CURDIR)/eco/eco1/eco1_sdc.tcl RUN_LOG_NAME_STEM=eco1_5_sdc
-	sha256sum $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds $(ECO1_RESULTS)/6_final.v $(ECO1_RESULTS)/6_final.spef | cut -c1-64 > $@
+# The frozen table's exceptions are the cells that the edit step lists as
+# removed and the new registers that it hangs on the clock tree, checked
+# against the instance lists of the start and the final database. The file
+# is committed; after a change of the ECO, this target writes it again.
+$(1)_except:
+	CELLS_ODB=$$(CURDIR)/$$($(2)_START_BUILD)/results/asap7/andrias_lpm/base/6_final.odb \
+	  CELLS_OUT=$$($(2)_OBJECTS)/cells_start.txt openroad -exit -no_splash eco/cell_names.tcl
+	CELLS_ODB=$$($(2)_RESULTS)/6_final.odb CELLS_OUT=$$($(2)_OBJECTS)/cells_$(1).txt openroad -exit -no_splash eco/cell_names.tcl
+	python3 eco/frozen_except.py --name $(1) --edit $$($(2)_REPORTS)/$(1)_cells.txt \
+	  --start $$($(2)_OBJECTS)/cells_start.txt --final $$($(2)_OBJECTS)/cells_$(1).txt \
+	  --out signoff/andrias_lpm_$(1).except.toml
+# The ECO's configuration and the own checks on its final database
+signoff_$(1): $$(GRADE) $$($(2)_STAMPS)/final.done
+	@failed=""; \
+	$$(MAKE) --no-print-directory $(1)_src > /dev/null || failed="$(1)_src"; \
+	signoff run signoff/andrias_lpm_$(1).toml -D start=$$($(2)_START_BUILD) -D eco=$$($(2)_BUILD) \
+	  --out build/signoff/andrias_lpm_$(1) -j $$(NUM_CORES) $$(if $$(RECORD),--record) || failed="$$$$failed signoff_$(1)"; \
+	for check in $$(OWN_CHECKS); do \
+	  $$(MAKE) --no-print-directory $$$$check BUILD=$$($(2)_BUILD) CHECK_ODB=$$($(2)_RESULTS)/6_final.odb \
+	    CHECK_SDC=$$($(2)_RESULTS)/6_final.sdc CHECK_SPEF=$$($(2)_RESULTS)/6_final.spef > $$($(2)_BUILD)/$$$$check.log 2>&1 \
+	    || failed="$$$$failed $$$${check}_$(1)"; \
+	  echo "$$$$check ($(1)): $$$$(grep -cE '^FAIL|FAIL:' $$($(2)_BUILD)/$$$$check.log) failures, log in $$($(2)_BUILD)/$$$$check.log"; \
+	done; \
+	echo "$$$$failed" > $$($(2)_BUILD)/signoff_failed.txt
+endef
+$(eval $(call eco_stages,eco1,ECO1))
+$(eval $(call eco_stages,eco2,ECO2))
 
 # DERIVATIVE N14: 1,792 NODES
 # Release 1.4's function with NODE_MACROS 14, laid out anew into its own
@@ -540,11 +563,12 @@ n14_feed_check:
 	  || { echo "FAIL: the feed points differ from the final database's grid"; exit 1; }
 
 # CONTINUOUS INTEGRATION
-# The landing checks, in four independent parts that run side by side:
+# The landing checks, in five independent parts that run side by side:
 #   ci_function  the model's self-test, the grade test, the released stages'
 #                content stamps with their fault test, and sign-off of the
 #                lock, design, bench, coverage and mutants of release 1.3
 #   ci_eco1      lock, design and bench of ECO 1's configuration on its copy
+#   ci_eco2      the same for ECO 2, and the frozen exceptions' fault test
 #   ci_flow      release 1.3's flow through detailed placement, the early
 #                sign-off on the placed database, the floorplan and scan
 #                checks, and the four-state and latency runs of the
@@ -554,7 +578,7 @@ n14_feed_check:
 #                placement the lock, design and bench of its configuration
 # Each part keeps its own log in CI_OUT; the target fails if any part does.
 CI_OUT ?= build/ci
-CI_PARTS := ci_function ci_eco1 ci_flow ci_n14
+CI_PARTS := ci_function ci_eco1 ci_eco2 ci_flow ci_n14
 CI_FLOW_CORES ?= 4
 .PHONY: $(CI_PARTS) ci_n14_bench ci_n14_placed
 ci: grade
@@ -583,6 +607,11 @@ ci_function: grade
 ci_eco1: grade
 	$(MAKE) --no-print-directory eco1_src
 	signoff run signoff/andrias_lpm_eco1.toml --only lock,design,bench -j 2 --out $(CI_OUT)/eco1_function
+
+ci_eco2: grade
+	tests/frozen_except_faults.sh
+	$(MAKE) --no-print-directory eco2_src
+	signoff run signoff/andrias_lpm_eco2.toml --only lock,design,bench -j 2 --out $(CI_OUT)/eco2_function
 
 ci_flow: grade
 	$(MAKE) --no-print-directory place NUM_CORES=$(CI_FLOW_CORES)

@@ -8,7 +8,7 @@ design = "eco/eco1/design.json"
 
 # The released flow writes into build/flow and the ECO into build/eco1/flow.
 [vars]
-build = "build/flow"
+start = "build/flow"
 eco = "build/eco1/flow"
 
 [files]
@@ -19,7 +19,7 @@ gds = "$eco/results/asap7/andrias_lpm/base/6_final.gds"
 # FROZEN
 # Release 1.3's final database as make signoff builds it is the start.
 [frozen]
-start = "$build/results/asap7/andrias_lpm/base/6_final.odb"
+start = "$start/results/asap7/andrias_lpm/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 
@@ -36,9 +36,11 @@ max = 0
 figure = "cells_added"
 max = 2010
 
+# Filler cells are not counted by the frozen check, so the bound on removed
+# cells holds the replaced logic alone.
 [[goal]]
 figure = "cells_removed"
-max = 2681
+max = 671
 
 # MODES
 # One SDC serves both modes and picks its clocks and case analysis from SIGNOFF_MODE.

@@ -1,19 +1,20 @@
-# ECO 1: THE CHANGE ON RELEASE 1.3'S FINAL DATABASE
-# Copies the changed cones that eco/eco1/cone.tcl found into the routed
+# AN ECO'S CHANGE ON THE ROUTED DATABASE THAT IT STARTS FROM
+# Copies the changed cones that eco/cone.tcl found into the routed
 # database, removes the logic that they replace, places the new cells in free
 # sites beside their drivers and loads with every other cell locked, hangs
 # each new register on the nearest leaf of its own clock tree, stitches the
 # new scan flops into the chains and balances them, and repairs hold where
 # the change needs it. A database is written after each step. The route
-# follows in eco/eco1/eco1_route.tcl.
+# follows in eco/route.tcl.
 #
-# Settings: ECO1_START (release 1.3's 6_final.odb), ECO1_START_SPEF (its
-# extracted parasitics), ECO1_PATCH (cone.tcl's list of changed cones),
-# ECO1_CHAINS_IN (release 1.3's chain order).
+# Settings: ECO_NAME (eco1, eco2: the prefix of every new object and report),
+# ECO_START (the final database that the ECO starts from), ECO_PATCH
+# (cone.tcl's list of changed cones).
+set eco $::env(ECO_NAME)
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO1_START)
+read_db $::env(ECO_START)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 set db [ord::get_db]
@@ -46,7 +47,7 @@ foreach inst [$block getInsts] {
 # cell of its own beside the load).
 set patch_inputs {}
 set patch_cells {}
-set channel [open $::env(ECO1_PATCH)]
+set channel [open $::env(ECO_PATCH)]
 while {[gets $channel line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue
   switch [lindex $line 0] {
@@ -57,7 +58,7 @@ while {[gets $channel line] >= 0} {
       lappend patch_cells [lrange $line 1 end]
     }
     default {
-      utl::error FLW 1010 "Unknown line in $::env(ECO1_PATCH): $line"
+      utl::error FLW 1010 "Unknown line in $::env(ECO_PATCH): $line"
     }
   }
 }
@@ -138,7 +139,7 @@ set added_cells {}
 proc patch_net {name} {
   global patch_nets net_count block
   if {![dict exists $patch_nets $name]} {
-    dict set patch_nets $name [odb::dbNet_create $block eco1_net_$net_count]
+    dict set patch_nets $name [odb::dbNet_create $block ${::eco}_net_$net_count]
     incr net_count
   }
   return [dict get $patch_nets $name]
@@ -188,7 +189,7 @@ proc connect_source {iterm source} {
       set pin [$inst findITerm $pin_name]
       set net [$pin getNet]
       if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "eco1_[string map {/ _ . _ \\ {} \[ _ \] _ \$ _} $inst_name]_$pin_name"]
+        set net [odb::dbNet_create $block "${::eco}_[string map {/ _ . _ \\ {} \[ _ \] _ \$ _} $inst_name]_$pin_name"]
         $pin connect $net
       }
       $iterm connect $net
@@ -198,8 +199,8 @@ proc connect_source {iterm source} {
     }
     constant {
       set master [expr {[lindex $source 1] ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]
-      set tie [odb::dbInst_create $block [$db findMaster $master] eco1_tie_$tie_count]
-      set net [odb::dbNet_create $block eco1_tie_net_$tie_count]
+      set tie [odb::dbInst_create $block [$db findMaster $master] ${::eco}_tie_$tie_count]
+      set net [odb::dbNet_create $block ${::eco}_tie_net_$tie_count]
       [$tie findITerm [expr {[lindex $source 1] ? "H" : "L"}]] connect $net
       $iterm connect $net
       lappend added_cells $tie
@@ -219,7 +220,7 @@ foreach entry $patch_cells {
   if {$object eq "NULL"} {
     utl::error FLW 1021 "Master $master of patch cell $name is not in the library."
   }
-  set inst [odb::dbInst_create $block $object eco1_cell_$cell_count]
+  set inst [odb::dbInst_create $block $object ${::eco}_cell_$cell_count]
   incr cell_count
   lappend added_cells $inst
   foreach pin $pins {
@@ -249,7 +250,10 @@ foreach entry $changed_inputs {
 # SWEEP
 # Logic that now drives nothing goes, back through its inputs. Registers,
 # macros, the clock tree, and cells without inputs other than ties stay.
+# Each removed cell is listed with its cause: a replaced cone, or the link
+# of a chain tail that the scan step moves.
 set removed_cells {}
+set removal_cause cone
 proc sweep_net {net} {
   global removed_cells
   if {$net eq "NULL"} return
@@ -271,7 +275,7 @@ proc sweep_net {net} {
         if {[llength [loads_of [$iterm getNet]]]} return
       }
     }
-    lappend removed_cells [list [$inst getName] $master]
+    lappend removed_cells [list [$inst getName] $master $::removal_cause]
     odb::dbInst_destroy $inst
     foreach input $inputs {
       sweep_net $input
@@ -289,8 +293,8 @@ report_line "Step 1, logic: [llength $changed_inputs] register inputs changed ([
   $cell_count cone cells and $tie_count tie cells added, [llength $removed_cells] cells removed."
 proc write_cell_list {} {
   global reports added_cells removed_cells
-  set channel [open $reports/eco1_cells.txt w]
-  puts $channel "# Cells of ECO 1, written by eco/eco1/eco1_edit.tcl: added (name, master) and removed (name, master)"
+  set channel [open $reports/${::eco}_cells.txt w]
+  puts $channel "# Cells of the ECO ($::eco), written by eco/edit.tcl: added (name, master) and removed (name, master, cause)"
   foreach inst $added_cells {
     puts $channel [list added [$inst getName] [[$inst getMaster] getName]]
   }
@@ -300,13 +304,13 @@ proc write_cell_list {} {
   close $channel
 }
 write_cell_list
-set channel [open $reports/eco1_endpoints.txt w]
-puts $channel "# Register inputs that ECO 1 changed, written by eco/eco1/eco1_edit.tcl"
+set channel [open $reports/${::eco}_endpoints.txt w]
+puts $channel "# Register inputs that the ECO ($::eco) changed, written by eco/edit.tcl"
 foreach entry $changed_inputs {
   puts $channel "[lindex $entry 0]/[lindex $entry 1]"
 }
 close $channel
-write_db $results/6_eco1_1_logic.odb
+write_db $results/6_${::eco}_1_logic.odb
 
 # -----------------------------------------------------------------------------
 # STEP 2: PLACEMENT
@@ -397,8 +401,8 @@ foreach inst $added_cells {
 set window_x [expr {round(5.0 * $dbu)}]
 set window_y [expr {round(2.5 * 0.270 * $dbu)}]
 set fillers_removed 0
-set filler_file [open $reports/eco1_fillers.txt w]
-puts $filler_file "# Filler cells taken out by ECO 1 (name, master, x, y, orientation), written by eco/eco1/eco1_edit.tcl and eco/eco1/eco1_hold.tcl"
+set filler_file [open $reports/${::eco}_fillers.txt w]
+puts $filler_file "# Filler cells taken out by the ECO ($::eco) (name, master, x, y, orientation), written by eco/edit.tcl and eco/hold.tcl"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
   lassign [centre $inst] fx fy
@@ -435,7 +439,7 @@ foreach inst $added_cells {
 }
 report_line [format "Step 2, placement: %d new cells legalized, at most %.1f um from their wanted place; %d filler cells taken out around them." \
   [llength $added_cells] [tcl::mathfunc::max 0 {*}$distances] $fillers_removed]
-write_db $results/6_eco1_2_place.odb
+write_db $results/6_${::eco}_2_place.odb
 
 # -----------------------------------------------------------------------------
 # STEP 3: CLOCK LEAVES
@@ -530,6 +534,7 @@ foreach line $clock_lines {
 # from the longest chains to the shortest, until all chains are within one
 # flop of each other. No chain may end on a synchronizer's first stage, nor
 # may one drive a lockup latch.
+set removal_cause link
 proc first_stage {inst} {
   return [regexp {_sync\.first(\\?\[|\$|$)} [$inst getName]]
 }
@@ -652,7 +657,7 @@ dict for {name entry} $new_registers {
   set inst [dict get $entry inst]
   set qn [$inst findITerm QN]
   if {[$qn getNet] eq "NULL"} {
-    $qn connect [odb::dbNet_create $block "eco1_[string map {. _ \\ {} \[ _ \] _ \$ _} $name]_qn"]
+    $qn connect [odb::dbNet_create $block "${::eco}_[string map {. _ \\ {} \[ _ \] _ \$ _} $name]_qn"]
   }
   lassign [centre $inst] x y
   set best ""
@@ -951,8 +956,8 @@ foreach link $changed_links {
   set count [expr {int(ceil($distance / 50.0))}]
   set input $net
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] eco1_scan_buf_$buffer_count]
-    set output [odb::dbNet_create $block eco1_scan_net_$buffer_count]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] ${::eco}_scan_buf_$buffer_count]
+    set output [odb::dbNet_create $block ${::eco}_scan_net_$buffer_count]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
     lassign [path_point $path [expr {double($index) / $count}]] x y
@@ -967,7 +972,7 @@ foreach link $changed_links {
   lappend scan_lines [format "  link from %s: %.1f um, %d buffers" [[$source getInst] getName] $distance $count]
 }
 if {[llength $link_buffers]} {
-  set filler_file [open $reports/eco1_fillers.txt a]
+  set filler_file [open $reports/${::eco}_fillers.txt a]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
     lassign [centre $inst] fx fy
@@ -1004,8 +1009,8 @@ write_cell_list
 
 # The chain inputs whose link changed, for the shift-mode hold check
 set start_links [dict create]
-set channel [open $reports/eco1_links.txt w]
-puts $channel "# Scan inputs whose chain link ECO 1 changed, written by eco/eco1/eco1_edit.tcl"
+set channel [open $reports/${::eco}_links.txt w]
+puts $channel "# Scan inputs whose chain link the ECO ($::eco) changed, written by eco/edit.tcl"
 dict for {chain elements} $chains {
   set previous ""
   foreach element $elements {
@@ -1032,4 +1037,4 @@ dict for {chain elements} $chains {
 }
 close $channel
 global_connect
-write_db $results/6_eco1_3_scan.odb
+write_db $results/6_${::eco}_3_scan.odb

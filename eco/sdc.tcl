@@ -1,7 +1,7 @@
-# ECO 1: CONSTRAINTS OF THE ECO'S FINAL DATABASE
-# The finish copies the stage SDC that the ECO took over from release 1.3,
-# whose exceptions list release 1.3's cells and so leave the new
-# synchronizer's first stage (u_error.toggle_sync.first) without its bound.
+# CONSTRAINTS OF AN ECO'S FINAL DATABASE
+# The finish copies the stage SDC that the ECO took over from its start,
+# whose exceptions list the start's cells and so can miss a new cell (ECO 1's
+# new synchronizer's first stage, u_error.toggle_sync.first, lost its bound).
 # The ECO's final SDC is therefore written again from the project's
 # constraints in the functional mode, on the final database with its
 # extracted parasitics at both corners (the port budgets follow the clock
@@ -21,7 +21,7 @@ source $::env(PROJECT_SDC_FILE)
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $results/6_final.sdc
 set summary [open $::env(REPORTS_DIR)/6_timing_summary.rpt w]
-puts $summary "# Written by eco/eco1/eco1_sdc.tcl with the ECO's own constraints"
+puts $summary "# Written by eco/sdc.tcl with the ECO's own constraints"
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   puts $summary [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $corner \

@@ -1,14 +1,15 @@
-# ECO 1: THE ROUTE
+# AN ECO'S ROUTE
 # The route that the flow's ECO stage uses on this block (flow/eco.tcl): a
 # global route of every net, every signal wire destroyed but those of the
-# clock trunk nets whose pins are unchanged since release 1.3, and a detailed
+# clock trunk nets whose pins are unchanged since the start, and a detailed
 # route from the guides, with the clock gates' V1 keep-outs of the flow's
 # route (flow/cut_keepouts.tcl; the finish takes them off). A detailed route
 # of only the touched nets left hundreds of thousands of violations in its
 # first pass on route-5. Fill and the supply connections follow, and the
 # database goes to 5_route.odb of the ECO's build, from which the flow's
 # finish writes the final database, its parasitics and the GDS.
-# Reads ECO1_ROUTE_IN and the start database ECO1_START.
+# Reads ECO_ROUTE_IN; reports take the prefix ECO_NAME.
+set eco $::env(ECO_NAME)
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -18,17 +19,17 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
 # The cells that the change added or removed, from the ECO's cell list
-read_db $::env(ECO1_ROUTE_IN)
+read_db $::env(ECO_ROUTE_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set touched [dict create]
-set channel [open $::env(ECO1_CELLS)]
+set channel [open $::env(ECO_CELLS)]
 while {[gets $channel line] >= 0} {
   if {[string match "#*" $line]} continue
   dict set touched [lindex $line 1] 1
 }
 close $channel
-set antennas_before [check_antennas -report_file $reports/eco1_antennas_before.log]
+set antennas_before [check_antennas -report_file $reports/${::eco}_antennas_before.log]
 set trunk_low_before [clock_trunk_low_wires [clock_trunk_nets] [lindex $::env(GRADE_CLOCK_TRUNK_LAYERS) 0]]
 utl::info FLW 1040 "Trunk wires below M6 beyond 1 um before the ECO's route: [llength $trunk_low_before] [clock_wire_text [lrange $trunk_low_before 0 6]]"
 
@@ -38,7 +39,7 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.4
 set_global_routing_layer_adjustment M4-M7 0.25
-global_route -congestion_report_file $reports/eco1_congestion.rpt
+global_route -congestion_report_file $reports/${::eco}_congestion.rpt
 
 # WIRES
 # A trunk net keeps its wires when no pin on it belongs to a cell that the
@@ -74,7 +75,7 @@ utl::info FLW 1041 "ECO route: wires of $destroyed nets destroyed, $trunk_kept t
 
 # DETAILED ROUTE
 add_cut_keepouts
-set route_args [list -output_drc $reports/eco1_drc.rpt -output_maze $results/maze_eco1.log -verbose 1]
+set route_args [list -output_drc $reports/${::eco}_drc.rpt -output_maze $results/maze_${::eco}.log -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -83,7 +84,7 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-file delete $reports/eco1_drc.rpt
+file delete $reports/${::eco}_drc.rpt
 detailed_route {*}$route_args
 
 # FILL
@@ -97,9 +98,9 @@ foreach inst [$block getInsts] {
 }
 set restored 0
 set lost 0
-set lost_file [open $reports/eco1_fillers_lost.txt w]
-puts $lost_file "# Filler cells that ECO 1 took out and could not put back (under new cells), written by eco/eco1/eco1_route.tcl"
-set channel [open $::env(ECO1_FILLERS)]
+set lost_file [open $reports/${::eco}_fillers_lost.txt w]
+puts $lost_file "# Filler cells that the ECO ($::eco) took out and could not put back (under new cells), written by eco/route.tcl"
+set channel [open $::env(ECO_FILLERS)]
 while {[gets $channel line] >= 0} {
   if {[string match "#*" $line]} continue
   lassign $line name master x y orient
@@ -136,18 +137,18 @@ write_db $results/5_route.odb
 # RESULT
 # The step fails unless the router left no violation, placement is legal,
 # every net is routed and no antenna fault is added.
-if {![file exists $reports/eco1_drc.rpt]} {
+if {![file exists $reports/${::eco}_drc.rpt]} {
   utl::error FLW 1042 "The router wrote no violation report."
 }
-set channel [open $reports/eco1_drc.rpt]
+set channel [open $reports/${::eco}_drc.rpt]
 set route_violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
-set antennas [check_antennas -report_file $reports/eco1_antennas.log]
+set antennas [check_antennas -report_file $reports/${::eco}_antennas.log]
 set placement_faults [catch {check_placement -verbose} placement_message]
 set unrouted [expr {![design_is_routed]}]
 set trunk_low_after [clock_trunk_low_wires [clock_trunk_nets] [lindex $::env(GRADE_CLOCK_TRUNK_LAYERS) 0]]
-set summary [open $reports/eco1_route.rpt w]
-puts $summary "ECO 1 route, written by eco/eco1/eco1_route.tcl"
+set summary [open $reports/${::eco}_route.rpt w]
+puts $summary "Route of the ECO ($::eco), written by eco/route.tcl"
 puts $summary "Nets whose wires were destroyed and routed again: $destroyed; trunk nets kept: $trunk_kept"
 puts $summary "Router violations left: $route_violations"
 puts $summary "Antenna violations: $antennas_before before, $antennas after"
@@ -158,7 +159,7 @@ foreach wire $trunk_low_after {
   puts $summary "  [clock_wire_text [list $wire]]"
 }
 close $summary
-utl::report [exec cat $reports/eco1_route.rpt]
+utl::report [exec cat $reports/${::eco}_route.rpt]
 if {$route_violations > 0 || $antennas > $antennas_before || $placement_faults || $unrouted} {
-  utl::error FLW 1043 "The ECO's route left the database unclean, see $reports/eco1_route.rpt."
+  utl::error FLW 1043 "The ECO's route left the database unclean, see $reports/${::eco}_route.rpt."
 }

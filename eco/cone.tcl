@@ -8,7 +8,7 @@
 # With CONE_BEFORE (the signatures of the released netlist) the script also
 # compares: a register or port that is new, or whose signature differs, is
 # changed, and the cells of the changed cones are written to CONE_PATCH with
-# every connection, for flow/eco1.tcl to copy into the routed database.
+# every connection, for eco/edit.tcl to copy into the routed database.
 #
 # Settings: CONE_NETLIST (in), CONE_SIGNATURES (out), and optionally
 # CONE_BEFORE (in), CONE_PATCH (out) and CONE_SCOPE (register name patterns
@@ -384,7 +384,7 @@ if {[info exists exact_lines]} {
   lappend lines {*}$exact_lines
 }
 set channel [open $::env(CONE_SIGNATURES) w]
-puts $channel "# Cone signatures of $::env(CONE_NETLIST), written by eco/eco1/cone.tcl"
+puts $channel "# Cone signatures of $::env(CONE_NETLIST), written by eco/cone.tcl"
 foreach line $lines {
   puts $channel $line
 }
@@ -455,7 +455,7 @@ proc net_reference {net} {
 }
 
 set channel [open $::env(CONE_PATCH) w]
-puts $channel "# Changed cones of $::env(CONE_NETLIST) against $::env(CONE_BEFORE), written by eco/eco1/cone.tcl"
+puts $channel "# Changed cones of $::env(CONE_NETLIST) against $::env(CONE_BEFORE), written by eco/cone.tcl"
 puts $channel "# input STATE KIND NAME MASTER PIN SOURCE: a register or port input that is new or changed, and what drives it"
 puts $channel "# cell NAME MASTER {PIN SOURCE}...: a logic cell of the changed cones"
 foreach entry $changed {

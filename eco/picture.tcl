@@ -1,23 +1,24 @@
-# ECO 1: PICTURES OF THE CHANGE
-# The new cells of ECO 1 (its cone cells, registers, tie, link, slew and delay
+# PICTURES OF AN ECO'S CHANGE
+# The new cells of the ECO (its cone cells, registers, tie, link, slew and delay
 # cells) and their routed signal nets, highlighted on the final database with
 # the other signal nets hidden, in two zoomed
 # pictures: the fabric side by the AHB port and the core side by the lookup's
 # return registers, each the box of that side's new cells with 4 um round it.
-# Settings: ECO1_CELLS (the edit step's cell list), PICTURE_DIR.
+# Settings: ECO_NAME, ECO_CELLS (the edit step's cell list), PICTURE_DIR.
+set eco $::env(ECO_NAME)
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set names {}
-set channel [open $::env(ECO1_CELLS)]
+set channel [open $::env(ECO_CELLS)]
 while {[gets $channel line] >= 0} {
   if {[string match "#*" $line] || [lindex $line 0] ne "added"} continue
   lappend names [lindex $line 1]
 }
 close $channel
 foreach inst [$block getInsts] {
-  if {[string match eco1_hold* [$inst getName]] || [string match eco1_slew* [$inst getName]]} {
+  if {[string match ${::eco}_hold* [$inst getName]] || [string match ${::eco}_slew* [$inst getName]]} {
     lappend names [$inst getName]
   }
 }
@@ -69,6 +70,6 @@ dict for {side points} $boxes {
     -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
     -display_option {Misc/Instances/Names false} -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
     -display_option {Layers/V8 false} \
-    $::env(PICTURE_DIR)/eco1_$side.png
-  utl::info FLW 1051 "ECO 1 picture of the $side side: [llength $points] new cells in ([join [lmap v $area {format %.1f $v}] {, }]) um."
+    $::env(PICTURE_DIR)/${::eco}_$side.png
+  utl::info FLW 1051 "Picture of the ECO ($::eco), the $side side: [llength $points] new cells in ([join [lmap v $area {format %.1f $v}] {, }]) um."
 }

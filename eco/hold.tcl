@@ -1,20 +1,22 @@
-# ECO 1: HOLD AND SETUP WHERE THE CHANGE NEEDS THEM
-# Times the changed database in one mode (ECO1_MODE, func or shift) with
+# HOLD AND SETUP WHERE AN ECO'S CHANGE NEEDS THEM
+# Times the changed database in one mode (ECO_MODE, func or shift) with
 # parasitics estimated from placement, and mends only the pins that the
-# change made: in the functional mode the register inputs that ECO 1
+# change made: in the functional mode the register inputs that the ECO
 # changed, in the shift mode the scan inputs whose chain link it changed.
 # A pin short of its hold margin at either corner gets an SLVT delay cell in
 # front of it, of the size that leaves the most of the smaller of its hold
 # and setup margins, and a second one where the first is not enough. No
-# other cell is touched. Reads ECO1_HOLD_IN, writes ECO1_HOLD_OUT.
+# other cell is touched. Reads ECO_HOLD_IN, writes ECO_HOLD_OUT; new cells
+# take the prefix ECO_NAME.
+set eco $::env(ECO_NAME)
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO1_HOLD_IN)
+read_db $::env(ECO_HOLD_IN)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set mode $::env(ECO1_MODE)
+set mode $::env(ECO_MODE)
 set ::sdc_mode $mode
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC_FILE)
@@ -30,7 +32,7 @@ estimate_parasitics -placement
 set hold_margin [expr {$mode eq "func" ? $::env(HOLD_SLACK_MARGIN) : 30}]
 set setup_margin 5
 set pins {}
-set channel [open $::env(ECO1_HOLD_PINS)]
+set channel [open $::env(ECO_HOLD_PINS)]
 while {[gets $channel line] >= 0} {
   if {[string match "#*" $line] || [string trim $line] eq ""} continue
   lappend pins $line
@@ -52,7 +54,7 @@ set count 0
 
 # SLEW
 # In the functional mode, before hold: every signal net on a pin of a cell
-# that the change added (ECO1_CELLS) whose slew, estimated from placement,
+# that the change added (ECO_CELLS) whose slew, estimated from placement,
 # is over 60 ps at any pin (two thirds of the grade's 90 ps, for the change
 # from estimates to extraction) gets a BUFx4 beside its driver. Where the
 # driver is a cell of the release, the buffer takes only the loads that the
@@ -72,10 +74,10 @@ if {$mode eq "func"} {
   set sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
   set new_cells [dict create]
   # The edit step's cell list, in the reports folder unless named
-  if {[info exists ::env(ECO1_CELLS)]} {
-    set cell_list $::env(ECO1_CELLS)
+  if {[info exists ::env(ECO_CELLS)]} {
+    set cell_list $::env(ECO_CELLS)
   } else {
-    set cell_list [file join $::env(REPORTS_DIR) eco1_cells.txt]
+    set cell_list [file join $::env(REPORTS_DIR) ${::eco}_cells.txt]
   }
   set channel [open $cell_list]
   while {[gets $channel line] >= 0} {
@@ -219,7 +221,7 @@ if {$mode eq "func"} {
         set point [list [expr {([lindex $point 0] + [lindex $far 0]) / 2.0}] [expr {([lindex $point 1] + [lindex $far 1]) / 2.0}]]
       }
       insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $moved -location $point \
-        -buffer_name eco1_slew_$slew_count -net_name eco1_slew_net_$slew_count
+        -buffer_name ${::eco}_slew_$slew_count -net_name ${::eco}_slew_net_$slew_count
       incr slew_count
       set buffer [[[[sta::sta_to_db_pin [lindex $moved 0]] getNet] getFirstOutput] getInst]
       dict set slew_buffers [$buffer getName] 1
@@ -254,9 +256,9 @@ foreach pin $pins {
   set first_setup $setup
   set inserted 0
   while {$hold < $hold_margin && $inserted < 2} {
-    set name eco1_hold_$count
+    set name ${::eco}_hold_$count
     insert_buffer -buffer_cell [lindex $cells 0] -load_pins [get_pins $pin] -location [pin_point $pin] \
-      -buffer_name $name -net_name eco1_hold_net_$count
+      -buffer_name $name -net_name ${::eco}_hold_net_$count
     incr count
     incr inserted
     # insert_buffer appends a number to the name that it is given
@@ -280,7 +282,7 @@ foreach pin $pins {
 }
 
 # Filler cells come out around each new delay cell (5 um either way along
-# the row, two rows up and down), listed in ECO1_FILLERS for the route step,
+# the row, two rows up and down), listed in ECO_FILLERS for the route step,
 # which puts back those whose sites stayed free. Only
 # the new delay cells may move in legalization.
 set window_x [expr {round(5.0 * $dbu)}]
@@ -290,7 +292,7 @@ foreach name $added {
   set box [[$block findInst $name] getBBox]
   lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set filler_file [open $::env(ECO1_FILLERS) a]
+set filler_file [open $::env(ECO_FILLERS) a]
 foreach inst [$block getInsts] {
   if {![llength $places] || [[$inst getMaster] getType] ne "CORE_SPACER"} continue
   set box [$inst getBBox]
@@ -320,9 +322,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-write_db $::env(ECO1_HOLD_OUT)
-set channel [open $::env(ECO1_HOLD_REPORT) w]
-puts $channel "# ECO 1 hold and setup of the changed pins in mode $mode, placement estimates, written by eco/eco1/eco1_hold.tcl"
+write_db $::env(ECO_HOLD_OUT)
+set channel [open $::env(ECO_HOLD_REPORT) w]
+puts $channel "# Hold and setup of the ECO ($::eco) of the changed pins in mode $mode, placement estimates, written by eco/hold.tcl"
 if {$mode eq "func"} {
   puts $channel "# slew, placement estimates at the slow corner:"
   foreach line $slew_lines {
@@ -334,4 +336,4 @@ foreach line $lines {
   puts $channel $line
 }
 close $channel
-utl::report [exec cat $::env(ECO1_HOLD_REPORT)]
+utl::report [exec cat $::env(ECO_HOLD_REPORT)]

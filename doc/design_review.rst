@@ -632,36 +632,31 @@ result, and each is left as it stands for the reason given.
      - Severity
      - Reason for no fix, and what covers it
    * - W1
-     - A ``NO_NODE`` met in a push-down below a node that was just copied leaves
-       that copy allocated and unlinked until a core reset.
-     - low
-     - A rollback would need the copy's partial state kept per level. Stated in
-       the interface. No test reaches it.
-   * - W2
-     - A double-bit error read while a node is released leaves the node and its
-       children allocated.
+     - A double-bit error read in a release leaves nodes allocated until a core
+       reset.
      - low
      - Their counts stay too high, never too low, so nothing in use is freed.
-       Stated in the interface. No test reaches it.
-   * - W3
+       The nodes left are given in the interface (Responses). No test reaches
+       it.
+   * - W2
      - A DELETE of a route that is absent below shared nodes still copies the
        path before it finds nothing. Lookups are unchanged, but nodes are used
        until a MERGE folds the copies back.
      - low
      - The walk cannot know the route is absent before it reaches the target
        level. MERGE recovers the nodes (check R1).
-   * - W4
+   * - W3
      - The reference model leaves a copy allocated when a double-bit error stops
        it, while the design releases the copy and lowers the raised counts.
      - low
      - The interface follows the design. No generated case reaches it, so the
        model's cases still agree with the design.
-   * - W5
+   * - W4
      - A bit error in the kind bits or in bit 7 of a pointer can enable one macro
        of the next level that the lookup then ignores.
      - low
      - Power only, in the cycle of the error.
-   * - W6
+   * - W5
      - Three or more bit errors in one word can be miscorrected or pass
        unflagged.
      - low

@@ -344,7 +344,7 @@ through a synchronizer on ``clk``.
      - at once in the AHB port
    * - While low
      - ``key_ready`` low, lookups in flight dropped, ``STATUS.CORE_READY`` 0,
-       ``CMD2`` writes get ERROR
+       writes to ``CMD0``, ``CMD1``, ``CMD2`` and ``IRQ_ENABLE`` get ERROR
      - ``hreadyout`` high, ``hresp`` low, no transfer taken, lookups go on
    * - Held after release
      - 35 ``clk`` cycles after the synchronizer
@@ -353,7 +353,7 @@ through a synchronizer on ``clk``.
      - ``key_ready`` rises about 38 ``clk`` cycles after ``rst_n`` rises, and
        ``CMD2`` is taken once ``STATUS.CORE_READY`` is 1
      - AHB transfers in the first cycle, ``CMD2`` once ``STATUS.CORE_READY``
-       is 1 (26 ``hclk`` cycles after a pulse of minimum width)
+       is 1 (from the 26th ``hclk`` cycle with ``hresetn`` high)
 
 The interface note (Andrias-LPM interface, Resets and Requests that meet)
 gives what each reset clears and the order of events around it.

@@ -180,7 +180,9 @@ low, then ``hresp`` high with ``hreadyout`` high) when:
 - ``hsize`` is not 2, or ``haddr[1:0]`` is not 0,
 - the address is not in the register map below,
 - it writes a read-only register or reads a write-only one,
-- it writes ``CMD2`` while the command queue is full or the core is in reset.
+- it writes ``CMD2`` while the command queue is full or the core is in reset,
+- it writes ``CMD0``, ``CMD1`` or ``IRQ_ENABLE`` while the fabric side sees a
+  core reset (see `Resets`_).
 
 An access that gets ERROR changes no register and pushes or pops nothing.
 Back-to-back transfers are supported, and a transfer may start in the cycle after
@@ -255,6 +257,9 @@ Register map
      - Interrupt causes, before the enables. Bits 0 and 1 are read-only; a
        write of 1 to bit 2 clears it
 
+A read of ``CMD0``, ``CMD1`` or ``IRQ_ENABLE`` in the cycle right behind a write
+to it returns the written value.
+
 ``STATUS`` fields:
 
 .. list-table::
@@ -303,10 +308,9 @@ read 0 and ignore writes. A write to ``IRQ_STATUS`` gets OKAY; it changes only
 bit 2, and only where the written bit 2 is 1. A write of 0 to bit 2, and any
 value written to bits 0 and 1, changes nothing.
 
-A read of ``IRQ_ENABLE`` in the cycle right behind a write to it returns the
-written value. A read of ``IRQ_STATUS`` in the cycle right behind a write of 1
-to bit 2 returns bit 2 as the write leaves it: 0, unless an error sets it at the
-same edge (see below).
+A read of ``IRQ_STATUS`` in the cycle right behind a write of 1 to bit 2 returns
+bit 2 as the write leaves it: 0, unless an error sets it at the same edge (see
+below).
 
 ``CMD_FREE`` and ``RSP_COUNT`` are conservative. A pop in the core shows in
 ``CMD_FREE`` two to four ``hclk`` cycles later, and a push by the core shows in
@@ -392,11 +396,9 @@ are released, as the queue sides do. Either reset clears ``LOOKUP_ERROR`` and
 An AHB access in the first cycle after either reset ends is taken as usual. A
 write of 1 to ``IRQ_STATUS`` bit 2 then clears nothing that is set (the bit is
 already 0). After a fabric reset, a write to ``IRQ_ENABLE`` in the first cycle
-with ``hresetn`` high takes effect. After a core reset, ``IRQ_ENABLE``, like
-``CMD0`` and ``CMD1``, stays in reset until the fabric sees the core reset end,
-which is about 38 core cycles and a synchronizer after ``rst_n`` rises and no later
-than ``STATUS.CORE_READY`` reading 1: a write before then gets OKAY and a read
-right behind it returns the written value, but the register then reads 0.
+with ``hresetn`` high takes effect. After a core reset, a write to
+``IRQ_ENABLE`` gets ERROR and changes nothing until the fabric sees the core
+reset end (see `Resets`_).
 
 A read of ``IRQ_STATUS`` returns the bit as it stands at the start of the read's
 address phase, so a set at the edge that ends the address phase shows in the
@@ -457,7 +459,8 @@ command:
    * - [15:8]
      - ``ARG``
      - Source VRF (SHARE, MERGE), level (READ_ENTRY, WRITE_RAW, READ_COUNT),
-       status item (READ_STATUS), mask word (SET_GROUP)
+       status item (READ_STATUS), mask word (SET_GROUP). For a level or a mask
+       word, ``ARG[7:3]`` are ignored
    * - [7:0]
      - ``TAG``
      - Returned in the response
@@ -526,7 +529,8 @@ the cover length must be less than the length, or the command is refused.
 ``SHARE`` makes the destination VRF (``VRF``) look up exactly as the source VRF
 (``ARG``) does, by sharing its nodes. The destination's earlier routes are gone.
 A source whose valid bit is clear (never written since the core reset) makes the
-destination empty and valid. SHARE of a VRF onto itself does nothing.
+destination empty and valid. SHARE of a VRF onto itself changes nothing but the
+VRF's valid bit.
 
 ``CLEAR`` removes every route of the VRF. The VRF stays valid and empty.
 
@@ -647,10 +651,9 @@ is lower than the number of entries that point to its node, so no node in use ca
 be freed. Part of the route may be installed. Software repeats the command after
 freeing nodes, or deletes the route. A double-bit error met while a node is copied
 releases the unfinished copy and lowers the counts that the copy had raised, so no
-node is lost. Note that two failures still lose nodes until a core reset: a
-``NO_NODE`` in a push-down below a copied node leaves that copy allocated and
-unlinked, and a double-bit error read while a node is released leaves the node and
-its children allocated.
+node is lost. Note that a double-bit error read in a release loses nodes until a
+core reset: it leaves the node and the children of that entry and the later ones
+allocated, and so at each level above it in the same release.
 
 Requests that meet
 ------------------
@@ -688,11 +691,14 @@ Requests that meet
    * - An AHB access in the first cycle after ``hresetn`` rises
      - Taken as usual
    * - An AHB access in the first cycle after either reset ends
-     - Taken. ``CMD2`` writes get ERROR until ``STATUS.CORE_READY`` is 1, which
-       is 26 ``hclk`` cycles after a fabric reset of minimum width ends and about
-       60 ns after a core reset ends. After a core reset, writes to ``CMD0``,
-       ``CMD1`` and ``IRQ_ENABLE`` get OKAY but are lost until the fabric sees
-       the core reset end, before ``CORE_READY`` reads 1
+     - Taken. ``CMD2`` writes get ERROR until ``STATUS.CORE_READY`` reads 1.
+       After a fabric reset, a ``STATUS`` read whose address phase is in the
+       26th ``hclk`` cycle with ``hresetn`` high, or later, returns
+       ``CORE_READY`` 1, and every earlier read returns 0, for any legal reset
+       width. After a core reset ``CORE_READY`` reads 1 about 60 ns after
+       ``rst_n`` rises, and writes to ``CMD0``, ``CMD1`` and ``IRQ_ENABLE`` get
+       ERROR and change nothing until the fabric sees the core reset end (see
+       `Resets`_)
 
 Resets
 ------
@@ -704,11 +710,16 @@ A core reset (``rst_n`` low) drops the lookups in flight, holds ``key_ready`` lo
 clears the VRF-valid bits, the free maps, the group mask and the lookup counters,
 stops the update engine wherever it is, and flushes both queues. The table is
 then empty, whatever the memories hold. The fabric side of the AHB port keeps
-running: while the core is in reset, ``STATUS.CORE_READY`` is 0, writes to
-``CMD2`` get ERROR and ``RSP0`` and ``RSP1`` read 0. ``rst_n`` also resets the fabric
-registers (``CMD0``, ``CMD1``, ``IRQ_ENABLE``) and clears
-``IRQ_STATUS.LOOKUP_ERROR``; which errors near a core reset set that bit is given
-under `Lookup-error interrupt`_.
+running. While the core is in reset, ``STATUS.CORE_READY`` reads 0, writes to
+``CMD2`` get ERROR and ``RSP0`` and ``RSP1`` read 0.
+
+The fabric side sees the core reset from the first cycle in which
+``CORE_READY`` reads 0 until about 38 core cycles and a synchronizer after
+``rst_n`` rises. When ``hresetn`` stays high, its last cycle is the tenth ``hclk``
+cycle before ``CORE_READY`` reads 1. While it sees the reset, ``CMD0``, ``CMD1``
+and ``IRQ_ENABLE`` are held at 0, and a write to any of them gets ERROR and
+changes nothing. The core reset also clears ``IRQ_STATUS.LOOKUP_ERROR``. Which
+errors near it set that bit is given under `Lookup-error interrupt`_.
 
 A fabric reset (``hresetn`` low) resets the AHB port registers, clears
 ``IRQ_STATUS.LOOKUP_ERROR`` (and drops the errors given under `Lookup-error
@@ -759,7 +770,8 @@ The items whose range follows the node count:
      - 1,536
      - 1,792
    * - Bit 7 of a pointer entry to L1 or L2 (entry bit 7)
-     - ignored, so node 128 + *n* reads as node *n*
+     - ignored: a pointer to node 128 + *n* is one to node *n*, for lookups
+       and for the update engine's counts, copies and releases
      - selects bank 1
    * - ``READ_STATUS`` items 1 and 2 (nodes in use at L1 and L2)
      - 0 to 128

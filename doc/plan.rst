@@ -61,11 +61,12 @@ node *n* is ``{n[6:0], i}`` and ``n[7]`` selects the bank. A root word address i
      - child node in [7:0], [19:8] zero
 
 Kind 3 is reserved and reads as an uncorrectable entry, and so does a pointer in
-an L7 entry. At a one-bank level, bit 7 of a node index is ignored. A leaf keeps the length
-of its route, because inserts and deletes decide by it which expanded entries a
-route owns. A node at level *j* whose entry is a leaf answers every address below
-that entry with the leaf. The all-zero word is a valid code word holding an empty
-entry.
+an L7 entry. At a one-bank level, bit 7 of a node index is ignored, so a pointer
+to node 128 + *n* is one to node *n* for the lookup and for the update engine's
+counts, copies and releases. A leaf keeps the length of its route, because
+inserts and deletes decide by it which expanded entries a route owns. A node at
+level *j* whose entry is a leaf answers every address below that entry with the
+leaf. The all-zero word is a valid code word holding an empty entry.
 
 Every node of L1 to L7 has a 16-bit reference count: the number of entries in the
 table, at the level above, that point to it. At most 4,096 root entries or 16 x 256
@@ -237,6 +238,11 @@ write on each bank of a level in every eight cycles. It issues one memory reques
 at a time. A request may read one bank and write the other bank of a level in the
 same slot.
 
+In every command but ``WRITE_RAW`` the engine writes an entry only when its value
+changes. The exceptions are a new node, whose 16 entries are all written, and the
+first command on a VRF whose valid bit is clear, which writes all 16 of its root
+entries empty before it runs.
+
 The operations below are given in the order in which the engine carries them
 out. The reference model follows the same order, so both pick the same nodes.
 
@@ -275,8 +281,6 @@ increasing order.
   shared flag, and all 16 of its entries are visited with the same rule. This
   push-down carries a short route to every leaf below it.
 
-An entry is written only when its value changes.
-
 Fold
 ~~~~
 
@@ -286,9 +290,14 @@ node is released. The check is made on every node that the push-down has
 finished, and then on the walk's nodes from level *d* upward. The upward check
 runs after every INSERT and DELETE that reaches its target node, even when no
 entry changed, stops at the first node that does not fold, and never folds the
-root entries. A
-shared command does not fold a node whose count is above one, because other
-parents still point to it.
+root entries.
+
+The engine first compares the entries that it has just handled. Only when they
+are identical, hold no pointer and the node's other entries are not known does it
+read the node's entries from entry 0 in order, and it stops at the first that
+differs. A shared command does not fold a node whose count is above one, because
+other parents still point to it. It reads the node's count only after the
+entries are found identical.
 
 Copy-on-write
 ~~~~~~~~~~~~~
@@ -303,9 +312,11 @@ A node whose count is above one is unshared before it is changed:
 3. The parent entry is rewritten to point to the copy.
 4. The old node's count is lowered by one.
 
-Where the copy is the target node or a pushed-down node, the engine applies the
-update rule to each entry as it copies it, which gives the same table in half the
-slots.
+Where the copy is the target node or a pushed-down node, the 16 entries are
+copied with the update rule applied to the leaves and empty entries of the range
+(all 16 in a pushed-down node) and the children's counts raised, which gives the
+same table in half the slots. The copy is then linked and the old count lowered,
+and only then are the pointers of the range pushed down, in entry order.
 
 Bank choice
 ~~~~~~~~~~~
@@ -320,32 +331,35 @@ ends with ``NO_NODE``.
 Release and free
 ~~~~~~~~~~~~~~~~
 
-Releasing a node lowers its count by one. A node whose count reaches zero has its
-16 entries read, every child it points to is released in entry order, depth
-first, and the node is then freed. The engine returns a node to its free map only
-when at least 16 cycles have passed since the last table write that it carried
-out, so no lookup in flight can still read the node after it is reused (a lookup
-reads the deepest level 7 cycles after the root).
+Releasing a node lowers its count by one. A node whose count reaches zero has the
+children that its entries point to released in entry order, depth first, and is
+then freed. Each entry is read and its child released before the next entry is
+read. An L7 node is freed without a read, and so is a folded node, which holds no
+pointer. The engine returns a node to its free map only when at least 16 cycles
+have passed since the last table write that it carried out, so no lookup in
+flight can still read the node after it is reused (a lookup reads the deepest
+level 7 cycles after the root).
 
 SHARE, CLEAR and MERGE
 ~~~~~~~~~~~~~~~~~~~~~~
 
-SHARE visits the 16 root entries in order. For each, the source entry is read,
-the count of the node it points to is raised, the destination entry is read and
-then rewritten with the source entry, and the node that the old destination entry
-pointed to is released. Raising before releasing keeps a node that both entries
-point to above zero. A source whose valid bit is clear gives empty entries (DR7).
+SHARE visits the 16 root entries in order. For each, the source and destination
+entries are read, the count of the source's node is raised, the destination entry
+is rewritten with the source entry, and the node that it pointed to is released.
+Raising before releasing keeps a node that both entries point to above zero. A
+source whose valid bit is clear gives empty entries (DR7).
 
-CLEAR rewrites each of the 16 root entries empty and releases the node it pointed
-to.
+CLEAR visits the 16 root entries in order, as SHARE does: each is rewritten empty
+and the node it pointed to is then released.
 
 MERGE walks the destination and the source along the prefix, as far as both have
-pointers, down to level *d*. Then, from the deepest level upward, a destination
-node that differs from the source's node at the same level but holds exactly the
-same 16 entries is merged: the source node's count is raised, the destination's
-parent entry is rewritten to point to it, and the destination node is released.
-Levels where both already point to one node are passed over, and the first pair
-that differs in content ends the merge. A source whose valid bit is clear, or a
+pointers, down to level *d*. Then, from the deepest level upward, the
+destination's node at each level is set against the source's. Levels where both
+point to one node are passed over. Otherwise the two nodes are compared entry by
+entry, destination then source, and the first entry that differs ends the merge.
+A destination node that holds exactly the same 16 entries is merged: the source
+node's count is raised, the destination's parent entry is rewritten to point to
+it, and the destination node is released. A source whose valid bit is clear, or a
 source equal to the destination, merges nothing.
 
 Group commands
@@ -452,8 +466,10 @@ two periods.
 
 Both flushes end well within the 32 ns minimum reset width, so for a reset of
 legal width the sides leave their flushes when the resets are released. After a
-16-cycle ``hresetn`` pulse, ``STATUS.CORE_READY`` returns 26 ``hclk`` cycles
-after release. After ``rst_n`` it returns about 57 ns after release.
+fabric reset of any legal width, the 16 held cycles and the 9 of the flush put
+``STATUS.CORE_READY`` at 1 from the 26th ``hclk`` cycle with ``hresetn`` high
+(interface, "Requests that meet"). After ``rst_n`` it returns about 57 ns after
+release.
 
 The update engine is not reset by ``hresetn``. A command that it took before a
 fabric reset runs to its end, so the table stays consistent, and its response is

@@ -489,7 +489,7 @@ pictures and reports, with no flow run, added R1 and R2.
        first stage had no one-period bound in it (-463.7 ps in the flow's own
        report). Sign-off reads the project's constraints and was not affected.
      - The finish writes the ECO's SDC again from the project's constraints
-       (``eco/eco1/eco1_sdc.tcl``).
+       (``eco/sdc.tcl``).
      - Fixed: eco1-2's final SDC comes from the project's constraints (+0.5 ps setup in the flow's own report).
    * - E9
      - Found by sign-off of the release run's second ECO pass (eco1-2): hold at

@@ -675,6 +675,11 @@ Requests that meet
      - ERROR response, nothing queued
    * - A read of ``RSP0`` or ``RSP1`` while the core is in reset
      - OKAY, reads 0
+   * - A write to ``CMD0``, ``CMD1`` or ``IRQ_ENABLE`` whose address phase is
+       before the first cycle in which the fabric sees a core reset
+     - OKAY, also where its data phase falls in that first cycle. The reset
+       clears the register at the end of that cycle: reads whose address phase
+       is before then return the written value, later ones 0
    * - A write to ``RSP_POP`` with no response waiting
      - OKAY, no effect
    * - A write of 1 to ``IRQ_STATUS`` bit 2 and a set of ``LOOKUP_ERROR`` at one

@@ -1008,7 +1008,7 @@ Changed cones
 
 Synthesis of the whole block maps unchanged logic differently from one run to
 the next: between the released and the patched netlist, 4,479 register data
-inputs have other cones by structure. ``eco/eco1/cone.tcl`` therefore compares
+inputs have other cones by structure. ``eco/cone.tcl`` therefore compares
 functions. Every leaf (register and macro output, input port) gets a fixed
 random value of 256 bits from its name and every cell the value of its Liberty
 function; an input whose value differs is changed. Random values seldom reach
@@ -1025,7 +1025,7 @@ compare equal by their exact tables and stay as they are.
 Layout
 ~~~~~~
 
-``eco/eco1/eco1_edit.tcl`` works on release 1.3's final database and writes a
+``eco/edit.tcl`` works on release 1.3's final database and writes a
 database after each step:
 
 1. Logic: the new registers are created as scan flops under their synthesized
@@ -1058,7 +1058,7 @@ database after each step:
    macros; a link whose straight line crosses a macro runs over the macro row
    (up, along and down again).
 
-``eco/eco1/eco1_hold.tcl`` then works on placement estimates. In the
+``eco/hold.tcl`` then works on placement estimates. In the
 functional mode it first mends slew: every signal net on a pin of a new cell
 whose slew is over 60 ps at the slow corner (two thirds of the grade's 90 ps,
 for the change from estimates to extraction) gets a BUFx4 beside its driver,
@@ -1070,14 +1070,14 @@ pins alone, in the functional mode (the changed register inputs, to the flow's
 20 ps hold margin) and in the shift mode (the scan inputs whose link changed,
 to 30 ps: the release run's second ECO pass had 10 ps, and a link estimated at
 +12.4 ps ended at -4.5 ps at FF), and puts up to two SLVT delay cells in front
-of a pin that falls short. ``eco/eco1/eco1_route.tcl`` routes as the flow's ECO stage does: a global
+of a pin that falls short. ``eco/route.tcl`` routes as the flow's ECO stage does: a global
 route, every signal wire destroyed but those of the trunk nets whose pins are
 unchanged, the clock gates' V1 keep-outs, and a detailed route from the guides
 (E5 of the review: a route of only the touched nets left hundreds of thousands
 of violations on route-5). The filler cells that the change took out go back
 under their own names where their sites stayed free, and the other gaps get
 new fill. The flow's finish writes the final database, its parasitics and the
-GDS, and ``eco/eco1/eco1_sdc.tcl`` writes the final SDC again from the project's
+GDS, and ``eco/sdc.tcl`` writes the final SDC again from the project's
 constraints, since the stage SDC taken over from release 1.3 names only
 release 1.3's cells and so left the new synchronizer's first stage without its
 one-period bound.
@@ -1097,15 +1097,18 @@ Derived from the patch's synthesized cone before the first layout run:
   for every 50 um of a changed link's path over 40 um: 37 on release 1.3's
   database) and the slew buffers that the hold step was given after its
   second (88 on release 1.3's database, placement estimates).
-- ``cells_removed`` at most 2,681: the logic replaced, which does what the new
+- ``cells_removed`` at most 671: the logic replaced, which does what the new
   cone does but the interrupt, at most the new cone's 502 cells times the
   growth of the released design from synthesis to its final database (35,174 to
-  46,987 cells, 1.34), 671, and at most three filler cells under each of the 670
-  new cells (2,010), which the frozen check turned out not to count.
+  46,987 cells, 1.34). The frozen check counts no filler cell, so the filler
+  cells taken out under the new cells are not part of the bound.
 - The frozen table's exceptions (``signoff/andrias_lpm_eco1.except.toml``) are
-  the removed cells and the new registers, written by
-  ``eco/eco1/frozen_except.py`` from the instance lists of the start and the
-  ECO's database (``make eco1_except``).
+  the cells that the edit step lists as removed, each with its cause (a
+  replaced cone, or the link buffer of a chain tail that the scan step moves),
+  and the new registers, written by ``eco/frozen_except.py`` from the edit
+  step's cell list (``make eco1_except``). The script stops where the instance
+  lists of the start and the ECO's final database differ from that list in any
+  cell but a filler, so a cell removed by any other step cannot pass unlisted.
 - ``nets_rerouted`` is recorded, not bounded: the route takes every signal net
   again.
 - Trunk wires below M6 beyond 1 um (own check): no more than release 1.3's 7.

@@ -40,10 +40,13 @@ $(1)_LATE = $$($(1)_ORFS) FLOW_STAGE=late
 endef
 $(eval $(call eco_folders,ECO1))
 $(eval $(call eco_folders,ECO2))
-# The registers of the AHB port, whose logic both ECOs change, by their
-# synthesized names: those of u_ahb and those named after the port's outputs
-# and queue wires (eco/cone.tcl, SCOPE)
-ECO_SCOPE := u_ahb.* ahb_h* irq$$* cmd_push*
+# Registers whose cones are compared exactly (eco/cone.tcl, SCOPE), by their
+# synthesized names: the AHB port's, which both ECOs change (those of u_ahb
+# and those named after the port's outputs and queue wires), and for ECO 2
+# the engine's count operation node, whose change lies behind a decode of
+# the engine's state that random values do not reach
+ECO1_SCOPE := u_ahb.* ahb_h* irq$$* cmd_push*
+ECO2_SCOPE := $(ECO1_SCOPE) count_op_node*
 
 # ORFS's targets on one command line run in order (-j1), also under make -j2.
 ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -358,10 +361,10 @@ $$($(2)_STAMPS)/cone.done: $$($(2)_STAMPS)/cone.hash
 	mkdir -p $$($(2)_OBJECTS)
 	$$($(2)_ORFS) run RUN_SCRIPT=$$(CURDIR)/eco/cone.tcl RUN_LOG_NAME_STEM=$(1)_cone_start \
 	  CONE_NETLIST=$$(CURDIR)/$$($(2)_START_BUILD)/results/asap7/andrias_lpm/base/1_2_yosys.v \
-	  CONE_SIGNATURES=$$($(2)_OBJECTS)/cones_start.txt CONE_SCOPE='$$(ECO_SCOPE)'
+	  CONE_SIGNATURES=$$($(2)_OBJECTS)/cones_start.txt CONE_SCOPE='$$($(2)_SCOPE)'
 	$$($(2)_ORFS) run RUN_SCRIPT=$$(CURDIR)/eco/cone.tcl RUN_LOG_NAME_STEM=$(1)_cone_patch \
 	  CONE_NETLIST=$$($(2)_RESULTS)/1_2_yosys.v CONE_SIGNATURES=$$($(2)_OBJECTS)/cones_$(1).txt \
-	  CONE_BEFORE=$$($(2)_OBJECTS)/cones_start.txt CONE_PATCH=$$($(2)_OBJECTS)/$(1)_patch.txt CONE_SCOPE='$$(ECO_SCOPE)'
+	  CONE_BEFORE=$$($(2)_OBJECTS)/cones_start.txt CONE_PATCH=$$($(2)_OBJECTS)/$(1)_patch.txt CONE_SCOPE='$$($(2)_SCOPE)'
 	sha256sum $$($(2)_OBJECTS)/$(1)_patch.txt | cut -c1-64 > $$@
 
 $$($(2)_STAMPS)/edit.done: $$($(2)_STAMPS)/edit.hash

@@ -57,6 +57,7 @@
       "build/eco2/src/tb/tb_lpm_bench.sv",
       "build/eco2/src/tb/tb_lpm_tests.sv",
       "build/eco2/src/tb/tb_lpm_irq_tests.sv",
+      "build/eco2/src/tb/tb_lpm_repair_tests.sv",
       "build/eco2/src/tb/tb_andrias_lpm.sv"
     ],
     "inc": [],
@@ -69,12 +70,12 @@
       "+test=workload",
       "+test=random",
       "+test=ecc",
-      "+test=core_reset",
+      "+test=core_reset +also=reset_writes",
       "+test=fabric_reset",
       "+test=ahb",
-      "+test=counts",
+      "+test=counts +also=count_bit7 +verilator+rand+reset+1",
       "+test=exhaust",
-      "+test=review",
+      "+test=review +also=count_bit7 +verilator+rand+reset+2",
       "+test=cases",
       "+test=irq",
       "+test=irq_reset"

@@ -1113,6 +1113,82 @@ Derived from the patch's synthesized cone before the first layout run:
   again.
 - Trunk wires below M6 beyond 1 um (own check): no more than release 1.3's 7.
 
+ECO 2: engine count read and register writes in a core reset
+-------------------------------------------------------------
+
+ECO 2 mends two faults of release 1.4 on ECO 1's final database as ``make
+signoff`` builds it, with its own sign-off configuration
+(``signoff/andrias_lpm_eco2.toml``, named ``andrias_lpm_eco2``) under the same
+locked limits. ``rtl/``, ``tb/`` and ECO 1's patches stay as released.
+
+Function
+~~~~~~~~
+
+- The walk reads the count of the child of a pointer on the path to decide
+  copy-on-write. It now takes the child's index through ``node_at()``, as
+  every other node index taken from an entry does, so at a one-bank level a
+  pointer with bit 7 set reads the count of node *n* and not that of node
+  128 + *n*, which no node uses and which holds whatever the count macro held.
+- The AHB port refuses writes to ``CMD0``, ``CMD1`` and ``IRQ_ENABLE`` with the
+  two-cycle ERROR while the fabric side sees the core reset
+  (``core_reset_fabric``), which also holds these registers at 0. Before the
+  change such a write got OKAY and was dropped. The refusal joins the term
+  that refuses ``CMD2`` when the command queue has no space, through a map of
+  the three word offsets like the port's other access maps.
+
+No register, port or crossing is added, and the scan chains are unchanged.
+
+Patch and synthesis
+~~~~~~~~~~~~~~~~~~~
+
+``eco/eco2/rtl.patch`` and ``eco/eco2/tb.patch`` apply after ECO 1's patches to
+a copy under ``build/eco2/src`` (``make eco2_src``), which
+``eco/eco2/design.json`` names. The patched RTL goes through the frozen
+synthesis script into ``build/eco2/flow``, and the ECO runs the scripts of
+ECO 1 (``eco/``) with ``ECO_NAME`` set to ``eco2``, which prefixes every new
+object and report. The derivative's sources take both patches too.
+
+Changed cones
+~~~~~~~~~~~~~
+
+Against ECO 1's netlist, the comparison by random values finds no changed
+input. The engine's change sits behind a decode of its state, the level and
+the walk's flags that random values of 256 bits do not reach, so the registers
+of the engine's count operation node (``count_op_node[7:0]``) are compared by
+exact tables, as the AHB port's are. Their cones are wider than 16 leaves and
+are therefore taken as changed. This gives 47 changed register inputs (the 8
+node bits, and 39 of the port: ``ahb_hrdata``, ``ahb_hreadyout``,
+``ahb_hresp``, ``cmd_push`` and the four write flags) with 808 logic cells and
+no constant. Without the engine's registers in the scope the comparison gives
+39 inputs and 473 cells and leaves the engine's fault in the layout.
+
+Layout
+~~~~~~
+
+The steps are those of ECO 1 on ECO 1's final database: the cones are copied
+and the logic that they replace is removed, the new cells are placed beside
+their drivers and loads with every other cell locked, the hold step mends slew
+and hold of the changed pins on placement estimates, and the route, the
+flow's finish and the final SDC follow. With no new register, the clock and
+scan steps change nothing.
+
+Bounds of the frozen figures
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Derived from the patch's synthesized cone before the first layout run:
+
+- ``cells_moved``: 0. Every unchanged cell is locked.
+- ``cells_added`` at most 1,104: the 808 cone cells, at most two delay cells
+  on each of the 47 changed register inputs (94), and slew buffers on at most
+  a quarter of the cone cells (202; ECO 1 needed 88 for 512 new cells).
+- ``cells_removed`` at most 1,083: the replaced logic, at most the new cones'
+  808 cells times the released design's growth from synthesis to its final
+  database (1.34). Filler cells are not counted.
+- The frozen table's exceptions (``signoff/andrias_lpm_eco2.except.toml``) are
+  written from the edit step's cell list as for ECO 1 (``make eco2_except``).
+- ``nets_rerouted`` is recorded, not bounded.
+- Trunk wires below M6 beyond 1 um (own check): no more than release 1.4's 7.
+
 Derivative n14
 --------------
 

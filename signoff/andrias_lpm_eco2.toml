@@ -25,21 +25,21 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
 
 # TARGETS OF THE ECO
-# Bounds derived in the plan (ECO 1, "Bounds of the frozen figures") from the
-# patch's synthesized cone before the first layout run. nets_rerouted is a
-# figure of the frozen check, recorded with no bound: the route takes every
-# signal net again.
+# Bounds derived in the plan (ECO 2, "Bounds of the frozen figures") from the
+# patch's synthesized cone before the first layout run. Filler cells are not
+# counted by the frozen check. nets_rerouted is a figure of the frozen check,
+# recorded with no bound: the route takes every signal net again.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 2010
+max = 1104
 
 [[goal]]
 figure = "cells_removed"
-max = 2681
+max = 1083
 
 # MODES
 # One SDC serves both modes and picks its clocks and case analysis from SIGNOFF_MODE.
@@ -85,13 +85,7 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 # CROSSINGS
-# The lookup-error toggle is the ECO's one new crossing. The constraints hold
-# every path into a synchronizer's first stage from the other clock to one
-# core period with no hold check (constraints/andrias_lpm.sdc, "Clock domain
-# crossings"), which takes in u_error.toggle_sync.first with no change to
-# the file: one core period keeps the toggle's wire delay under its spacing
-# of three core cycles, and the clocks are unrelated, so a hold check has no
-# meaning.
+# Release 1.4's crossings: ECO 2 adds none.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_error.toggle$*"]

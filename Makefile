@@ -422,15 +422,15 @@ $(eval $(call eco_stages,eco1,ECO1))
 $(eval $(call eco_stages,eco2,ECO2))
 
 # DERIVATIVE N14: 1,792 NODES
-# Release 1.4's function with NODE_MACROS 14, laid out anew into its own
-# build folder. Its sources are rtl/ and tb/ with ECO 1's patches and the
-# derivative's own (derivatives/n14/), applied to a copy under build/n14/src;
+# The released function with NODE_MACROS 14, laid out anew into its own
+# build folder. Its sources are rtl/ and tb/ with ECO 1's and ECO 2's patches
+# and the derivative's own (derivatives/n14/), applied to a copy under build/n14/src;
 # its flow settings are derivatives/n14/config.mk, which includes the
 # released flow/config.mk and overrides the sizing alone. The released
 # stages above are not touched by these targets.
 N14_SRC := build/n14/src
-N14_PATCHES := $(ECO1_PATCHES) $(wildcard derivatives/n14/rtl.patch derivatives/n14/tb.patch)
-N14_RTL_PATCHES := eco/eco1/rtl.patch derivatives/n14/rtl.patch
+N14_PATCHES := $(ECO2_PATCHES) $(wildcard derivatives/n14/rtl.patch derivatives/n14/tb.patch)
+N14_RTL_PATCHES := eco/eco1/rtl.patch eco/eco2/rtl.patch derivatives/n14/rtl.patch
 N14_CONFIG := $(CURDIR)/derivatives/n14/config.mk
 N14_BUILD ?= build/n14/flow
 N14_RESULTS := $(CURDIR)/$(N14_BUILD)/results/asap7/andrias_lpm/base

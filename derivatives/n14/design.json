@@ -57,6 +57,7 @@
       "build/n14/src/tb/tb_lpm_bench.sv",
       "build/n14/src/tb/tb_lpm_tests.sv",
       "build/n14/src/tb/tb_lpm_irq_tests.sv",
+      "build/n14/src/tb/tb_lpm_repair_tests.sv",
       "build/n14/src/tb/tb_andrias_lpm.sv"
     ],
     "inc": [],
@@ -69,7 +70,7 @@
       "+test=workload",
       "+test=random",
       "+test=ecc",
-      "+test=core_reset",
+      "+test=core_reset +also=reset_writes",
       "+test=fabric_reset",
       "+test=ahb",
       "+test=counts",

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Content stamps of the released stages (release 1.3 and ECO 1).
+"""Content stamps of the released stages (release 1.3, ECO 1 and ECO 2).
 
 A stage's stamp hashes what its rule reads and runs: the contents of every
 prerequisite of its .hash rule that lies in the checkout, the names of those
@@ -18,14 +18,16 @@ RELEASED = ["build/grade/grade.mk"] + [
     "build/flow/stamps/%s.hash" % stage
     for stage in ("synth", "floorplan", "place", "cts", "route", "eco", "final")
 ] + [
-    "build/eco1/flow/stamps/%s.hash" % stage
+    "build/%s/flow/stamps/%s.hash" % (eco, stage)
+    for eco in ("eco1", "eco2")
     for stage in ("synth", "cone", "edit", "route", "final")
 ]
 
 
 def make_database(root):
     result = subprocess.run(
-        ["make", "-pqn", "--no-print-directory", "BUILD=build/flow", "ECO1_BUILD=build/eco1/flow", "FORCE"],
+        ["make", "-pqn", "--no-print-directory", "BUILD=build/flow", "ECO1_BUILD=build/eco1/flow",
+         "ECO2_BUILD=build/eco2/flow", "FORCE"],
         cwd=root, capture_output=True, text=True)
     if "# Make data base" not in result.stdout:
         sys.exit("release_stamps: make printed no database\n" + result.stderr)

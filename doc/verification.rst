@@ -372,15 +372,10 @@ clear sweep and passes; with the event taken from the counter's enable it fails
 five checks. E4 (scan) and E5 (route) are checks of the layout, not of the
 bench.
 
-Note that ``IRQ_ENABLE``, like ``CMD0`` and ``CMD1`` since release 1.3, is held
-in reset until the fabric sees the core reset end: the core holds its reset for
-36 core cycles after ``rst_n`` rises, and the fabric sees the end through a
-synchronizer. In the bench a write of ``IRQ_ENABLE`` in the 16th cycle after
-``rst_n`` rises is lost and one in the 19th is kept. A write in the first cycle
-gets OKAY and is returned by a read right behind it, then reads 0 (the run
-prints the reads). The interface specification first said that such a write
-takes effect as in any cycle; it now states this behaviour ("Lookup-error
-interrupt" and "Requests that meet"). The check holds the port to OKAY and the
+In ECO 1's copy, ``IRQ_ENABLE``, like ``CMD0`` and ``CMD1``, is held in reset
+until the fabric sees the core reset end, and a write in that time gets OKAY
+and is lost; ECO 2 refuses such writes (see `ECO 2 bench`_). ECO 1's check of
+the first cycle after ``rst_n`` rises therefore holds the port to OKAY and the
 read right behind the write only.
 
 Each check of the interrupt was seen to fail on a fault planted in a copy of
@@ -451,6 +446,62 @@ proved equivalent) and 18 of 20 in control logic (one set aside and redrawn).
 Two of the draw's mutants are in the interrupt (``!clear`` inverted in the bit,
 and the decode of a write to ``IRQ_STATUS``), both caught by ``irq``; the two
 survivors are mutants 92 and 102 of release 1.3 (see Surviving mutants).
+
+ECO 2 bench
+-----------
+
+ECO 2 (the engine's count read and the writes refused in a core reset) is
+tested by ``eco/eco2/tb.patch``, which ``make eco2_src`` applies after ECO 1's
+patches and ``eco/eco2/rtl.patch``. The new file ``tb/tb_lpm_repair_tests.sv``
+extends ECO 1's tests, and the top module builds it. The sign-off command
+allows twelve runs, all taken, so the new checks are passes at the end of
+three runs, named by ``+also``; each pass starts with a core reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pass and what it checks
+   * - ``test=counts``, count macros from all ones
+       (``+verilator+rand+reset+1``)
+     - ``count_bit7``: VRF 62, 0x9ABCDEF0/24 (next hop 0x4242) takes one node
+       at L1 to L5. The L1 entry that points to L2 node 0 is rewritten by
+       ``WRITE_RAW`` with bit 7 set and its check bits. After the /28 insert
+       (0x4444), nodes in use are 1 at L1 to L6, ``READ_COUNT`` of L2 node 0
+       reads 1, the pointer still names node 0, and lookups of both routes and
+       a miss are right. The same follows, after a core reset, with the root
+       entry's pointer to L1
+   * - ``test=review``, count macros from random contents
+       (``+verilator+rand+reset+2``)
+     - ``count_bit7``, as above
+   * - ``test=core_reset``
+     - ``reset_writes``: ``rst_n`` low for 60 ns with ``hresetn`` high. Once
+       ``STATUS`` reads ``CORE_READY`` 0, writes to ``IRQ_ENABLE``, ``CMD0``,
+       ``CMD1`` and ``CMD2`` get ERROR and reads behind each return 0. After
+       ``rst_n`` rises and until ``CORE_READY`` reads 1, each write gets ERROR
+       and changes nothing or is taken and kept, and at least one is refused.
+       Once ``CORE_READY`` reads 1, each write gets OKAY and reads back right
+       behind it, two cycles later and after eight idle cycles
+
+The patch also changes ECO 1's ``irq core_reset_first_cycle_access``: a write
+of ``IRQ_ENABLE`` in the first cycle after ``rst_n`` rises may get ERROR with the
+register unchanged, or OKAY with the value kept.
+
+Both passes fail on ECO 1's copy with the new bench (ECO 1's patches and
+``eco/eco2/tb.patch`` without ``eco/eco2/rtl.patch``), from all-ones and from
+random count contents: ``count_bit7 L2 updated_in_place`` (nodes in use 2 at
+L2 to L5), ``count_bit7 L2 node_kept`` (L2 node 0 count 0), the same at L1,
+``reset_writes refused_in_reset`` (3 of 3 writes taken), ``reset_writes
+refused_or_kept_after_rise`` and ``irq core_reset_first_cycle_access``. On
+ECO 2's copy, ``signoff run signoff/andrias_lpm_eco2.toml --only
+lock,design,bench`` passes 16 of 16 bench items. From zero count contents the
+unmended copy passes ``count_bit7``, which is why the runs name their start.
+A write whose address phase is just before the fabric sees a core reset
+(interface, "Requests that meet") is not tested.
+
+The derivative takes both patches; ``count_bit7`` is not one of its passes,
+since at 14 node macros bit 7 selects a bank at every level, and
+``reset_writes`` is (``test=core_reset``).
 
 Checks on the netlist and layout
 --------------------------------

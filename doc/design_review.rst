@@ -617,6 +617,76 @@ in its last column.
        the released ECO stage's route moved ``clk_branch_buffer_16_net``
        (own check); open in ``signoff/pending``
 
+Review of ECO 2
+---------------
+
+The plan's ECO 2 section (plan, "ECO 2: engine count read and register writes
+in a core reset") was reviewed against the requirements, the interface, the
+update engine's and the AHB port's RTL with the patch, and a simulation of the
+reset control, both queues and the AHB port. Every place where the engine takes
+a node index from an entry was found to go through ``node_at()``, and the cone
+figures and bounds to add up apart from G3. Cases G1 to G5 came out of that
+reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run, and state
+   * - G1
+     - The interface started the refusal of ``CMD0``, ``CMD1`` and
+       ``IRQ_ENABLE`` writes at the first cycle in which ``CORE_READY`` reads 0,
+       which is wrong where it already reads 0. ``hresetn`` low for 16 cycles,
+       then ``rst_n`` falls 4 cycles after its release: a write of 4 to
+       ``IRQ_ENABLE`` whose address phase ends one edge before the fabric sees
+       the core reset gets OKAY while ``CORE_READY`` reads 0, a read right
+       behind returns 4, and the register is 0 two edges later.
+     - medium
+     - The interface (Resets) gives the window from ``rst_n``: two to three
+       ``hclk`` edges after the core's synchronizer takes it, with
+       ``CORE_READY`` marking its start only where it read 1 before. A write
+       before the window gets OKAY and is cleared by the reset ("Requests that
+       meet").
+     - ECO 2 bench, pass ``reset_edges``
+   * - G2
+     - MERGE compares entries as stored: two L1 nodes that differ only in an
+       entry 0x80000085 against 0x80000005 (both point to L2 node 5) compare
+       as different and the merge ends with ABSENT, while the interface said
+       that bit 7 is ignored by the update engine.
+     - low
+     - The interface says that MERGE compares entries as stored. No node is
+       lost.
+     - Text only
+   * - G3
+     - The removal bound was 808 x 1.34 = 1,083, where ECO 1's 671 came from
+       the exact ratio 46,987 / 35,174 rounded up, which gives 1,080.
+     - low
+     - 1,080, derived as for ECO 1.
+     - ECO 2's configuration, goal ``cells_removed``
+   * - G4
+     - Writes to ``IRQ_STATUS`` and ``RSP_POP`` get OKAY while the core is in
+       reset, though ``LOOKUP_ERROR`` and the response queue's fabric side are
+       held by it.
+     - low
+     - No change: nothing that they carry can be lost (the bit is held at 0
+       and the queue is empty). The plan gives the reason.
+     - Text only
+   * - G5
+     - The return of ``CORE_READY`` after a core reset was given twice, as
+       about 57 ns in the plan and about 60 ns in the interface.
+     - low
+     - Given once, in the interface.
+     - Text only
+
+The review also noted a risk it could not show: the engine's new cones in
+front of ``count_op_node`` are 10 to 13 cells deep and are placed without a
+setup repair, against release 1.4's setup margin of 11.8 ps. ECO 2's sign-off
+gives its setup slack.
+
 Known weaknesses
 ----------------
 

@@ -537,8 +537,9 @@ VRF's valid bit.
 ``MERGE`` folds the destination VRF's nodes on the path of *prefix*/*length*
 back into the source VRF's where they hold exactly the same entries: such a
 destination node is released and its parent entry points to the source's node
-instead. Lookups are not changed by MERGE. It restores sharing after a private
-route was added and deleted again.
+instead. Entries are compared as stored, so at L1 and L2 two pointers that
+differ only in bit 7 compare as different. Lookups are not changed by MERGE. It
+restores sharing after a private route was added and deleted again.
 
 ``SET_GROUP`` writes 32 bits of the 256-bit group mask: word 1 into mask bits
 [32 *w* + 31 : 32 *w*], where *w* is ``ARG[2:0]``. The mask is cleared by a core
@@ -718,10 +719,12 @@ then empty, whatever the memories hold. The fabric side of the AHB port keeps
 running. While the core is in reset, ``STATUS.CORE_READY`` reads 0, writes to
 ``CMD2`` get ERROR and ``RSP0`` and ``RSP1`` read 0.
 
-The fabric side sees the core reset from the first cycle in which
-``CORE_READY`` reads 0 until about 38 core cycles and a synchronizer after
-``rst_n`` rises. When ``hresetn`` stays high, its last cycle is the tenth ``hclk``
-cycle before ``CORE_READY`` reads 1. While it sees the reset, ``CMD0``, ``CMD1``
+The fabric side sees the core reset from two to three ``hclk`` edges after the
+core's synchronizer takes ``rst_n`` (two to three ``clk`` edges after it falls)
+until about 38 core cycles and a synchronizer after ``rst_n`` rises. Where
+``CORE_READY`` read 1 before the reset, the first cycle in which it reads 0 is
+the first in which the fabric sees the reset. When ``hresetn`` stays high, the
+last is the tenth ``hclk`` cycle before ``CORE_READY`` reads 1. While it sees the reset, ``CMD0``, ``CMD1``
 and ``IRQ_ENABLE`` are held at 0, and a write to any of them gets ERROR and
 changes nothing. The core reset also clears ``IRQ_STATUS.LOOKUP_ERROR``. Which
 errors near it set that bit is given under `Lookup-error interrupt`_.
@@ -776,7 +779,8 @@ The items whose range follows the node count:
      - 1,792
    * - Bit 7 of a pointer entry to L1 or L2 (entry bit 7)
      - ignored: a pointer to node 128 + *n* is one to node *n*, for lookups
-       and for the update engine's counts, copies and releases
+       and for the update engine's counts, copies and releases (MERGE compares
+       entries as stored)
      - selects bank 1
    * - ``READ_STATUS`` items 1 and 2 (nodes in use at L1 and L2)
      - 0 to 128

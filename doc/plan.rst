@@ -468,8 +468,8 @@ Both flushes end well within the 32 ns minimum reset width, so for a reset of
 legal width the sides leave their flushes when the resets are released. After a
 fabric reset of any legal width, the 16 held cycles and the 9 of the flush put
 ``STATUS.CORE_READY`` at 1 from the 26th ``hclk`` cycle with ``hresetn`` high
-(interface, "Requests that meet"). After ``rst_n`` it returns about 57 ns after
-release.
+(interface, "Requests that meet"), which also gives its return after a core
+reset.
 
 The update engine is not reset by ``hresetn``. A command that it took before a
 fabric reset runs to its end, so the table stays consistent, and its response is
@@ -1134,7 +1134,11 @@ Function
   (``core_reset_fabric``), which also holds these registers at 0. Before the
   change such a write got OKAY and was dropped. The refusal joins the term
   that refuses ``CMD2`` when the command queue has no space, through a map of
-  the three word offsets like the port's other access maps.
+  the three word offsets like the port's other access maps. The other two
+  writable words behind the core reset keep OKAY, as nothing that they carry
+  can be lost: ``LOOKUP_ERROR`` is held at 0, so a write of 1 to
+  ``IRQ_STATUS`` bit 2 finds nothing to clear, and the response queue is in
+  its flush, so a write to ``RSP_POP`` finds no response to pop.
 
 No register, port or crossing is added, and the scan chains are unchanged.
 
@@ -1181,9 +1185,10 @@ Derived from the patch's synthesized cone before the first layout run:
 - ``cells_added`` at most 1,104: the 808 cone cells, at most two delay cells
   on each of the 47 changed register inputs (94), and slew buffers on at most
   a quarter of the cone cells (202; ECO 1 needed 88 for 512 new cells).
-- ``cells_removed`` at most 1,083: the replaced logic, at most the new cones'
+- ``cells_removed`` at most 1,080: the replaced logic, at most the new cones'
   808 cells times the released design's growth from synthesis to its final
-  database (1.34). Filler cells are not counted.
+  database (46,987 / 35,174, rounded up as for ECO 1). Filler cells are not
+  counted.
 - The frozen table's exceptions (``signoff/andrias_lpm_eco2.except.toml``) are
   written from the edit step's cell list as for ECO 1 (``make eco2_except``).
 - ``nets_rerouted`` is recorded, not bounded.

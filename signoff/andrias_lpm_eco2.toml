@@ -39,7 +39,7 @@ max = 1104
 
 [[goal]]
 figure = "cells_removed"
-max = 1083
+max = 1080
 
 # MODES
 # One SDC serves both modes and picks its clocks and case analysis from SIGNOFF_MODE.

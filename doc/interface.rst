@@ -372,10 +372,10 @@ the other domain's reset (synchronized) is active, and leaves it only when both
 are released, as the queue sides do. Either reset clears ``LOOKUP_ERROR`` and
 ``IRQ_ENABLE`` bit 2. Which errors near a reset set the bit:
 
-- Core reset (``rst_n`` low). The bit is cleared at the ``hclk`` edge at which
-  ``STATUS.CORE_READY`` first reads 0, and reads 0 from the next cycle until an
-  error of a lookup accepted after the reset. Between ``rst_n`` falling and that
-  edge, an error whose result left before the reset may still set the bit, which
+- Core reset (``rst_n`` low). The bit reads 0 from the cycle after the first
+  in which the fabric sees the core reset (see `Resets`_) until an error of a
+  lookup accepted after the reset. Between ``rst_n`` falling and that first
+  cycle, an error whose result left before the reset may still set the bit, which
   the reset then clears. No result leaves while the core is in reset (the lookups
   in flight are dropped), and every lookup accepted after the reset that returns
   ``result_error`` sets the bit, the first one included: the fabric side leaves

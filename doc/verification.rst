@@ -455,7 +455,7 @@ tested by ``eco/eco2/tb.patch``, which ``make eco2_src`` applies after ECO 1's
 patches and ``eco/eco2/rtl.patch``. The new file ``tb/tb_lpm_repair_tests.sv``
 extends ECO 1's tests, and the top module builds it. The sign-off command
 allows twelve runs, all taken, so the new checks are passes at the end of
-three runs, named by ``+also``; each pass starts with a core reset:
+four runs, named by ``+also``; each pass starts with a core reset:
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +496,22 @@ refused_or_kept_after_rise`` and ``irq core_reset_first_cycle_access``. On
 ECO 2's copy, ``signoff run signoff/andrias_lpm_eco2.toml --only
 lock,design,bench`` passes 16 of 16 bench items. From zero count contents the
 unmended copy passes ``count_bit7``, which is why the runs name their start.
-A write whose address phase is just before the fabric sees a core reset
-(interface, "Requests that meet") is not tested.
+The ``ahb`` run's pass ``reset_edges`` takes the start of a core reset cycle
+by cycle, in six streams of back-to-back transfers (writes of ``IRQ_ENABLE``,
+reads of it and ``STATUS`` reads in every ``hclk`` cycle, in three rotations,
+and two streams in which ``rst_n`` falls four cycles after a 16-cycle fabric
+reset, while ``CORE_READY`` still reads 0). From the ``clk`` and ``hclk`` edges
+the bench computes the window that the interface gives (Resets) and checks that
+no write is refused before it, that the refusal starts inside it and lasts, that
+a write taken just before it reads back and is then cleared, that
+``CORE_READY`` reads 0 from the first refused cycle where it read 1 before, and
+that a write is taken once ``CORE_READY`` reads 1 again. On ECO 1's copy it
+fails 19 checks; each of six planted faults in the port (refusal whenever
+``CORE_READY`` reads 0, no read bypass, ``IRQ_ENABLE`` not cleared, refusal or
+``CORE_READY`` one cycle late, refusal held past the reset) fails the check
+aimed at it. The streams are placed for the ``clk`` and ``hclk`` periods of the
+specification; at other periods the checks hold but may not reach the first
+cycle.
 
 The derivative takes both patches; ``count_bit7`` is not one of its passes,
 since at 14 node macros bit 7 selects a bank at every level, and

@@ -72,7 +72,7 @@
       "+test=ecc",
       "+test=core_reset +also=reset_writes",
       "+test=fabric_reset",
-      "+test=ahb",
+      "+test=ahb +also=reset_edges",
       "+test=counts +also=count_bit7 +verilator+rand+reset+1",
       "+test=exhaust",
       "+test=review +also=count_bit7 +verilator+rand+reset+2",

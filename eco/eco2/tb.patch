@@ -87,7 +87,7 @@ diff -ruN a/tb/tb_lpm_irq_tests.sv b/tb/tb_lpm_irq_tests.sv
 diff -ruN a/tb/tb_lpm_repair_tests.sv b/tb/tb_lpm_repair_tests.sv
 --- /dev/null
 +++ b/tb/tb_lpm_repair_tests.sv
-@@ -0,0 +1,234 @@
+@@ -0,0 +1,510 @@
 +package tb_lpm_repair_tests;
 +  timeunit 1ns;
 +  timeprecision 1ps;
@@ -101,6 +101,8 @@ diff -ruN a/tb/tb_lpm_repair_tests.sv b/tb/tb_lpm_repair_tests.sv
 +  localparam bit [19:0] SHORT_NEXTHOP = 20'h4242;
 +  localparam bit [19:0] LONG_NEXTHOP = 20'h4444;
 +  localparam int HELD_REGISTERS = 3;
++  localparam int EDGE_LEAD = 4;         // hclk edge of a stream after which rst_n falls
++  localparam int EDGE_HOLD = 24;        // hclk cycles of rst_n low under each stream
 +
 +  class lpm_repair_tests extends lpm_irq_tests;
 +
@@ -109,15 +111,17 @@ diff -ruN a/tb/tb_lpm_repair_tests.sv b/tb/tb_lpm_repair_tests.sv
 +    bit [31:0] held_value[HELD_REGISTERS] = '{32'h4, 32'h1234_5678, 32'h0BAD_F00D};
 +    bit [31:0] held_now[HELD_REGISTERS];
 +    bit        also_done = 0;
++    bit [31:0] edge_value = 0;          // IRQ_ENABLE as last written and kept
 +
 +    function new(virtual tb_lpm_if vif, real clk_period, real hclk_period);
 +      super.new(vif, clk_period, hclk_period);
 +    endfunction
 +
 +    // PASSES AT THE END OF A RUN
-+    // +also=count_bit7 or +also=reset_writes adds that pass to the end of the
-+    // test that +test names, before its summary. Each pass starts with a core
-+    // reset, so it finds the table empty whatever the test left.
++    // +also=count_bit7, +also=reset_writes or +also=reset_edges adds that pass
++    // to the end of the test that +test names, before its summary. Each pass
++    // starts with a core reset, so it finds the table empty whatever the test
++    // left.
 +    virtual task finish(int minimum_checks, longint minimum_results);
 +      string pass;
 +      if (!also_done && $value$plusargs("also=%s", pass)) begin
@@ -129,6 +133,7 @@ diff -ruN a/tb/tb_lpm_repair_tests.sv b/tb/tb_lpm_repair_tests.sv
 +        case (pass)
 +          "count_bit7": test_count_bit7();
 +          "reset_writes": test_reset_writes();
++          "reset_edges": test_reset_edges();
 +          default: report($sformatf("unknown pass %s", pass));
 +        endcase
 +      end
@@ -317,6 +322,277 @@ diff -ruN a/tb/tb_lpm_repair_tests.sv b/tb/tb_lpm_repair_tests.sv
 +            $sformatf("%0d wrong reads", errors - first_errors));
 +      bus_write(REG_IRQ_ENABLE, 32'h0);
 +      check(errors == 0, "reset_writes responses_match", $sformatf("%0d errors", errors));
++    endtask
++
++    // START OF A CORE RESET
++    // A stream of back-to-back transfers runs across the fall of rst_n. In
++    // kinds, W is a write of IRQ_ENABLE, R a read of it and S a read of
++    // STATUS. Up to the first reply with ERROR, transfer i has its address
++    // phase in the cycle that begins at hclk edge i of the stream. The fabric
++    // sees the reset from a cycle s that begins between the second hclk edge
++    // after the second clk edge behind the fall and the third hclk edge after
++    // the third. Every reply bounds s, and together they must leave a cycle
++    // inside that window.
++    function automatic string repeat_kinds(string unit, int count);
++      string text;
++      text = "";
++      for (int i = 0; i < count; i++)
++        text = {text, unit};
++      return text;
++    endfunction
++
++    function int larger(int a, int b);
++      return a > b ? a : b;
++    endfunction
++
++    function int smaller(int a, int b);
++      return a < b ? a : b;
++    endfunction
++
++    // number of the first hclk edge of the stream after the moment
++    function int edge_after(realtime start, realtime moment);
++      longint span;
++      longint period;
++      span = longint'((moment - start) * 1000.0);
++      period = longint'(hclk_period * 1000.0);
++      return int'(span / period) + 1;
++    endfunction
++
++    // An hclk edge at the given time after the last clk edge, to within 2 ps,
++    // or the next edge for a negative phase. Streams that start at one phase
++    // see the same reset timing, so their bounds on s must agree.
++    task wait_phase(string name, inout realtime phase);
++      realtime now_phase;
++      int guard;
++      guard = 0;
++      forever begin
++        @(posedge vif.hclk);
++        now_phase = $realtime - last_clk_edge;
++        if (phase < 0.0) begin
++          phase = now_phase;
++          return;
++        end
++        if (now_phase > phase - 0.002 && now_phase < phase + 0.002)
++          return;
++        guard++;
++        if (guard > 2000) begin
++          report($sformatf("%s: no hclk edge %0.3f ns after a clk edge in 2000 cycles", name, phase));
++          return;
++        end
++      end
++    endtask
++
++    task edge_stream(string name, string kinds, realtime offset, bit after_fabric_reset, inout realtime phase,
++                     output int low, output int high);
++      bit [31:0] written[$];
++      bit [31:0] value;
++      bit [31:0] current;
++      bit [31:0] later;
++      realtime   start;
++      realtime   clk_second;
++      realtime   clk_third;
++      int        first_edge;
++      int        last_edge;
++      int        known;
++      int        refused;
++      int        write_low;
++      int        write_high;
++      int        read_low;
++      int        read_high;
++      int        status_low;
++      int        status_high;
++      int        taken_late;
++      bit        reads_ok;
++      bit        status_ok;
++      bit        ready;
++      string     trace;
++
++      // requests
++      value = edge_value;
++      for (int i = 0; i < kinds.len(); i++) begin
++        written.push_back(0);
++        if (kinds[i] == "W") begin
++          value = value % 7 + 1;
++          written[i] = value;
++          master.add(1, REG_IRQ_ENABLE, value);
++        end else if (kinds[i] == "R") begin
++          master.add(0, REG_IRQ_ENABLE);
++        end else begin
++          master.add(0, REG_STATUS);
++        end
++      end
++
++      // the stream, and rst_n falling offset ns after its edge EDGE_LEAD
++      wait_phase(name, phase);
++      if (after_fabric_reset) begin
++        vif.hresetn <= 0;
++        repeat (16) @(posedge vif.hclk);
++        vif.hresetn <= 1;
++        edge_value = 0;
++      end
++      start = $realtime;
++      fork
++        master.run_now();
++        begin
++          repeat (EDGE_LEAD) @(posedge vif.hclk);
++          #(offset);
++          fork
++            core_reset(EDGE_HOLD);
++          join_none
++          repeat (2) @(posedge vif.clk);
++          clk_second = $realtime;
++          @(posedge vif.clk);
++          clk_third = $realtime;
++        end
++      join
++      first_edge = edge_after(start, clk_second) + 1;
++      last_edge = edge_after(start, clk_third) + 2;
++
++      // bounds on s up to the first ERROR
++      known = kinds.len();
++      foreach (master.replies[i])
++        if (master.replies[i].error && known == kinds.len())
++          known = i;
++      refused = (known < kinds.len() && kinds[known] == "W") ? known : -1;
++      write_low = 0;
++      write_high = kinds.len() + 8;
++      read_low = 0;
++      read_high = write_high;
++      status_low = 0;
++      status_high = write_high;
++      reads_ok = 1;
++      status_ok = 1;
++      current = edge_value;
++      for (int i = 0; i < known; i++) begin
++        if (kinds[i] == "W") begin
++          current = written[i];
++          write_low = i + 1;
++        end else if (kinds[i] == "R") begin
++          if (current != 0 && master.replies[i].rdata == current)
++            read_low = larger(read_low, i);
++          else if (current != 0 && master.replies[i].rdata == 0)
++            read_high = smaller(read_high, i - 1);
++          else if (master.replies[i].rdata != current)
++            reads_ok = 0;
++        end else begin
++          ready = master.replies[i].rdata[16];
++          if (after_fabric_reset && ready)
++            status_ok = 0;
++          else if (!after_fabric_reset && ready)
++            status_low = larger(status_low, i + 1);
++          else if (!after_fabric_reset)
++            status_high = smaller(status_high, i);
++        end
++      end
++      if (refused >= 0)
++        write_high = refused;
++
++      // from the first ERROR on, in request order
++      taken_late = 0;
++      for (int i = known; i < kinds.len(); i++) begin
++        if (kinds[i] == "W" && !master.replies[i].error)
++          taken_late++;
++        if (kinds[i] == "R" && (master.replies[i].error || master.replies[i].rdata != 0))
++          reads_ok = 0;
++        if (kinds[i] == "S" && (master.replies[i].error || master.replies[i].rdata[16]))
++          status_ok = 0;
++      end
++
++      trace = "";
++      foreach (master.replies[i]) begin
++        if (kinds[i] == "W" && master.replies[i].error)
++          trace = {trace, $sformatf(" W%0dx", written[i])};
++        else if (kinds[i] == "W")
++          trace = {trace, $sformatf(" W%0d", written[i])};
++        else if (kinds[i] == "R")
++          trace = {trace, $sformatf(" R%0d", master.replies[i].rdata)};
++        else
++          trace = {trace, $sformatf(" S%0d", master.replies[i].rdata[16])};
++      end
++      low = larger(larger(larger(write_low, read_low), status_low), first_edge);
++      high = smaller(smaller(smaller(write_high, read_high), status_high), last_edge);
++      $display("NOTE %s: rst_n fell %0.2f ns after edge %0d, window edges %0d to %0d, %s%0d, s from edge %0d to %0d;%s",
++               name, offset, EDGE_LEAD, first_edge, last_edge, "first write refused at edge ", refused, low, high,
++               trace);
++
++      check(known >= first_edge, {name, " taken_before_window"},
++            $sformatf("first ERROR at edge %0d, window from edge %0d", known, first_edge));
++      check(refused >= 0 && taken_late == 0 && larger(write_low, first_edge) <= smaller(write_high, last_edge),
++            {name, " refused_in_window"},
++            $sformatf("last write taken at edge %0d, first refused at edge %0d, %0d taken after it, %s %0d to %0d",
++                      write_low - 1, refused, taken_late, "window edges", first_edge, last_edge));
++      check(reads_ok && larger(larger(write_low, read_low), first_edge) <=
++                        smaller(smaller(write_high, read_high), last_edge),
++            {name, " irq_enable_reads"},
++            $sformatf("reads allow s from edge %0d to %0d, writes from %0d to %0d", read_low, read_high, write_low,
++                      write_high));
++      check(status_ok && larger(larger(write_low, status_low), first_edge) <=
++                         smaller(smaller(write_high, status_high), last_edge),
++            {name, " core_ready_reads"},
++            $sformatf("STATUS reads allow s from edge %0d to %0d, writes from %0d to %0d", status_low, status_high,
++                      write_low, write_high));
++
++      // once CORE_READY reads 1, a write is taken and kept
++      while (vif.rst_n == 0)
++        @(posedge vif.hclk);
++      wait_core_ready({name, " core_ready_after"});
++      value = edge_value % 7 + 1;
++      master.add(1, REG_IRQ_ENABLE, value);
++      master.add(0, REG_IRQ_ENABLE);
++      master.run_now();
++      current = master.replies[1].rdata;
++      ready = !master.replies[0].error;
++      idle_hclk(4);
++      bus_read(REG_IRQ_ENABLE, later);
++      check(ready && current == value && later == value, {name, " write_after_reset"},
++            $sformatf("write of %0d %s, read behind it %0d, later %0d", value, outcome(!ready), current, later));
++      edge_value = later;
++    endtask
++
++    task test_reset_edges();
++      realtime phase;
++      int low[3];
++      int high[3];
++      int unused;
++
++      // clk edge times
++      fork
++        monitor_clk();
++      join_none
++      wait_core_ready("reset_edges core_ready");
++      edge_value = 32'h5;
++      bus_write(REG_IRQ_ENABLE, edge_value);
++
++      // rst_n falls 0.3 to 0.7 ns after edge 4, so the third clk edge behind
++      // it comes between edges 5 and 6 at any phase of clk. A core reset
++      // taken there is seen from edge 7, and the streams place writes, reads
++      // of IRQ_ENABLE and reads of STATUS at that edge and around it.
++
++      // hresetn high and CORE_READY 1 before the fall
++      phase = -1.0;
++      edge_stream("reset_edges writes", {repeat_kinds("W", 16), "RS"}, 0.3, 0, phase, unused, unused);
++
++      // The three streams start at one phase of clk, which puts all three
++      // kinds into every cycle. A CORE_READY that falls a cycle before or
++      // after the refusal starts leaves no s common to them.
++      phase = -1.0;
++      edge_stream("reset_edges write_read_status", {repeat_kinds("WRS", 6), "RS"}, 0.7, 0, phase, low[0], high[0]);
++      edge_stream("reset_edges read_status_write", {repeat_kinds("RSW", 6), "RS"}, 0.7, 0, phase, low[1], high[1]);
++      edge_stream("reset_edges status_write_read", {repeat_kinds("SWR", 6), "RS"}, 0.7, 0, phase, low[2], high[2]);
++      check(larger(larger(low[0], low[1]), low[2]) <= smaller(smaller(high[0], high[1]), high[2]),
++            "reset_edges one_first_cycle",
++            $sformatf("s from edge %0d to %0d, %0d to %0d and %0d to %0d at clk phase %0.3f ns", low[0], high[0],
++                      low[1], high[1], low[2], high[2], phase));
++
++      // rst_n falling while CORE_READY still reads 0 after a fabric reset
++      phase = -1.0;
++      edge_stream("reset_edges fabric_writes", {"S", repeat_kinds("W", 14), "RS"}, 0.3, 1, phase, unused, unused);
++      phase = -1.0;
++      edge_stream("reset_edges fabric_write_read", {"SR", repeat_kinds("WR", 8), "RS"}, 0.5, 1, phase, unused,
++                  unused);
++
++      bus_write(REG_IRQ_ENABLE, 32'h0);
++      check(errors == 0, "reset_edges responses_match", $sformatf("%0d errors", errors));
 +    endtask
 +
 +  endclass

@@ -482,6 +482,8 @@ four runs, named by ``+also``; each pass starts with a core reset:
        and changes nothing or is taken and kept, and at least one is refused.
        Once ``CORE_READY`` reads 1, each write gets OKAY and reads back right
        behind it, two cycles later and after eight idle cycles
+   * - ``test=ahb``
+     - ``reset_edges``: the start of a core reset, cycle by cycle (below)
 
 The patch also changes ECO 1's ``irq core_reset_first_cycle_access``: a write
 of ``IRQ_ENABLE`` in the first cycle after ``rst_n`` rises may get ERROR with the

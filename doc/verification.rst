@@ -517,7 +517,7 @@ cycle.
 
 The derivative takes both patches; ``count_bit7`` is not one of its passes,
 since at 14 node macros bit 7 selects a bank at every level, and
-``reset_writes`` is (``test=core_reset``).
+``reset_writes`` and ``reset_edges`` are (``test=core_reset``, ``test=ahb``).
 
 Checks on the netlist and layout
 --------------------------------

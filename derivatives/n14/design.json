@@ -72,7 +72,7 @@
       "+test=ecc",
       "+test=core_reset +also=reset_writes",
       "+test=fabric_reset",
-      "+test=ahb",
+      "+test=ahb +also=reset_edges",
       "+test=counts",
       "+test=exhaust",
       "+test=review",

@@ -515,6 +515,14 @@ aimed at it. The streams are placed for the ``clk`` and ``hclk`` periods of the
 specification; at other periods the checks hold but may not reach the first
 cycle.
 
+``signoff run signoff/andrias_lpm_eco2.toml --only
+lock,design,bench,coverage,mutants -j 4`` on ECO 2's copy passes all five: 16 of
+16 bench items, lines 97.8% (1,205 of 1,232) and branches 96.4% (509 of 528),
+30 of 30 mutants over all modules (three more proved equivalent) and 18 of 20
+in control logic (one set aside and redrawn). The survivors are mutants 92 and
+102 of release 1.3 (see Surviving mutants); no mutant of the draw lies in the
+lines that ECO 2 changes, which the passes above test.
+
 The derivative takes both patches; ``count_bit7`` is not one of its passes,
 since at 14 node macros bit 7 selects a bank at every level, and
 ``reset_writes`` and ``reset_edges`` are (``test=core_reset``, ``test=ahb``).

@@ -593,9 +593,8 @@ in its last column.
        are rebuilt to SIGNOFF PASS.
      - CI's content-stamp check of the released stages, and both released
        verdicts in the release run. The stamp check is in CI
-       (``scripts/release_stamps.py``): its stamps are those of the released
-       stages' inputs as they stand, which differ from release 1.4's only by
-       comments in the trunk-wire report, and its fault test fails a changed released
+       (``scripts/release_stamps.py``): its stamps are those of the inputs of
+       release 1.5's stages (release 1.3, ECO 1 and ECO 2), and its fault test fails a changed released
        script, recipe or setting and passes a derivative-only change. The
        release run is still open
    * - D4

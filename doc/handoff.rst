@@ -10,14 +10,15 @@ What is seen at the ports and in the registers is specified in the interface
 note (Andrias-LPM interface).
 
 These notes give what the chip needs to place, connect, time and test the
-block. They describe release 1.4: release 1.3 with ECO 1 (lookup-error
-interrupt, chains of 974 and 975 flops), built in one run from a clean
-checkout, release 1.3 from synthesis and ECO 1 on its final database
-(``runs/eco1.rst``, "Release 1.4 run", eco1-3). ECO 1 moved no cell of
-release 1.3, changed no port, pin, macro, supply strap or outline, and hung
-its ten new registers on existing clock leaves, so the outline, macros,
-supply and clock tree tables of release 1.3 stand; where a table gives a
-measured figure, it names its run. Release 1.3's run is eco-9: route-12,
+block. They describe release 1.5: release 1.3 with ECO 1 (lookup-error
+interrupt, chains of 974 and 975 flops) and ECO 2 (the engine's count read
+and writes refused in a core reset), built in one run from a clean checkout,
+release 1.3 from synthesis, ECO 1 on its final database and ECO 2 on ECO 1's
+(``runs/eco2.rst``, "Release 1.5 run", eco2-1). Neither ECO moved a cell of
+release 1.3 or changed a port, pin, macro, supply strap or outline; ECO 1 hung
+its ten new registers on existing clock leaves and ECO 2 added no register,
+so the outline, macros, supply and clock tree tables of release 1.3 stand;
+where a table gives a measured figure, it names its run. Release 1.3's run is eco-9: route-12,
 built from a clean checkout of commit 3fc1a90 from synthesis on, after the
 ECO stage, which added 147 cells (delay cells and buffers), resized 45 (44
 delay cells made SLVT) and moved no other cell. Outline, macros and supply are
@@ -376,11 +377,16 @@ interrupt's crossing from ``clk`` to ``hclk`` is one more two-flop synchronizer
 (``u_error.toggle_sync``) under the same one-period bound as the others
 (interface, "Lookup-error interrupt"; plan, "ECO 1").
 
+Release 1.5 (ECO 2) refuses writes to ``CMD0``, ``CMD1`` and ``IRQ_ENABLE``
+with ERROR while the fabric sees a core reset, as ``CMD2`` writes are refused
+then (interface, "Resets"). A driver that sets ``IRQ_ENABLE`` after a core
+reset waits for ``STATUS.CORE_READY`` to read 1, or repeats a refused write.
+
 Scan
 ----
 
 Every flip-flop is a scan flop on one of eight chains, stitched by location
-after global placement. In release 1.4 the chains hold 974 or 975 flops: ECO 1
+after global placement. In releases 1.4 and 1.5 the chains hold 974 or 975 flops: ECO 1
 put its six ``hclk`` flops into the fabric run (two into chain 2, four into
 the head of chain 3) and its four ``clk`` flops one each into chains 0, 1, 4
 and 5, and moved two flops from the tail of chain 3 to the tails of chains 6
@@ -551,7 +557,7 @@ Derivative n14
 --------------
 
 The derivative ``andrias_lpm_n14`` is a second hard block with the same ports,
-pin order, clocks, resets, registers, grade and budgets as release 1.4, and
+pin order, clocks, resets, registers, grade and budgets as release 1.5, and
 twice the nodes on L1 and L2. It is built from its own layout (plan,
 "Derivative n14"), so every placement figure below is its own. What is seen at
 the ports differs only in capacity (interface, "Derivative n14").
@@ -561,14 +567,14 @@ the ports differs only in capacity (interface, "Derivative n14").
 
    * - Level
      - Banks
-     - Nodes (release 1.4)
+     - Nodes (release 1.5)
      - Nodes (n14)
    * - root
      - 2
      - 4,096 entries
      - 4,096 entries
    * - L1, L2
-     - 2 (release 1.4: 1)
+     - 2 (release 1.5: 1)
      - 128 each
      - 256 each
    * - L3 to L7
@@ -582,7 +588,7 @@ the ports differs only in capacity (interface, "Derivative n14").
 
 Nothing in the block reports its capacity: software takes it from the part's
 identification and the table above. Full-path updates copy into the other bank
-on every level, so the derivative's update rate is higher than release 1.4's
+on every level, so the derivative's update rate is higher than release 1.5's
 (bench workload: 1,039.5 against 847.4 thousand a second).
 
 The die is 464.40 x 260.01 um (120,749 um\ :sup:`2`), the core 460.08 x
@@ -691,7 +697,7 @@ over their channels:
      - 441.882, 2.192
      - MX
 
-Pins follow release 1.4's order on the same edges: the 65 key and result pins
+Pins follow release 1.5's order on the same edges: the 65 key and result pins
 between y = 173.6 and 238.1 um on the west edge, the 91 AHB, clock, reset and
 ``irq`` pins between x = 176.7 and 267.5 um on the north edge (``clk`` at
 232.19 um, ``hclk`` at 178.76 um), and the 17 scan pins between x = 29.9 and
@@ -739,7 +745,7 @@ passed on n14-4.
 Open items
 ----------
 
-This item is open on eco-9, with its figure and cause. It is not a sign-off
+This item is open on eco2-1, with its figure and cause. It is not a sign-off
 check.
 
 .. list-table::
@@ -749,10 +755,10 @@ check.
      - Figure
      - Cause
    * - Clock trunk layers (own check)
-     - 7 trunk wires below M6 beyond 1 um, 1.15 to 6.71 um each, on eco-9
-       and on eco1-3 (ECO 1's route kept them: 7 before and after; route-12
-       before the ECO stage: 5; release 1.2: 16)
-     - Two M5 runs and five stubs on M3 and M4, each within 3.3 um of a pin
-       of its net, where the router mends a via stack or a junction; two
-       were made by the ECO stage's route, which moved runs of a kept trunk
-       net. The detailed router takes no layer range for single nets
+     - 6 trunk wires below M6 beyond 1 um, 1.15 to 6.71 um each, on eco2-1
+       (5 on release 1.3 and ECO 1 of the same run; 7 on eco-9 and eco1-3;
+       release 1.2: 16)
+     - M3 to M5 stubs and runs within a few um of a pin of their net, where
+       the router mends a via stack or a junction, and one M5 run of a kept
+       ``hclk`` trunk net that ECO 2's route moved. The detailed router takes
+       no layer range for single nets

@@ -745,9 +745,9 @@ resets fall against the clocks.
 Derivative n14
 --------------
 
-The derivative ``andrias_lpm_n14`` is release 1.4 built with 14 node macros in
+The derivative ``andrias_lpm_n14`` is release 1.5 built with 14 node macros in
 place of 12. Every level from L1 to L7 then has two banks of 128 nodes, 256 nodes
-a level and 1,792 in all, where release 1.4 has one bank on L1 and L2 and 1,536
+a level and 1,792 in all, where release 1.5 has one bank on L1 and L2 and 1,536
 nodes. The root is unchanged (4,096 entries in two banks). Everything else in this
 note holds for the derivative as written: the ports, the register map and its
 reset values, ``ID`` (0x4C504D02), the command and response formats, the 12-cycle
@@ -760,7 +760,7 @@ The items whose range follows the node count:
    :header-rows: 1
 
    * - Item
-     - Release 1.4 (12 node macros)
+     - Release 1.5 (12 node macros)
      - Derivative (14 node macros)
    * - Banks of L1 and L2
      - 1

@@ -1197,11 +1197,11 @@ Derived from the patch's synthesized cone before the first layout run:
 Derivative n14
 --------------
 
-The derivative ``andrias_lpm_n14`` is release 1.4's engine with ``NODE_MACROS``
+The derivative ``andrias_lpm_n14`` is the released engine (release 1.5) with ``NODE_MACROS``
 at 14, the top of the accepted range, for a router line with larger tables.
 Every level from L1 to L7 has two banks of 128 nodes, 256 a level and 1,792 in
 all, and the block has 16 macros of 2048x39 and seven of 128x64. Its function is
-release 1.4's apart from the capacity (interface, "Derivative n14"): ports,
+release 1.5's apart from the capacity (interface, "Derivative n14"): ports,
 registers, ``ID``, the 12-cycle latency, 962.5 million lookups a second and one
 update slot in eight on each bank are unchanged. It is a new layout from
 synthesis to GDS, not an ECO, signed off as its own level under the released

@@ -1,16 +1,18 @@
-Andrias-LPM release 1.4
+Andrias-LPM release 1.5
 =======================
 
-Release 1.4 hands the ``andrias_lpm`` block to chip integration as a routed
+Release 1.5 hands the ``andrias_lpm`` block to chip integration as a routed
 hard block on ASAP7 with its abstract, timing models at SS and FF, netlists,
-parasitics and constraints. It is release 1.3 with ECO 1, the lookup-error
-interrupt (interface, "Lookup-error interrupt"), made on release 1.3's final
-database by the scripts in ``eco/eco1/`` (plan, "ECO 1: lookup-error
-interrupt"): 502 logic cells and 10 registers in place of 209 cells of the
-replaced cones, every other cell where release 1.3 placed it. The register
-map gains ``IRQ_STATUS`` bit 2 and ``IRQ_ENABLE`` bit 2, and ``ID`` reads
-0x4C504D02; no port changes. It replaces release 1.3 (eco-9, commit 3fc1a90).
-The one item that stays open is listed below with its reason.
+parasitics and constraints. It is release 1.4 (release 1.3 with ECO 1) with
+ECO 2, made on ECO 1's final database by the scripts in ``eco/`` (plan, "ECO
+2: engine count read and register writes in a core reset"): the update
+engine reads the count of node *n* for an L1 or L2 pointer with bit 7 set, and
+the AHB port refuses writes to ``CMD0``, ``CMD1`` and ``IRQ_ENABLE`` with ERROR
+while the fabric sees a core reset (interface, "Resets"). 808 logic cells and
+148 slew buffers take the place of 601 cells of the replaced cones, every other
+cell where release 1.4 placed it. No port, register or scan chain changes. It
+replaces release 1.4 (eco1-3, commit 833ac0c). The one item that stays open is
+listed below with its reason.
 
 .. list-table::
    :header-rows: 1
@@ -18,39 +20,34 @@ The one item that stays open is listed below with its reason.
    * - Field
      - Value
    * - Version
-     - 1.4
+     - 1.5
    * - Release commit
-     - 833ac0c, at which the release run's ECO sign-off, ``make views``,
-       ``make check_views`` and ``make grade_record`` ran; the run started
-       from a clean checkout of e388a92 with an empty build folder and was
-       fast-forwarded twice, each time before the stage that reads a changed
-       file (``runs/eco1.rst``, "Release 1.4 run"). The commits after it add
-       the run's records, documents and pictures
+     - 5f38532, at which the release run built ECO 1 and ECO 2 and ran their
+       sign-off, ``make views`` and ``make check_views``, with the exception
+       files that ``make eco1_except`` and ``make eco2_except`` wrote in that
+       run and the run's ``runs/signoff.csv``, committed after it. The run
+       started from a clean checkout of 96fa1ab with an empty build folder
+       (``runs/eco2.rst``, "Release 1.5 run")
    * - Release run
-     - release 1.3 from synthesis, then ECO 1 (eco1-3) on its final database:
-       ``make -j2 signoff NUM_CORES=8 RECORD=1``, 10:42 to 13:47 (3 h 5 min),
-       then ``make signoff_eco1 RECORD=1 NUM_CORES=8`` again after three
-       pending rows that nothing failed under were removed
+     - release 1.3 from synthesis, then ECO 1 (eco1-4) on its final database
+       and ECO 2 (eco2-1) on ECO 1's, with the three sign-off configurations
+       and the own checks on the three databases, 08:20 to 12:40 on 8 threads
    * - Sign-off verdicts of the release run
      - ``andrias_lpm`` (release 1.3 rebuilt, final database SHA-256
-       ``4394b997...``, the one recorded for release 1.3): SIGNOFF PASS, 27
-       checks passed. ``andrias_lpm_eco1`` (final database ``2a3abc5c...``):
-       see ``runs/eco1.rst``; frozen table and goals pass with cells_moved 0
-   * - Own checks of the release run, on both databases
-     - scan_shift, xcheck, check_floorplan and check_scan pass (ECO 1: chains
-       of 974 and 975 flops, one fabric run); check_clock passes insertion,
-       skew, SLVT share and utilization and fails trunk layers alone (7 wires
-       below M6 beyond 1 um on both, open below)
-   * - Grade record (ECO 1's database)
-     - setup at SS +11.7 ps (+36.4 ps without the 6% aging); hold at FF
-       +12.1 ps (+14.8 ps without the clock spread); no data pin over 90 ps
-       (worst 86.9 ps of 152,868) and no clock pin over 50 ps at SS (worst
-       38.0 ps of 8,927)
+       ``cec876d3...``): SIGNOFF PASS, 27 checks. ``andrias_lpm_eco1``
+       (``9e868f24...``): SIGNOFF PASS, 28 checks. ``andrias_lpm_eco2``
+       (``a9c69216...``): SIGNOFF PASS, 28 checks; frozen table and goals
+       pass with cells_moved 0
+   * - Own checks of the release run, on the three databases
+     - scan_shift, xcheck, check_floorplan and check_scan pass; check_clock
+       passes insertion, skew, SLVT share and utilization and fails trunk
+       layers alone (5, 5 and 6 wires below M6 beyond 1 um, open below)
    * - ``signoff run --release``
      - not run, since the trunk-layer target is open
    * - RTL
      - release 1.3's, frozen at commit 7685279 (``NODE_MACROS`` 12), with the
-       patch ``eco/eco1/rtl.patch`` applied to a copy (``make eco1_src``)
+       patches ``eco/eco1/rtl.patch`` and ``eco/eco2/rtl.patch`` applied to a
+       copy (``make eco2_src``)
 
 Building the release
 --------------------
@@ -60,22 +57,23 @@ installed tools only:
 
 .. code-block:: text
 
-   make -j2 signoff NUM_CORES=8
-   make views BUILD=build/eco1/flow
-   make check_views BUILD=build/eco1/flow
-   make grade_record BUILD=build/eco1/flow CHECK_ODB=... CHECK_SDC=... CHECK_SPEF=...
+   make -j2 signoff_release signoff_eco1 signoff_eco2 NUM_CORES=8
+   make views BUILD=build/eco2/flow VIEWS=build/eco2/views
+   make check_views BUILD=build/eco2/flow VIEWS=build/eco2/views VIEW_RTL=build/eco2/src/rtl
+   make grade_record BUILD=build/eco2/flow CHECK_ODB=... CHECK_SDC=... CHECK_SPEF=...
 
-``make signoff`` builds release 1.3 from synthesis, then ECO 1 on its final
-database, and runs both sign-off configurations and the project's own checks
-on both final databases. ``make views`` writes the hand-off views from ECO 1's
-database without restarting the flow, and ``make grade_record`` records the
-grade and its cost on the same database (the final ODB, SDC and SPEF under
-``results/asap7/andrias_lpm/base`` of ``build/eco1/flow``).
+The sign-off targets build release 1.3 from synthesis, then ECO 1 on its final
+database and ECO 2 on ECO 1's, and run the three sign-off configurations and
+the project's own checks on the three final databases (``make signoff`` adds
+the derivative). ``make views`` writes the hand-off views from ECO 2's database
+without restarting the flow, and ``make grade_record`` records the grade and
+its cost on the same database (the final ODB, SDC and SPEF under
+``results/asap7/andrias_lpm/base`` of ``build/eco2/flow``).
 
 Contents
 --------
 
-``make views`` writes these files into ``build/views``:
+``make views`` writes these files into the ``VIEWS`` folder:
 
 .. list-table::
    :header-rows: 1
@@ -109,17 +107,27 @@ configuration, the plan, the interface note, the integration notes and the run
 records. The integration notes give the ports, clocks, resets, scan, power and
 outline that the chip needs.
 
+Release 1.4
+-----------
+
+Release 1.4 was ECO 1 (eco1-3) on release 1.3, built from a clean checkout of
+commit e388a92 and released at 833ac0c (SIGNOFF PASS, 28 checks; final
+database ``2a3abc5c...``; ``runs/eco1.rst``). Its hand-off views are replaced
+by release 1.5's. The release 1.5 run rebuilt it on a new build of release 1.3
+(eco1-4, SIGNOFF PASS, 28 checks) with the ECO scripts shared by both ECOs;
+its frozen exceptions list the same 209 cells.
+
 Release 1.3
 -----------
 
 Release 1.3 was eco-9 (route-12), built from a clean checkout of commit
 3fc1a90 (SIGNOFF PASS, 29 checks; final database ``4394b997...``; 7 trunk
-wires below M6; ``runs/route_ninth.rst``). Its hand-off views are replaced by
-release 1.4's. The release 1.4 run rebuilt it from synthesis to the same final
-database and signed it off again. An earlier rebuild on the same day as ECO
-1's first passes (``runs/eco1.rst``) gave a different database
-(``da2a6cb3...``, setup +11.7 ps, 5 trunk wires), also signed off; the
-difference between the two rebuilds was not traced.
+wires below M6; ``runs/route_ninth.rst``). The release 1.4 run rebuilt it
+from synthesis to the same final database. An earlier rebuild on the same day
+as ECO 1's first passes (``runs/eco1.rst``) gave ``da2a6cb3...`` (setup
++11.7 ps, 5 trunk wires), and the release 1.5 run ``cec876d3...`` (setup
++13.1 ps, 5 trunk wires), each signed off; the difference between the
+rebuilds was not traced.
 
 Open items
 ----------
@@ -134,42 +142,37 @@ sign-off check.
      - Figure
      - Reason
    * - Clock trunk layers (own check)
-     - 7 trunk wires below M6 beyond 1 um, 1.15 to 6.71 um each, on release
-       1.3 and on ECO 1's database of the release 1.4 run (ECO 1's route kept
-       the trunk nets' wires: 7 before and after; 16 on release 1.2)
-     - Two M5 runs and five stubs on M3 and M4, each within 3.3 um of a pin
-       of its net, where the router mends a via stack or a junction; two of
-       them were made by the ECO stage's route, which moved runs of a kept
-       trunk net. The detailed router takes no layer range for single nets
+     - 6 trunk wires below M6 beyond 1 um, 1.15 to 6.71 um each, on ECO 2's
+       database (5 on release 1.3 and ECO 1 of the same run; 7 on release 1.4)
+     - Five M3 to M5 stubs and runs within a few um of a pin of their net,
+       left by release 1.3's route where the router mends a via stack or a
+       junction, and one M5 run of a kept ``hclk`` trunk net that ECO 2's
+       route moved. The detailed router takes no layer range for single nets
 
-The views' manifest (``build/views/manifest.json``, written by
-``scripts/manifest.py``) records commit 833ac0c, with ``runs/signoff.csv``
-modified against it (the run's own ``--record``), and ECO 1's final database
-SHA-256 ``2a3abc5c...``; the GDS is 80.2 MB and its SHA-256 begins
-``2d102716``, the LEF ``1cd00733`` (the same as release 1.3's: no pin moved),
-the slow and fast models ``3edc4ce1`` and ``552ce921``. ``make check_views``
-passes on these views: the LEF check (173 pins on their edges, supply on M9
-only), the model check (492 arcs per corner, largest difference -2.2 ps at
-slow and -1.2 ps at fast against the block's own timing) and the netlist port
-check.
+The views' manifest (``build/eco2/views/manifest.json``, written by
+``scripts/manifest.py``) records commit 5f38532, with ``runs/signoff.csv`` and
+the two exception files modified against it (written by the run itself), and
+ECO 2's final database SHA-256 ``a9c69216...``; the GDS is 80.9 MB and its
+SHA-256 begins ``5abbb461``, the LEF ``1cd00733`` (the same as releases 1.3
+and 1.4: no pin moved), the slow and fast models ``4c642987`` and
+``4c1c8e48``. ``make check_views`` passes on these views: the LEF check (173
+pins on their edges, supply on M9 only), the model check (492 arcs per corner,
+largest difference -2.2 ps at slow and -1.2 ps at fast against the block's
+own timing) and the netlist port check.
 
 The two memories have a single typical Liberty view in the kit, so their
 timing, power and IR figures are estimates. The kit has no layout for them, so
 they are empty cells in the GDS and are checked by their LEF pins.
 
-Derivative n14 and release 1.5
-------------------------------
+Derivative n14
+--------------
 
-Release 1.5 is to add the derivative ``andrias_lpm_n14`` (1,792 nodes, plan
-"Derivative n14") beside releases 1.3 and 1.4, from one ``make signoff`` of a
-clean checkout that rebuilds all three. It is not made. The derivative's bench,
-coverage and mutants pass at 14, its first full pass (n14-1) passed DRC, LVS,
-IR, clocks, crossings and gate-level runs but failed sign-off on setup, slew,
-structure and the two comparisons, and the fixes that followed (ECO
-preparation and net-name step, ``runs/n14.rst``) have not yet been carried
-through a sign-off run of their own. The open items stand in
-``signoff/pending``. Release 1.4 stays the released block, and no clean-checkout
-release run of the three configurations has been made.
+The derivative ``andrias_lpm_n14`` (1,792 nodes, plan "Derivative n14") is not
+part of this release. Its sources take ECO 1's and ECO 2's patches and its
+bench passes at 14 with ECO 2's passes, but its last layout (n14-4,
+``runs/n14.rst``) predates ECO 2 and failed sign-off on slew at one
+``scan_en`` branch net; it was not laid out again. Its open items stand in
+``signoff/pending``.
 
 Earlier releases and builds
 ---------------------------

@@ -379,6 +379,15 @@ DRC and routing figures exist only for runs that reached those stages.
      - 0
      - 104,329
      - eco1
+   * - rel16 (release 1.5), eco1-4, eco2-1
+     - release 1.3 rebuilt from a clean clone (SIGNOFF PASS, 27 checks; final database cec876d3; setup +13.1 ps, hold FF +11.7/+9.8 ps, 5 trunk wires), ECO 1 on it with the shared ECO scripts (SIGNOFF PASS, 28 checks; added 647, removed 209, moved 0; 5 trunk wires) and ECO 2 on ECO 1 (SIGNOFF PASS, 28 checks; added 956, removed 601, moved 0, resized 0, nets rerouted 26,731; 6 trunk wires)
+     - +12.9
+     - 0
+     - +11.6 / +9.2
+     - 0
+     - 0
+     - 104,329
+     - eco2
 
 The derivative ``andrias_lpm_n14`` (``NODE_MACROS`` 14) has runs of its own,
 recorded in ``runs/n14.rst``:

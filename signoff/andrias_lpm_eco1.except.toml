@@ -1,7 +1,7 @@
-# Exceptions of ECO 1's frozen table, written by eco/eco1/frozen_except.py (make eco1_except)
-# from the instance lists of release 1.3's final database and ECO 1's.
+# Exceptions of the frozen table of ECO 1, written by eco/frozen_except.py (make eco1_except)
+# from the edit step's cell list, checked against the instance lists of the start and the final database.
 [frozen]
-reason = "ECO 1 removes the cells of the replaced cones (209) and hangs its new registers (10) on clock-tree leaves"
+reason = "ECO 1 removes the cells of the replaced cones (208) and the link buffers of the chain tails that the scan step moves (1), and hangs its new registers (10) on clock-tree leaves"
 except = [
     "_49747_",
     "_49748_",

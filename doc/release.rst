@@ -42,6 +42,11 @@ listed below with its reason.
      - scan_shift, xcheck, check_floorplan and check_scan pass; check_clock
        passes insertion, skew, SLVT share and utilization and fails trunk
        layers alone (5, 5 and 6 wires below M6 beyond 1 um, open below)
+   * - Grade record (ECO 2's database)
+     - setup at SS +11.6 ps (+36.2 ps without the 6% aging); hold at FF
+       +11.6 ps (+14.9 ps without the clock spread); no data pin over 90 ps
+       (worst 86.9 ps of 153,880) and no clock pin over 50 ps at SS (worst
+       38.0 ps of 8,927)
    * - ``signoff run --release``
      - not run, since the trunk-layer target is open
    * - RTL

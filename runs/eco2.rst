@@ -55,7 +55,13 @@ Release 1.5 run
    * - Views (ECO 2)
      - ``make views BUILD=build/eco2/flow VIEWS=build/eco2/views`` and ``make
        check_views`` with ``VIEW_RTL=build/eco2/src/rtl`` pass (manifest
-       commit 5f38532, database ``a9c69216...``)
+       commit 5f38532, database ``a9c69216...``; 492 arcs per corner within
+       2.2 ps)
+   * - Grade record (ECO 2)
+     - ``make grade_record BUILD=build/eco2/flow``: setup at SS +11.6 ps
+       (+36.2 ps without the 6% aging), hold at FF +11.6 ps (+14.9 ps
+       without the clock spread), worst data pin 86.9 ps of 153,880, worst
+       clock pin 38.0 ps of 8,927
 
 The tool's lines of ECO 2's sign-off:
 

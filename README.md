@@ -76,7 +76,7 @@ project's own checks on the three databases. Stage history stays in `runs/`.
 | Key to result | 19 cycles | 12 cycles | ECO 2 sign-off, bench (`test=workload`) |
 | Lookup rate | 960 million/s | 962.5 million/s | ECO 2 sign-off, bench (`test=workload`) |
 | Full-path update rate | 500 thousand/s | 847.4 thousand/s | ECO 2 sign-off, bench (`test=workload`) |
-| Transitions and fanout | 90 ps data, 50 ps clock, fanout 24 | no pin over: worst data 86.9 ps, fanout 24; every port buffered | ECO 2 sign-off, electrical |
+| Transitions and fanout | 90 ps data, 50 ps clock, fanout 24 | no pin over: worst data 86.9 ps, worst clock 38.0 ps, fanout 24; every port buffered | ECO 2 sign-off, electrical; `make grade_record` |
 | SLVT share | 25% of cells | 5.8% of cells | own check `check_clock` on ECO 2 |
 | Static IR drop, 4 mW per 2048x39 and 1 mW per 128x64 macro | 2% per rail | 1.25% (8.8 mV) | ECO 2 sign-off, ir |
 | Clock trunks on M6 and M7 only | no wire below M6, own check | 6 trunk wires below M6 beyond 1 um (release 1.4: 7); open | own check `check_clock` on ECO 2; open |

@@ -1131,8 +1131,8 @@ Function
   128 + *n*, which no node uses and which holds whatever the count macro held.
 - The AHB port refuses writes to ``CMD0``, ``CMD1`` and ``IRQ_ENABLE`` with the
   two-cycle ERROR while the fabric side sees the core reset
-  (``core_reset_fabric``), which also holds these registers at 0. Before the
-  change such a write got OKAY and was dropped. The refusal joins the term
+  (``core_reset_fabric``), which also holds these registers at 0. The
+  refusal joins the term
   that refuses ``CMD2`` when the command queue has no space, through a map of
   the three word offsets like the port's other access maps. The other two
   writable words behind the core reset keep OKAY, as nothing that they carry

@@ -47,6 +47,9 @@ listed below with its reason.
        +11.6 ps (+14.9 ps without the clock spread); no data pin over 90 ps
        (worst 86.9 ps of 153,880) and no clock pin over 50 ps at SS (worst
        38.0 ps of 8,927)
+   * - DRC draws (ECO 2's database)
+     - four: the sign-off's own and ``--seed`` 2, 3 and 4, 220 windows of
+       10 um each, every one without a marker
    * - ``signoff run --release``
      - not run, since the trunk-layer target is open
    * - RTL

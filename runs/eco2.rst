@@ -77,6 +77,12 @@ The tool's lines of ECO 2's sign-off:
    PASS  drc          3 of 3 items passed
    SIGNOFF PASS andrias_lpm_eco2: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
 
+Three more draws of the drc windows on ECO 2's database (``signoff run
+signoff/andrias_lpm_eco2.toml --only drc --seed N`` for N = 2, 3, 4, 220
+windows each, about 32 min each on 3 threads side by side) pass: ``PASS drc 3
+of 3 items passed`` each, so four draws in all (at most 880 of the 1,100
+windows, the draws may overlap).
+
 Steps of eco2-1
 ~~~~~~~~~~~~~~~
 

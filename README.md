@@ -155,7 +155,7 @@ with figures and causes in `signoff/pending`; the derivative's slew on one
 
 Known limits of what was checked: sign-off's drc reads 220 of the die's 1,100
 windows of 10 um; release 1.3 passed on four draws (at most 880 windows, the
-draws may overlap), release 1.4 on one, release 1.5 as given in `runs/eco2.rst`. The saturation of `READ_STATUS` item
+draws may overlap), release 1.4 on one, and release 1.5 on four (the sign-off's draw and `--seed` 2, 3 and 4, each 220 windows). The saturation of `READ_STATUS` item
 11's counter (design review E2) is out of the bench's reach; a run outside the
 bench with the counter set near saturation passed, and is not in the
 repository.

@@ -49,7 +49,7 @@ listed below with its reason.
        38.0 ps of 8,927)
    * - DRC draws (ECO 2's database)
      - four: the sign-off's own and ``--seed`` 2, 3 and 4, 220 windows of
-       10 um each, every one without a marker
+       10 um each, each passing
    * - ``signoff run --release``
      - not run, since the trunk-layer target is open
    * - RTL
